@@ -1,0 +1,133 @@
+# ----------------------------------------------------------------------------
+# Makefile : Panay-XC build from RTL to layout
+# ----------------------------------------------------------------------------
+
+SHELL       := bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+TOOLS_MK ?= tools/tools.mk
+include $(TOOLS_MK)
+
+DESIGN_TOP   ?= panay_xc
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LAYOUT_TOOL  ?= openroad
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+PNR_DIR     := build/pnr
+PNR_THREADS := 8
+PNR_NETLIST ?= $(SYNTH_NETLIST)
+PNR_SDC     ?= $(filter-out $(FUNC_SDC_CASE),$(FUNC_SDC))
+PNR_COMMON  := flow/setup.tcl flow/settings/design.tcl $(PNR_SDC) $(PNR_HOOKS)
+
+EQUIV_NETLIST   := $(PNR_DIR)/$(DESIGN_TOP).place.v
+FLOW_PLACED_DEF := $(PNR_DIR)/$(DESIGN_TOP).place.def
+FLOW_DEF        := $(PNR_DIR)/$(DESIGN_TOP).final.def
+FLOW_PICTURE    := $(PNR_DIR)/$(DESIGN_TOP).place.png
+
+PNR_ENV = DESIGN_TOP=$(DESIGN_TOP) PLATFORM_DIR=$(PLATFORM_DIR) \
+          RESULTS_DIR=$(PNR_DIR) PNR_THREADS=$(PNR_THREADS) \
+          SDC_FILES="$(PNR_SDC)" PNR_HOOKS="$(PNR_HOOKS)"
+
+# $(call pnr_stage,SCRIPT,INPUT,LOG[,VARIABLES])
+define pnr_stage
+	mkdir -p $(PNR_DIR)/logs
+	$(PNR_ENV) STAGE_INPUT=$(2) $(4) $(OPENROAD_EXE) -exit flow/$(1).tcl \
+	  2>&1 | tee $(PNR_DIR)/logs/$(3).log > /dev/null \
+	  || { tail -n 20 $(PNR_DIR)/logs/$(3).log; exit 1; }
+endef
+
+.PHONY: ci floorplan power scan_swap global_place scan_stitch place clock route eco \
+        picture check-layout check-layout-cases pnr-clean
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+ci: place
+	$(MAKE) check-layout-cases
+
+floorplan:    $(PNR_DIR)/1_floorplan.odb
+power:        $(PNR_DIR)/2_power.odb
+scan_swap:    $(PNR_DIR)/3_scan_swap.odb
+global_place: $(PNR_DIR)/4_global_place.odb
+scan_stitch:  $(PNR_DIR)/5_scan_stitch.odb
+place:        $(PNR_DIR)/6_detail_place.odb
+clock:        $(PNR_DIR)/7_clock.odb
+route:        $(PNR_DIR)/8_route.odb
+eco:          $(PNR_DIR)/9_eco.odb
+picture:      $(FLOW_PICTURE)
+
+$(PNR_DIR)/1_floorplan.odb: $(PNR_NETLIST) $(PNR_COMMON) flow/floorplan.tcl \
+                            flow/settings/floorplan.tcl flow/settings/scan.tcl
+	$(call pnr_stage,floorplan,$(PNR_NETLIST),1_floorplan)
+
+$(PNR_DIR)/2_power.odb: $(PNR_DIR)/1_floorplan.odb $(PNR_COMMON) flow/power.tcl \
+                        flow/settings/power.tcl
+	$(call pnr_stage,power,$<,2_power)
+
+$(PNR_DIR)/3_scan_swap.odb: $(PNR_DIR)/2_power.odb $(PNR_COMMON) flow/scan_swap.tcl \
+                            flow/settings/scan.tcl
+	$(call pnr_stage,scan_swap,$<,3_scan_swap)
+
+$(PNR_DIR)/4_global_place.odb: $(PNR_DIR)/3_scan_swap.odb $(PNR_COMMON) flow/place.tcl \
+                               flow/settings/place.tcl
+	$(call pnr_stage,place,$<,4_global_place,PLACE_STEP=global)
+
+$(PNR_DIR)/5_scan_stitch.odb: $(PNR_DIR)/4_global_place.odb $(PNR_COMMON) \
+                              flow/scan_stitch.tcl flow/settings/scan.tcl
+	$(call pnr_stage,scan_stitch,$<,5_scan_stitch)
+
+$(PNR_DIR)/6_detail_place.odb: $(PNR_DIR)/5_scan_stitch.odb $(PNR_COMMON) flow/place.tcl \
+                               flow/settings/place.tcl flow/settings/power.tcl
+	$(call pnr_stage,place,$<,6_detail_place,PLACE_STEP=detail)
+
+$(FLOW_PLACED_DEF) $(EQUIV_NETLIST): $(PNR_DIR)/6_detail_place.odb ;
+
+$(PNR_DIR)/7_clock.odb: $(PNR_DIR)/6_detail_place.odb $(PNR_COMMON) flow/clock.tcl \
+                        flow/settings/clock.tcl
+	$(call pnr_stage,clock,$<,7_clock)
+
+$(PNR_DIR)/8_route.odb: $(PNR_DIR)/7_clock.odb $(PNR_COMMON) flow/route.tcl \
+                        flow/settings/route.tcl
+	$(call pnr_stage,route,$<,8_route)
+
+$(FLOW_DEF): $(PNR_DIR)/8_route.odb ;
+
+$(PNR_DIR)/9_eco.odb: $(PNR_DIR)/8_route.odb $(PNR_COMMON) flow/eco.tcl \
+                      flow/settings/route.tcl $(wildcard eco/*.tcl)
+	$(call pnr_stage,eco,$<,9_eco)
+
+$(FLOW_PICTURE): $(FLOW_PLACED_DEF) flow/picture.tcl
+	mkdir -p $(PNR_DIR)/logs
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$< PICTURE=$@ \
+	  $(LAYOUT_TOOL) -no_init -exit flow/picture.tcl > $(PNR_DIR)/logs/picture.log 2>&1 \
+	  || { tail -n 20 $(PNR_DIR)/logs/picture.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Layout check
+# ----------------------------------------------------------------------------
+# The check reads the layout as it stands and never rebuilds it.
+check-layout:
+	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(FLOW_PLACED_DEF) DESIGN_TOP=$(DESIGN_TOP) \
+	  $(LAYOUT_TOOL) -no_init -exit flow/check_layout.tcl
+
+# Each case damages a copy of the placed layout, and the check must fail on it.
+CHECK_CASES := $(basename $(notdir $(wildcard tests/cases/layout_*.tcl)))
+
+check-layout-cases: check-layout
+	mkdir -p $(PNR_DIR)/cases
+	for case in $(CHECK_CASES); do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(FLOW_PLACED_DEF) BAD_DEF=$(PNR_DIR)/cases/$$case.def \
+	    $(LAYOUT_TOOL) -no_init -exit tests/cases/$$case.tcl > $(PNR_DIR)/cases/$$case.make.log 2>&1 \
+	    || { echo "$$case: could not make the bad layout"; exit 1; }; \
+	  if PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(PNR_DIR)/cases/$$case.def DESIGN_TOP=$(DESIGN_TOP) \
+	       $(LAYOUT_TOOL) -no_init -exit flow/check_layout.tcl > $(PNR_DIR)/cases/$$case.log 2>&1; then \
+	    echo "$$case: the check passed a bad layout"; exit 1; \
+	  fi; \
+	  echo "$$case: failed as it must"; grep "CHECK FAIL" $(PNR_DIR)/cases/$$case.log | head -n 3; \
+	done
+
+pnr-clean:
+	rm -rf $(PNR_DIR)

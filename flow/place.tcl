@@ -1,0 +1,120 @@
+# ----------------------------------------------------------------------------
+# place.tcl : timing-driven global placement and legalization
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/settings/place.tcl
+source $flow_dir/settings/power.tcl
+
+set step $::env(PLACE_STEP)
+
+# Open scan inputs are allowed only until the chains are stitched.
+proc check_timing_setup {name allowed} {
+  global report_dir
+  set report [file join $report_dir $name.check_setup.rpt]
+  check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks > $report
+  set channel [open $report]
+  set faults {}
+  while {[gets $channel line] >= 0} {
+    if {![string match "  *" $line]} {
+      continue
+    }
+    if {$allowed eq "" || ![string match $allowed [string trim $line]]} {
+      lappend faults [string trim $line]
+    }
+  }
+  close $channel
+  if {[llength $faults]} {
+    puts [exec grep Warning $report]
+    puts "  [join [lrange $faults 0 19] "\n  "]"
+    fail "timing setup: [llength $faults] unconstrained or unclocked pins"
+  }
+}
+
+proc report_placement_timing {name} {
+  global report_dir report_clock report_path_count
+  set prefix [file join $report_dir $name]
+  report_worst_slack -max > $prefix.wns.rpt
+  report_tns > $prefix.tns.rpt
+  report_checks -path_delay max -path_group $report_clock -group_path_count $report_path_count \
+    -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 > $prefix.$report_clock.paths.rpt
+  report_checks -path_delay max -group_path_count $report_path_count -endpoint_path_count 1 \
+    -digits 1 > $prefix.paths.rpt
+  report_checks -path_delay max -path_group $report_clock -group_path_count 100000 \
+    -endpoint_path_count 1 -format end > $prefix.$report_clock.ends.rpt
+
+  # WNS and TNS of one clock, summed from its endpoint report
+  set worst 0.0
+  set total 0.0
+  set count 0
+  set channel [open $prefix.$report_clock.ends.rpt]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {(-?[\d.]+)\s+\(VIOLATED\)\s*$} $line -> slack]} {
+      set worst [expr {min($worst, $slack)}]
+      set total [expr {$total + $slack}]
+      incr count
+    }
+  }
+  close $channel
+  puts [format "%s %s: WNS %.1f ps, TNS %.1f ps, %d failing endpoints" \
+    $name $report_clock $worst $total $count]
+  puts [exec cat $prefix.wns.rpt $prefix.tns.rpt]
+}
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+if {$step eq "global"} {
+  check_timing_setup 4_global_place */SI
+
+  run_hook hook_before_global_place
+  global_placement -timing_driven -routability_driven \
+    -density $place_density -random_seed $place_seed
+  run_hook hook_after_global_place
+
+  estimate_parasitics -placement
+  report_placement_timing 4_global_place
+  save_stage 4_global_place
+}
+
+# ----------------------------------------------------------------------------
+# Repair and detailed placement
+# ----------------------------------------------------------------------------
+if {$step eq "detail"} {
+  check_timing_setup 6_detail_place {}
+
+  estimate_parasitics -placement
+  repair_design
+  run_hook hook_before_detail_place
+  detailed_placement
+  improve_placement
+  if {[catch {check_placement -verbose -report_file_name [file join $report_dir 6_detail_place.placement.rpt]} message]} {
+    fail "placement is not legal: $message"
+  }
+
+  # Every placed cell must reach both rails of the grid.
+  global_connect
+  check_supply_pins
+  foreach net [list $power_net $ground_net] {
+    set grid_log ""
+    if {[catch {with_output_to_variable grid_log {check_power_grid -net $net}} message]} {
+      puts $grid_log
+      fail "grid of $net: $message"
+    }
+    if {[regexp -line {Unconnected instance.*} $grid_log line]} {
+      fail "grid of $net: $line"
+    }
+  }
+
+  estimate_parasitics -placement
+  report_placement_timing 6_detail_place
+  report_design_area
+
+  save_stage 6_detail_place
+  write_def     [file join $results_dir $::env(DESIGN_TOP).place.def]
+  write_verilog [file join $results_dir $::env(DESIGN_TOP).place.v]
+
+  # Congestion estimate only: the guides are not saved with the stage.
+  global_route -allow_congestion -verbose \
+    -congestion_report_file [file join $report_dir 6_detail_place.congestion.rpt]
+}

@@ -1,0 +1,65 @@
+# ----------------------------------------------------------------------------
+# power.tcl : M8/M9 grid, rail stacks and macro connections
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/settings/power.tcl
+
+set m8_spacing [expr {$m8_pitch / 2.0 - $m8_width}]
+set m9_spacing [expr {$m9_pitch / 2.0 - $m9_width}]
+set top_layer  [lindex $supply_layers end]
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+add_global_connection -net $power_net  -inst_pattern {.*} -pin_pattern "^${power_net}$" -power
+add_global_connection -net $ground_net -inst_pattern {.*} -pin_pattern "^${ground_net}$" -ground
+global_connect
+
+# ----------------------------------------------------------------------------
+# Strap mesh
+# ----------------------------------------------------------------------------
+# The M8 straps run only over the macro band. Over the rows they would cut
+# the stack of every rail of the other net beneath them. The mesh is built
+# first and on its own, because pdngen takes a grid's lowest strap layer
+# as the rails' only way up and would report every rail away from M8 open.
+set_voltage_domain -name CORE -power $power_net -ground $ground_net
+define_pdn_grid -name mesh -voltage_domains CORE -pins $top_layer
+add_pdn_stripe -grid mesh -layer M8 -width $m8_width -spacing $m8_spacing \
+  -pitch $m8_pitch -offset $m8_offset -number_of_straps $m8_pairs
+add_pdn_stripe -grid mesh -layer M9 -width $m9_width -spacing $m9_spacing \
+  -pitch $m9_pitch -offset $m9_offset
+add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch $cut_pitch_top
+pdngen -failed_via_report [file join $report_dir power_mesh_failed_vias.rpt]
+
+# ----------------------------------------------------------------------------
+# Rails and macro stacks
+# ----------------------------------------------------------------------------
+# The same M9 straps are drawn again on the mesh's own, so that the rail
+# and macro stacks have a strap to land on. Each stack is two cuts wide to
+# leave M3 to M7 open under the straps.
+pdngen -reset
+set_voltage_domain -name CORE -power $power_net -ground $ground_net
+define_pdn_grid -name rails -voltage_domains CORE -pins $top_layer
+add_pdn_stripe -grid rails -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid rails -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid rails -layer M9 -width $m9_width -spacing $m9_spacing \
+  -pitch $m9_pitch -offset $m9_offset
+add_pdn_connect -grid rails -layers {M1 M2}
+add_pdn_connect -grid rails -layers {M2 M9} -cut_pitch $cut_pitch_stack -max_columns $stack_columns
+
+define_pdn_grid -name macros -macro -cells $macro_master -grid_over_boundary
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch $cut_pitch_stack -max_columns $stack_columns
+pdngen -failed_via_report [file join $report_dir power_rails_failed_vias.rpt]
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+check_supply_pins
+foreach net [list $power_net $ground_net] {
+  if {[catch {check_power_grid -net $net -error_file [file join $report_dir power_$net.rpt]} message]} {
+    fail "grid of $net: $message"
+  }
+}
+
+save_stage 2_power

@@ -1,0 +1,46 @@
+# ----------------------------------------------------------------------------
+# route.tcl : global and detailed routing, fill
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/settings/route.tcl
+source $flow_dir/settings/place.tcl
+
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file [file join $report_dir 8_route.congestion.rpt]
+
+estimate_parasitics -global_routing
+repair_timing -setup
+repair_timing -hold
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+detailed_route \
+  -output_drc [file join $report_dir 8_route.drc.rpt] \
+  -droute_end_iter $route_iterations
+
+filler_placement $fill_cells
+global_connect
+if {[catch {check_placement -verbose} message]} {
+  fail "placement after routing is not legal: $message"
+}
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_worst_slack -max > [file join $report_dir 8_route.wns.rpt]
+report_worst_slack -min > [file join $report_dir 8_route.hold.rpt]
+report_checks -path_delay max -group_path_count 10 > [file join $report_dir 8_route.paths.rpt]
+
+save_stage 8_route
+write_def [file join $results_dir $::env(DESIGN_TOP).final.def]
+write_verilog [file join $results_dir $::env(DESIGN_TOP).final.v]

@@ -1,0 +1,24 @@
+# ----------------------------------------------------------------------------
+# power.tcl : supply nets, straps and via pitches
+# ----------------------------------------------------------------------------
+
+set power_net          VDD
+set ground_net         VSS
+set rail_width         0.018
+set rail_pitch         0.54
+
+# M8 horizontal straps, two pairs across the macro band
+set m8_width           1.6
+set m8_pitch           16.2
+set m8_offset          2.7
+set m8_pairs           2
+
+# M9 vertical straps; a pair every 7.2 um crosses every macro with both nets
+set m9_width           1.0
+set m9_pitch           7.2
+set m9_offset          1.0
+
+# Cut pitches that keep the stacked vias legal
+set cut_pitch_stack    {0.114 0.114}
+set cut_pitch_top      0.114
+set stack_columns      2
