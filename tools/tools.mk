@@ -1,0 +1,100 @@
+# ----------------------------------------------------------------------------
+# tools.mk : tool commands, options and their make targets
+# ----------------------------------------------------------------------------
+
+FLOW_HOME     ?= /opt/orfs/flow
+
+# ----------------------------------------------------------------------------
+# Tools
+# ----------------------------------------------------------------------------
+
+SYNTH_EXE     ?= gatesyn
+EQUIV_EXE     ?= eqcheck
+OPENROAD_EXE  ?= /usr/local/bin/laypnr
+SIM_EXE       ?= poppy
+
+# ----------------------------------------------------------------------------
+# Design and constraints
+# ----------------------------------------------------------------------------
+
+DESIGN_TOP    ?= panay_xc
+NUM_CLIENTS   ?= 60
+RTL_FILES     ?= rtl/panay_pkg.sv $(filter-out rtl/panay_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+FUNC_SDC      ?= constraints/func/clocks.sdc \
+                 constraints/func/test.sdc \
+                 constraints/func/scan.sdc \
+                 constraints/func/ports.sdc \
+                 constraints/func/receive.sdc \
+                 constraints/func/transmit.sdc \
+                 constraints/func/ring.sdc \
+                 constraints/func/asynchronous.sdc
+FUNC_SDC_CASE ?= constraints/func/test.sdc
+SHIFT_SDC     ?= constraints/shift/clocks.sdc \
+                 constraints/shift/ports.sdc
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+SYNTH_DIR     ?= build/syn
+SYNTH_NETLIST ?= $(SYNTH_DIR)/$(DESIGN_TOP).synth.v
+SYNTH_STAGES  ?= $(SYNTH_DIR)/stages
+SYNTH_THREADS ?= 8
+
+LIB_DIR       ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_VTS     ?= LVT RVT SLVT
+SYNTH_LIBS    ?= $(foreach vt,$(SYNTH_VTS), \
+                   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+                   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
+                 $(LIB_DIR)/fakeregfile_128x64.lib
+
+DONT_USE_CELLS_SYNTH ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
+                        DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL* DLL*
+
+SYNTH_ENV = DESIGN_TOP='$(DESIGN_TOP)' NUM_CLIENTS='$(NUM_CLIENTS)' \
+            RTL_FILES='$(RTL_FILES)' FUNC_SDC='$(FUNC_SDC)' \
+            SYNTH_DIR='$(SYNTH_DIR)' SYNTH_THREADS='$(SYNTH_THREADS)' \
+            DONT_USE_CELLS_SYNTH='$(DONT_USE_CELLS_SYNTH)' SYNTH_LIBS='$(strip $(SYNTH_LIBS))'
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
+	rm -rf $(SYNTH_STAGES)
+	mkdir -p $(SYNTH_DIR)
+	@echo "synthesis of $(DESIGN_TOP), NUM_CLIENTS=$(NUM_CLIENTS), log in $(SYNTH_DIR)/synth.log"
+	@$(SYNTH_ENV) $(SYNTH_EXE) --run-record $(SYNTH_DIR)/synth.run.json \
+	    tools/synth.tcl > $(SYNTH_DIR)/synth.out 2> $(SYNTH_DIR)/synth.log \
+	    || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+EQUIV_NETLIST ?= build/pnr/$(DESIGN_TOP).place.v
+EQUIV_DIR     ?= $(SYNTH_DIR)/equiv
+EQUIV_WALL_S  ?= 3600
+EQUIV_THREADS ?= 8
+
+EQUIV_ENV = DESIGN_TOP='$(DESIGN_TOP)' NUM_CLIENTS='$(NUM_CLIENTS)' \
+            RTL_FILES='$(RTL_FILES)' SYNTH_STAGES='$(SYNTH_STAGES)' \
+            EQUIV_DIR='$(EQUIV_DIR)' EQUIV_WALL_S='$(EQUIV_WALL_S)' \
+            EQUIV_THREADS='$(EQUIV_THREADS)' SYNTH_LIBS='$(strip $(SYNTH_LIBS))' \
+            SYNTH_EXE='$(SYNTH_EXE)' EQUIV_EXE='$(EQUIV_EXE)'
+
+# The flow's last netlist against the RTL
+.PHONY: equiv
+equiv: $(SYNTH_NETLIST)
+	@echo "equivalence of $(EQUIV_NETLIST) with the RTL, in $(EQUIV_DIR)"
+	@$(EQUIV_ENV) bash tools/equiv.sh $(EQUIV_NETLIST)
+
+# The synthesized netlist against the RTL, to try the job before a layout
+.PHONY: equiv-synth
+equiv-synth: $(SYNTH_NETLIST)
+	@echo "equivalence of $(SYNTH_NETLIST) with the RTL, in $(EQUIV_DIR)-synth"
+	@$(EQUIV_ENV) EQUIV_DIR='$(EQUIV_DIR)-synth' bash tools/equiv.sh $(SYNTH_NETLIST)
