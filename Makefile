@@ -19,7 +19,7 @@ LAYOUT_TOOL  ?= openroad
 PNR_DIR     := build/pnr
 PNR_THREADS := 8
 PNR_NETLIST ?= $(SYNTH_NETLIST)
-PNR_SDC     ?= $(filter-out $(FUNC_SDC_CASE),$(FUNC_SDC))
+PNR_SDC     ?= $(FUNC_SDC)
 PNR_COMMON  := flow/setup.tcl flow/settings/design.tcl $(PNR_SDC) $(PNR_HOOKS)
 
 EQUIV_NETLIST   := $(PNR_DIR)/$(DESIGN_TOP).place.v
@@ -39,14 +39,50 @@ define pnr_stage
 	  || { tail -n 20 $(PNR_DIR)/logs/$(3).log; exit 1; }
 endef
 
-.PHONY: ci floorplan power scan_swap global_place scan_stitch place clock route eco \
+.PHONY: ci ci-function ci-layout ci-equiv ci-early floorplan power scan_swap global_place scan_stitch place clock route eco \
         picture check-layout check-layout-cases pnr-clean
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: place
-	$(MAKE) check-layout-cases
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# Each step runs even when an earlier one failed, so one CI run shows every
+# miss; the last line counts them.
+SIGNOFF_EXE    ?= signoff
+SIGNOFF_CONFIG := signoff/$(DESIGN_TOP).toml
+CI_DIR         := build/ci
+CI_STEPS       := ci-function ci-layout ci-equiv ci-early
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "=== $$step passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "=== $$step FAILED"; \
+	  fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Bench and mutants on the RTL
+ci-function:
+	$(SIGNOFF_EXE) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_DIR)/function
+
+# Flow through detailed placement, then the floorplan and scan check and its bad inputs
+ci-layout: place
+	$(MAKE) --no-print-directory check-layout-cases
+
+# The flow's last netlist against the RTL
+ci-equiv: place
+	$(MAKE) --no-print-directory equiv EQUIV_DIR=$(CI_DIR)/equiv
+
+# Constraints and taps on the placed layout
+ci-early: place
+	$(SIGNOFF_EXE) run $(SIGNOFF_CONFIG) --early $(FLOW_PLACED_DEF) --out $(CI_DIR)/early
 
 floorplan:    $(PNR_DIR)/1_floorplan.odb
 power:        $(PNR_DIR)/2_power.odb

@@ -8,6 +8,33 @@ source $flow_dir/settings/power.tcl
 
 set step $::env(PLACE_STEP)
 
+# check_setup also lists the first stages of the reset synchronizers, whose
+# only bound is a set_max_delay from an unclocked port, and the forwarded-clock
+# outputs, which carry a generated clock rather than data. Both are timed, so
+# each is kept out of the fault list only where a timed path or clock shows it.
+proc bounded_by_exception {name} {
+  set pins [get_pins -quiet $name]
+  if {[llength $pins] == 0} {
+    return 0
+  }
+  set paths [find_timing_paths -to $pins -path_delay max]
+  return [expr {[llength $paths] > 0}]
+}
+
+proc forwarded_clock_port {name} {
+  if {[llength [get_ports -quiet $name]] == 0} {
+    return 0
+  }
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      if {[get_full_name $source] eq $name} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # Open scan inputs are allowed only until the chains are stitched.
 proc check_timing_setup {name allowed} {
   global report_dir
@@ -19,9 +46,14 @@ proc check_timing_setup {name allowed} {
     if {![string match "  *" $line]} {
       continue
     }
-    if {$allowed eq "" || ![string match $allowed [string trim $line]]} {
-      lappend faults [string trim $line]
+    set name [string trim $line]
+    if {$allowed ne "" && [string match $allowed $name]} {
+      continue
     }
+    if {[bounded_by_exception $name] || [forwarded_clock_port $name]} {
+      continue
+    }
+    lappend faults $name
   }
   close $channel
   if {[llength $faults]} {
