@@ -5,7 +5,7 @@
 module egress_scheduler
   import panay_pkg::*;
 #(
-  parameter int NUM_CLIENTS = 60
+  parameter int NUM_CLIENTS = 32
 ) (
   input  logic                              clk,
   input  logic                              rst_n,

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module map_derive #(
-  parameter int NUM_CLIENTS = 60
+  parameter int NUM_CLIENTS = 32
 ) (
   input  logic                              clk,
   input  logic                              rst_n,

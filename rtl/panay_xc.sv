@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module panay_xc #(
-  parameter int NUM_CLIENTS = 60
+  parameter int NUM_CLIENTS = 32
 ) (
   // Core
   input  logic         core_clk,
