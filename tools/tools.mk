@@ -18,7 +18,7 @@ SIM_EXE       ?= poppy
 # ----------------------------------------------------------------------------
 
 DESIGN_TOP    ?= panay_xc
-NUM_CLIENTS   ?= 60
+NUM_CLIENTS   ?= 32
 RTL_FILES     ?= rtl/panay_pkg.sv $(filter-out rtl/panay_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 FUNC_SDC      ?= constraints/func/clocks.sdc \
