@@ -140,6 +140,7 @@ $(FLOW_PICTURE): $(FLOW_PLACED_DEF) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$< PICTURE=$@ \
 	  $(LAYOUT_TOOL) -no_init -exit flow/picture.tcl > $(PNR_DIR)/logs/picture.log 2>&1 \
 	  || { tail -n 20 $(PNR_DIR)/logs/picture.log; exit 1; }
+	convert $@ -colors 32 PNG8:$(basename $@).small.png
 
 # ----------------------------------------------------------------------------
 # Layout check

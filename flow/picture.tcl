@@ -10,10 +10,10 @@ foreach vt {L R SL} {
 read_lef $platform_dir/lef/fakeregfile_128x64.lef
 read_def $::env(LAYOUT_DEF)
 
-# Supply wiring and the rails hide the cells at this size, so they are
+# Supply straps hide the cells at this size, so they are
 # left out of the picture.
 set options {}
-foreach control {Nets/Power Nets/Ground Layers/M1 Layers/M2 Layers/M8 Layers/M9 Layers/V8} {
+foreach control {Nets/Power Nets/Ground Layers/M8 Layers/M9 Layers/V8} {
   lappend options -display_option [list $control false]
 }
-save_image -width 800 {*}$options $::env(PICTURE)
+save_image -width 1200 {*}$options $::env(PICTURE)

@@ -1,0 +1,44 @@
+.. ----------------------------------------------------------------------------
+.. runs.rst : table of the decisive runs
+.. ----------------------------------------------------------------------------
+
+Runs
+====
+
+Every run that decided something is listed below, failed ones too. Timing
+figures are setup slack at the slow corner (SS, 0.63 V, 100 C) with 5% derates
+early and late and the specification's uncertainty, with ideal clocks before
+the clock tree. Hold is not judged before the clock tree is built. Overflow is
+the global-route estimate made during placement. No run has reached detailed
+routing, so there is no DRC count yet.
+
+The following table gives one row a run. Each row's record is the file of the
+same name in this folder.
+
+====  ========================  =======  ===============  ==============  ==========  ========  ====  =========  ===========
+Run   Stage reached             Clients  WNS core_clk ps  WNS all ps      TNS all ns  Hold      DRC   Overflow   Area um2
+====  ========================  =======  ===============  ==============  ==========  ========  ====  =========  ===========
+r01   synthesis                 60       -291 (estimate)  n/a             n/a         n/a       n/a   n/a        14,928
+r02   detailed placement        60       +16.5            -18.9           -8.7        n/a       n/a   0          not kept
+r03   detailed placement        60       -1.1             -42.0           -22.4       n/a       n/a   0          16,165
+r04   detailed placement        32       +24.6            -57.5           -31.2       n/a       n/a   0          14,836
+r05   detailed placement        32       +24.6            -57.5           -31.2       n/a       n/a   0          14,836
+====  ========================  =======  ===============  ==============  ==========  ========  ====  =========  ===========
+
+Cell counts by run (standard cells without taps, macros aside):
+
+====  ==================  ============  ======  =========
+Run   Synthesized cells   Placed cells  Taps    Registers
+====  ==================  ============  ======  =========
+r01   62,773              n/a           n/a     16,438
+r02   55,363              61,594        2,102   16,069
+r03   54,561              60,876        2,102   16,081
+r04   47,236              52,720        1,972   14,541
+r05   47,236              52,720        1,972   14,541
+====  ==================  ============  ======  =========
+
+Area is the standard-cell area that the placer reports, macros excluded.
+The worst paths outside core_clk in r03 to r05 are the transmit outputs
+against their forwarded clocks. With ideal clocks the forwarded clock's own
+path through its driver cell is not counted, so these figures are not
+meaningful before the clock tree (see r05).
