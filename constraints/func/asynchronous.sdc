@@ -38,10 +38,12 @@ foreach port {0 1 2} {
 # ----------------------------------------------------------------------------
 
 # Requests and acknowledges cross as toggles through synchronizers, and the
-# words beside them stay still until the toggle has been seen. One core period
-# bounds both directions, so every word is settled when it is sampled.
-set_max_delay 853.333 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
-set_max_delay 853.333 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# words beside them stay still until the toggle has been seen. The bank state
+# moves two core edges ahead of the acknowledge, so both directions are held
+# under one core period with margin (800 ps). That keeps the two in order at
+# the ring side and every word settled when it is sampled.
+set_max_delay 800 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
 # Unrelated clocks have no hold relation.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]

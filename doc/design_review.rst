@@ -1,0 +1,126 @@
+=======================
+Panay-XC design review
+=======================
+
+1 Plan review
+=============
+
+The plan was reviewed before design work, with only the requirements and the
+plan to hand. Each finding below is a case that failed on the plan as
+written, with the fix that the plan adopted and the run or report that shows
+it closed. Findings R9, R10 and R12 can only be closed on the
+layout, and are closed with the clock tree and routing.
+
+The findings are listed in the following table. Severity is serious (S) or
+minor (M), and sections refer to the Panay-XC specification.
+
+=====  ========================================  ===  ==========================================  ====================================
+ID     Failing case                              Sev  Fix                                         Covered by
+=====  ========================================  ===  ==========================================  ====================================
+R1     With the clocks frequency-locked,         S    The read side waits after a reset or a      bench run test=errors (rx0 phase
+       reading whenever the synchronized              slip until two entries are shown, then      swept over one word in 160 ps steps:
+       pointer shows an entry keeps the               reads one word per turn. Only 0, or 4 and   no slip, no realignment);
+       synchronized occupancy at 1, which was         more, at a turn is a slip, and the          test=workload (three phases, 4.0
+       counted as a slip every 2.56 ns.               start-up wait is none (section 6.8).        blocks per cycle)
+R2     A client with one ingress slot and four   S    map_derive checks that each client's        bench run test=maps (four egress
+       egress lanes reads other clients' slots        ingress and egress slots each lie on one    lanes before the ingress map
+       from lane 1 on, and its head drifts. A         port with equal counts. A failing client    follows: client held, no stored
+       move whose two swaps land at different         is held and is re-centred when its maps     block sent, released after the
+       boundaries passes through that state.          agree (section 5.3).                        second swap)
+R3     Fill taken modulo 160 reads a starved     S    Heads and write positions carry a fourth    bench run test=marks (rx_rst_n0 held
+       one-slot client as overflowed, which is        epoch bit, fill is signed, and an underrun  for ten calendars with clients
+       then re-centred behind its head and            means that the farthest needed block is     inside packets: no repeated block,
+       replays old blocks as data.                    not yet written (sections 4.4 and 4.5).     no overflow counted)
+R4     A later lane of a word reads a slot up    S    The marks and the readable test apply to    bench run test=marks (slots 0 and 19
+       to 19 positions ahead of the head, so a        the client's farthest block of the word     on lanes 0 and 1, rx0 phase stepped
+       block eight calendars old is sent with         (section 4.4).                              across one word, valid-low words,
+       good parity.                                                                               model comparison)
+R5     The block sent at one service is known    S    The writer stores an end-of-packet flag     bench run test=marks (five-slot
+       only after the next decision is formed,        per block. The decision reads the flag of   client served every word with
+       so a generated idle lands inside a new         the block before the head, with a context   valid-low words; the scoreboard
+       packet.                                        bit for a generated last block (sections    finds no idle inside a packet)
+                                                      3.4 and 4.4).
+R6     A reset of one side of the toggle         S    Replaced by the link state of section 5.5.  bench runs test=reset_min (ring,
+       handshake makes the other side see a new       Either reset clears both toggles, and a     core and both resets in each ring
+       request or acknowledge and repeat the          toggle is acted on only while both sides    cycle of a write's handshake,
+       last access.                                   are ready.                                  registers and banks checked) and
+                                                                                                  test=reset_alone
+R7     An ingress swap on a port that is down    S    An ingress swap on a port in reset or       bench runs test=ring (the swap of a
+       never completes, and writes to its bank        without a valid word for a calendar         down port lands; writes to the
+       are refused while marked accepted.             commits as soon as it is derived (section   pending bank are busy) and
+                                                      5.2). The node answers busy to writes into  test=errors (rx_clk2 stopped)
+                                                      a pending bank (section 5.6).
+R8     After a realignment the writer restarts   S    Every realignment re-centres every client   bench run test=errors (rx_rst_n1
+       at word 0 of a new epoch, and clients          of the port, which sends generated idles    after word 2 at minimum length; no
+       with later slots read rows written over        until its first new block is due (sections  port-1 client sends a block received
+       102 ns earlier.                                4.6 and 4.7).                               before the reset)
+R9     One divider delay after the core tree     S    The divider is clocked from an early tap    clock tree report at SS (latency to
+       puts tx sinks at 505 ps, over the 420 ps       of the core trunk, and tx sinks are         every tx sink and forwarded-clock
+       limit, and fails hold on every                 balanced to 0 to 40 ps after the core mean  cell) and hold reports at SS and FF,
+       holding-to-launch path.                        (section 6.1). Closed with the clock tree.  holding to launch registers (runs/)
+R10    An 80 ps tree skew uses up the receive    S    Each port's capture group, and its launch   sign-off transmit output items at SS
+       spread and the transmit window.                group with the forwarded-clock cell, hang   and FF, and the receive-spread
+                                                      on one local subtree of 50 ps and 40 ps     figure of each port on the routed
+                                                      (sections 6.1 and 6.5). Closed with the     database (runs/)
+                                                      clock tree and routing.
+R11    The macro read, slice select, parity and  S    The selected block is registered raw, and   placement timing report at SS, macro
+       its fan-out came to 842 ps of 853 ps           parity is checked on the lane-to-holding    clock pins to lane registers (runs/)
+       before skew.                                   path (section 6.6).
+R12    The drop analysis would load each macro   S    A run-time copy of the macro view, with     sign-off power and IR checks on the
+       with the view's 6.3 mW of clock-pin            the pins' internal power removed, makes     first routed database (runs/)
+       energy on top of the specified 1.5 mW.         1.5 mW the whole load (section 9.4).
+                                                      Closed with routing.
+R13    A rising-edge flop feeding a              M    Falling-edge flops come first in every      scan shift simulation through every
+       falling-edge one in a chain shifts two         receive chain (section 8).                  chain of the stitched netlist
+       places in one cycle.                                                                       (runs/); bench run test=shift
+R14    The receive margin was stated as 1.1 ns   M    The margins are derived with the insertion  sign-off receive setup and hold at
+       each way, while the short side is 733 ps       at both duty extremes (section 6.4).        SS and FF (late falling edge,
+       at the pins and about 0.37 ns after                                                        maximum delay extended for the early
+       insertion at two thirds.                                                                   one)
+R15    tx_clk stops while the divider is in      M    The divider leaves reset two core cycles    four-state reset simulation; bench
+       reset, so the tx domain cannot reset and       before the rest of the core, so the launch  runs test=reset_alone and
+       txN_valid is unknown at power-up.              flops take one tx_clk edge inside the       test=reset_min (transmit valid low
+                                                      reset (section 7.2).                        at the end of every core reset)
+R16    The kit has no model of the one-read      M    The project's own macro model returns X on  every bench run (the model's
+       one-write view, and nothing defines a          a same-row read and write and fails an      assertion); no run provokes a
+       same-row read during a write.                  assertion. The readable rule prevents the   collision on purpose
+                                                      collision (section 3.3).
+R17    The cell estimate left out about 16,000   M    The buffering is budgeted, the macro clock  placed_cells at the first placement
+       buffering and hold cells.                      pins hang on the register tree, and         with scan and trees (runs/)
+                                                      NUM_CLIENTS is set from the first placed
+                                                      count (section 9.2).
+R18    The pointer update as listed (lookup,     M    The candidates are prepared two stages      placement timing report at SS, loop
+       add, wrap compare, write-back) takes           ahead, and the loop only selects among      registers to context registers
+       about 906 ps.                                  them (section 6.7).                         (runs/)
+=====  ========================================  ===  ==========================================  ====================================
+
+2 Second review
+===============
+
+A second review worked three more cases through the control plane and the
+underrun rules. They are listed in the following table, each with the rule
+that settles it and its test.
+
+=====  ========================================  ===  ==========================================  ====================================
+ID     Failing case                              Sev  Fix                                         Covered by
+=====  ========================================  ===  ==========================================  ====================================
+S1     A ring reset in the middle of an access   S    Each reset clears both toggles, and each    bench run test=reset_min (ring, core
+       left the core's acknowledge at 1 while         side drops its ready level a cycle before   and both resets in each ring cycle
+       the request toggle returned to 0, so the       it clears its toggle. A toggle is acted on  of a write's handshake, registers
+       core saw a new request, and the accesses       only while both sides are ready, and the    checked after each)
+       repeated around the loop.                      link opens only when both toggles are 0
+                                                      (section 5.5).
+S2     A client owning all four lanes of a word  S    If the farthest needed block is not         bench run test=marks (a three-lane
+       with only two of its blocks written met        written, every lane of the client sends a   client starved inside a packet: one
+       two conflicting underrun rules.                substitute, the head holds and each lane    word of three substitutes, three
+                                                      counts an underrun. The loop offers the     underruns)
+                                                      advances 0, lanes - 1, lanes and lanes + 1
+                                                      (sections 4.3 and 4.5).
+S3     The node's copy of a swap-pending bit     S    The core returns its pending bits and       bench runs test=ring (writes into
+       was cleared before the core's state            active banks as Gray-coded levels, updated  the pending bank busy until the swap
+       showed the swap, or stayed set after a         before the acknowledge. The node holds its  lands, a core reset while a swap is
+       reset.                                         copy until the acknowledge and then         pending) and test=reset_min
+                                                      follows the level, and answers busy after
+                                                      either reset until the link opens (section
+                                                      5.6).
+=====  ========================================  ===  ==========================================  ====================================

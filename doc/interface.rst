@@ -1,0 +1,394 @@
+====================
+Panay-XC interface
+====================
+
+1 Ports
+=======
+
+Panay-XC has 42 ports of 1,712 bits in all. They are listed by interface in
+the tables below, with N = 0, 1 or 2, and their timing at the pins is given in
+the budget column. The rules behind the budgets are derived in the Panay-XC
+specification, section 6.
+
+1.1 Receive ports
+-----------------
+
+Each receive port carries one word of four 66b blocks per cycle of its
+forwarded clock. Block j of a word is rxN_data[66j+65:66j]. A word with
+rxN_valid low carries no blocks and does not advance the calendar. rxN_cal
+marks the valid word that carries slots 0 to 3, and word k of a calendar
+carries slots 4k to 4k+3. The receive ports are listed in the following
+table.
+
+===============  ===  =====  ========  ==========  ==============================================
+Port             Dir  Width  Clock     Edge        Budget at the pins
+===============  ===  =====  ========  ==========  ==============================================
+rx_clkN          in   1                            390.625 MHz, duty 1/3 to 2/3,
+                                                   frequency-locked to core_clk, phase unknown
+rxN_data[263:0]  in   264    rx_clkN   falling     every bit changes within +/-120 ps of the
+                                       (capture)   rising edge of rx_clkN
+rxN_valid        in   1      rx_clkN   falling     as rxN_data
+rxN_cal          in   1      rx_clkN   falling     as rxN_data
+rx_rst_nN        in   1      none                  asynchronous, active low, at least 10.24 ns
+                                                   with rx_clkN running
+===============  ===  =====  ========  ==========  ==============================================
+
+A receive port cannot be stalled, and every valid word is taken. Words
+arriving while the port or the core is in reset are dropped, and so are the
+words before the first rxN_cal after a realignment.
+
+1.2 Transmit ports
+------------------
+
+Each transmit port sends one word per cycle of its forwarded clock, with the
+same word layout. txN_cal is high on word 0 of the calendar, and block j of
+word w carries egress slot 4w + j. A slot without an enabled client carries
+the generated idle. The transmit ports are listed in the following table.
+
+===============  ===  =====  ========  ==========  ==============================================
+Port             Dir  Width  Clock     Edge        Budget at the pins
+===============  ===  =====  ========  ==========  ==============================================
+tx_clkN          out  1      tx_clk                core_clk / 3, high for one core cycle in three
+txN_data[263:0]  out  264    tx_clkN   rising      within +/-80 ps of the rising edge of tx_clkN
+                                       (launch)
+txN_valid        out  1      tx_clkN   rising      as txN_data
+txN_cal          out  1      tx_clkN   rising      as txN_data
+===============  ===  =====  ========  ==========  ==============================================
+
+txN_valid follows CONTROL.tx_enable[N] from the next rising edge of tx_clk,
+whatever the word of the calendar. tx_clkN stops low while the core is in
+reset and restarts one core cycle before the core leaves reset. txN_valid and
+txN_cal are 0 at the end of the reset, and txN_data is defined from the first
+word launched after it.
+
+1.3 Register ring ports
+-----------------------
+
+The ring enters on the west edge and leaves on the east edge. The ring ports
+are listed in the following table. Input and output delays count from the
+mean arrival of ring_clk at the ring registers.
+
+=================  ===  =====  ========  =============================================
+Port               Dir  Width  Clock     Budget
+=================  ===  =====  ========  =============================================
+ring_clk           in   1                200 MHz, asynchronous to every other clock
+ring_rst_n         in   1      none      asynchronous, active low, at least 10 ns with
+                                         ring_clk running
+ring_in_valid      in   1      ring_clk  input delay 0 to 2.2 ns
+ring_in_sop        in   1      ring_clk  input delay 0 to 2.2 ns
+ring_in_data       in   32     ring_clk  input delay 0 to 2.2 ns
+ring_out_valid     out  1      ring_clk  output delay 0 to 2.0 ns
+ring_out_sop       out  1      ring_clk  output delay 0 to 2.0 ns
+ring_out_data      out  32     ring_clk  output delay 0 to 2.0 ns
+=================  ===  =====  ========  =============================================
+
+1.4 Core and test ports
+-----------------------
+
+The core and test ports are on the south edge and are listed in the following
+table.
+
+=============  ===  =====  =========  ==============================================================
+Port           Dir  Width  Clock      Budget
+=============  ===  =====  =========  ==============================================================
+core_clk       in   1                 1.171875 GHz from the chip PLL
+core_rst_n     in   1      none       asynchronous, active low, at least 1.71 ns with core_clk
+                                      running; resets the core and the transmit ports
+scan_clk       in   1                 100 MHz in shift, unused in func
+test_mode      in   1      none       0 in func, 1 in shift, static in each mode
+scan_en        in   1      none       0 in func, 1 in shift, static in each mode
+scan_in        in   16     scan_clk   in shift, input delay 1.0 to 4.0 ns
+scan_out       out  16     scan_clk   in shift, output delay 3.5 to 4.0 ns; 0 in the RTL
+=============  ===  =====  =========  ==============================================================
+
+Every input is taken as driven by a BUFx4 cell (LVT) and every output as
+loaded with 4 fF. In shift the receive, transmit and ring ports take the same
+delays against scan_clk as the scan ports.
+
+2 Pin placement
+===============
+
+2.1 North edge
+--------------
+
+The north edge carries the 1,602 port pins, 534 per port, on M5 and M7, in
+the section cluster's order. From west to east it holds port 0, port 1 and
+port 2, each spread evenly over its own third of the core width. The pins of
+port N run from west to east in the order of the following table, and pin i
+of the port (from 0) is on M5 when i is even and on M7 when i is odd.
+
+===========  ============================================================
+Pins         Ports, west to east
+===========  ============================================================
+0 to 263     rxN_data[0], txN_data[0], rxN_data[1], txN_data[1], ...,
+             rxN_data[131], txN_data[131]
+264 to 269   rxN_valid, rxN_cal, rx_clkN, tx_clkN, txN_valid, txN_cal
+270 to 533   rxN_data[132], txN_data[132], ..., rxN_data[263],
+             txN_data[263]
+===========  ============================================================
+
+The two forwarded clocks therefore stand at the middle of the port's span.
+
+2.2 West and east edges
+-----------------------
+
+The ring pins are centred at 55% of the core height, on the ring node's strip,
+0.432 um apart and alternately on M4 and M6, starting with M4 at the south.
+The order from south to north is given in the following table. The east pins
+of a bit stand at the same height as its west pins, so the ring runs straight
+through.
+
+=====  =============================================================================
+Edge   Ports, south to north
+=====  =============================================================================
+West   ring_in_data[0] to ring_in_data[15], ring_in_valid, ring_in_sop, ring_clk,
+       ring_rst_n, ring_in_data[16] to ring_in_data[31]
+East   ring_out_data[0] to ring_out_data[15], ring_out_valid, ring_out_sop,
+       ring_out_data[16] to ring_out_data[31]
+=====  =============================================================================
+
+2.3 South edge
+--------------
+
+core_clk stands at the middle of the south edge on M7, inside the macro row's
+central gap. The other 39 south pins are placed from it outward, 0.192 um
+apart, as in the following table. The k-th pin from core_clk on either side
+is on M7 when k is odd and on M5 when k is even.
+
+=====================  ======================================================================
+Side of core_clk       Ports, from core_clk outward
+=====================  ======================================================================
+West                   core_rst_n, rx_rst_n0, rx_rst_n1, rx_rst_n2, scan_clk, scan_en,
+                       test_mode, scan_in[0] to scan_in[15]
+East                   scan_out[0] to scan_out[15]
+=====================  ======================================================================
+
+3 Block format
+==============
+
+3.1 66b blocks
+--------------
+
+A 66b block has a 2-bit sync header in bits [65:64], 01 for a data block and
+10 for a control block. A control block has its block type in bits [63:56] and
+eight 7-bit characters in bits [55:0], character 0 in [55:49] and character 7
+in [6:0]. The blocks that the cross-connect generates or recognizes are given
+in the following table.
+
+===================  ====================================  ===============================
+Block                Value                                 Use
+===================  ====================================  ===============================
+Idle                 {2'b10, 8'h1E, 56'h0}                 stored idle; also the generated
+                                                           idle
+Error                {2'b10, 8'h1E, eight characters       sent in place of a missing or
+                     7'h1E}                                corrupted block inside a packet
+Start                control, type 8'h78                   start of a packet
+Terminate            control, type 8'h87, 8'h99, 8'hAA,    end of a packet
+                     8'hB4, 8'hCC, 8'hD2, 8'hE1, 8'hFF
+Ordered set          control, type 8'h4B
+===================  ====================================  ===============================
+
+3.2 Stored blocks and flags
+---------------------------
+
+A stored block is 67 bits, {parity, block[65:0]}, with parity = ^block[65:0],
+so the 67 bits have even parity. Two flags of every stored block are kept
+beside the scheduler, as the following table defines. Every other block
+counts as data for the flags.
+
+=============  ======================================================================
+Flag           Set for
+=============  ======================================================================
+Idle           a control block of type 8'h1E whose eight characters are all 7'h00
+End of packet  a control block of type 8'h1E (idle or other control characters),
+               8'h4B (ordered set) or a terminate type
+=============  ======================================================================
+
+A stored block read with bad parity is sent as the error block and counted in
+PARITY k of its lane.
+
+4 Register ring
+===============
+
+4.1 Packets
+-----------
+
+The register ring carries 32-bit words with valid and start-of-packet. A
+request packet is two words, a header with sop high and a data word with sop
+low. The node passes every word on exactly two ring_clk cycles after it
+enters, changing only the fields below. The header is laid out as in the
+following table.
+
+=======  ===================================================================
+Bits     Field
+=======  ===================================================================
+[31:24]  node address; this node answers to 8'h5A (parameter NODE_ADDRESS)
+[23]     1 for a write, 0 for a read
+[22:21]  status: 2'b00 request, 2'b01 accepted, 2'b10 busy
+[20:16]  0
+[15:0]   register address
+=======  ===================================================================
+
+The node changes only a header that carries its address and status 2'b00,
+and sets the status to accepted or busy. The data word carries the write data.
+For a read of a core register it passes unchanged, and the value is read
+later from RESULT. For an accepted read of a node-local register it is
+replaced by the register's value. The data word is the next valid word after
+the header. If that word is another header, an accepted core access is
+dropped, although its header was marked accepted.
+
+4.2 Accept and busy rules
+-------------------------
+
+A request for a core register is posted. The node marks it accepted and
+performs it in the core through the handshake of the Panay-XC specification,
+section 5.5. The node answers busy, and performs nothing, in the cases of the
+following table.
+
+======================================================  ==========================
+Case                                                    Answer
+======================================================  ==========================
+Core register, link to the core not open (after either  busy until the link opens
+reset, or while the core is in reset)
+Core register, a core access outstanding                busy
+Map write into the active bank of that map and port,    busy
+as the node sees it
+Map write into the other bank of that map and port      busy
+while its swap is pending, as the node sees it
+RESULT, a core access outstanding                       busy
+NODE_STATUS                                             always accepted
+======================================================  ==========================
+
+Otherwise a write to RESULT or NODE_STATUS is accepted and changes nothing.
+An accepted core access completes after its data word has passed, the request
+has crossed into the core, the register block has taken its four cycles and
+the acknowledge has crossed back. Its end shows as NODE_STATUS[0] falling.
+
+5 Registers
+===========
+
+5.1 Node-local registers
+------------------------
+
+The node-local registers are served in the ring domain and are listed in the
+following table. Both reset with ring_rst_n.
+
+=======  ===========  ======  =======  ==========================================================
+Address  Name         Access  Reset    Fields
+=======  ===========  ======  =======  ==========================================================
+0xFFFF   RESULT       RO      0        [31:0] data of the last completed core read
+0xFFFE   NODE_STATUS  RO      see      [0] core access outstanding;
+                              text     [1] link to the core not open;
+                                       [4:2] ingress swap pending, ports 0 to 2;
+                                       [7:5] connection swap pending, ports 0 to 2;
+                                       [10:8] active ingress bank, ports 0 to 2;
+                                       [13:11] active connection bank, ports 0 to 2;
+                                       [14] the last completed core write was refused by
+                                       the core;
+                                       [31:15] 0
+=======  ===========  ======  =======  ==========================================================
+
+The ring reset clears NODE_STATUS bits [0] and [14] and sets bit [1]. Bits
+[13:2] are the node's copies of the core's state, the pending bits as in the
+Panay-XC specification, section 5.6, and the active banks as synchronized from
+the core, and they follow the core from the first ring cycles after the
+reset.
+
+5.2 Core registers
+------------------
+
+The core registers use a 16-bit word address and 32-bit data. They are listed
+in the following table. All reset with core_rst_n. An undecoded address reads
+0 and ignores writes. Counters saturate at their maximum, and a write of any
+value clears them.
+
+==============================  ==========  =======  ===============  ================================================
+Address                         Name        Access   Reset            Fields
+==============================  ==========  =======  ===============  ================================================
+0x0000                          ID          RO       32'h5058_4301    [31:0] identification
+0x0001                          CONTROL     RW       0                [2:0] tx_enable of ports 0 to 2
+0x0002                          MARKS       RW       0x1808           [7:0] low mark (8), [15:8] high mark (24), in
+                                                                      slot positions
+0x0003                          SWAP        W1S, RO  0                [2:0] ingress swap request of ports 0 to 2, [6:4]
+                                                                      connection swap request of ports 0 to 2; a read
+                                                                      returns the pending bits
+0x0004                          BANKS       RO       0                [2:0] active ingress bank, [6:4] active
+                                                                      connection bank, ports 0 to 2
+0x0005                          STATUS      RO       0, then as the   [2:0] receive port aligned, [6:4] receive port
+                                                     ports            in reset, [8] some client held by the map check
+0x0008 + N                      SLIPS N     RO, WC   0                [15:0] FIFO slips of port N
+0x000C + N                      REALIGNS N  RO, WC   0                [15:0] realignments of port N
+0x0010 + k                      PARITY k    RO, WC   0                [15:0] parity errors of lane k
+0x0100 + c                      CLIENT c    RO, WC   0                [7:0] underruns, [15:8] overflows, [16] held by
+                                                                      the map check (a write leaves it)
+0x0400 + 0x100b + 0x20p + s     IMAP        RW       0                ingress map bank b, port p, slot s (0 to 19):
+                                                                      [6] enable, [5:0] client
+0x0800 + 0x100b + 0x20p + s     CMAP        RW       0                connection map, the same layout
+==============================  ==========  =======  ===============  ================================================
+
+A slip is counted in both SLIPS N and REALIGNS N. A client's underrun counter
+counts one for each of its lanes in a word that underruns. CLIENT c exists for
+c below NUM_CLIENTS and reads 0 above it. The marks must satisfy low < high
+and high below 140, the overflow limit. An enabled map entry whose client is
+NUM_CLIENTS or more counts as disabled.
+
+A map address decodes only with bits [9] and [7] at 0, a port of 0 to 2 and a
+slot of 0 to 19. Other addresses from 0x0400 to 0x0BFF read 0 and ignore
+writes, and the node checks banks only for decoded ports. A map write into the
+active bank of that port, or into its other bank while that port's swap of
+that map is pending, is refused and changes nothing. The node answers such a
+write busy, so the refusal is visible. The swap rules are given in the
+Panay-XC specification, section 5.2.
+
+6 Requests that meet
+====================
+
+The following table gives the outcome wherever two requests can meet on one
+address or resource, or states that their order is free.
+
+======================================  ===============================================================
+Requests                                Outcome
+======================================  ===============================================================
+Buffer read and write of the same row   Never occurs. A lane reads only blocks written at least four
+in one cycle                            cycles earlier, and a client is re-centred before its head
+                                        falls seven calendars behind, so the row being written (new or
+                                        replaced) is never read. The project's macro model returns X
+                                        and fails an assertion if it happens.
+Map write into a pending bank           Busy from the node, nothing written. The node keeps its pending
+                                        copy set from the forwarding of the swap request until the
+                                        request is acknowledged, so no such write is accepted.
+Map write into an active bank           Busy from the node, nothing written. While the node's view of
+                                        the active bank lags a swap, it also shows the swap pending,
+                                        so both banks of that map and port answer busy until the view
+                                        settles.
+Second request while an access is       Busy, nothing performed. The first access is not disturbed.
+outstanding
+Ingress and connection swaps of one     Both are pending at once. They are derived and committed one
+port requested together                 at a time, each at its own boundary, and their order is free.
+                                        A client whose maps disagree in between is held by the map
+                                        check and sends generated idles.
+Swaps of several ports in one write     The same: one at a time, each at its own port's boundary, in a
+                                        free order.
+Swap request while one is pending       Merged with the pending swap if it reaches the map state
+                                        before the commit cycle, so one swap takes place. In or after
+                                        the commit cycle it starts a second swap.
+Ring reset during an access             Words inside the node are dropped and RESULT returns to 0. The
+                                        access is performed once or not at all. The node answers busy
+                                        until the link opens again.
+Core reset during an access             Every core register resets, so the access leaves no effect.
+                                        The node closes the link, clears its outstanding access, keeps
+                                        RESULT, and answers busy until the link opens again.
+Both resets during an access            As the two rows above. The link opens after both resets have
+                                        ended.
+Map change during traffic               Clients whose ingress slots on the swapped port do not change
+                                        are not disturbed. A client whose ingress slot set changes is
+                                        re-centred and sends generated idles until its new blocks are
+                                        due. A client whose two maps disagree is held.
+Access to RESULT while an access is     Busy, and the data word passes unchanged.
+outstanding
+Counter event in the cycle of its       The clear wins over the old count and keeps the events of its
+clear                                   own cycle: a port or lane counter reads 1, a client's underrun
+                                        count the number of its lanes that underran.
+Register write during traffic           CONTROL acts from the next tx_clk edge and MARKS from the next
+                                        service of each client.
+======================================  ===============================================================

@@ -1,0 +1,983 @@
+========================
+Panay-XC specification
+========================
+
+1 Design
+========
+
+Panay-XC is the 66b-block cross-connect of a 300G metro access-ring switch
+chip. It is the chip's whole switch, built on ASAP7 with a core clock of
+1.171875 GHz. It serves three 100G ports, each an MTN section calendar of
+twenty 5G slots. Port 0 is the west ring port, port 1 the add/drop port and
+port 2 the east ring port. A client is a flow of one or more slots that
+enters on one port and leaves on one port.
+
+Every receive port delivers one word of four 66b blocks per cycle of its
+forwarded clock, together with valid and calendar-start. The word is captured
+beside the port's pins and crosses into the core clock through a four-entry
+asynchronous FIFO. The ingress writer takes one port word per core cycle, in
+turn, and writes it as one row into four copies of the block buffer, one copy
+per egress lane. The egress scheduler looks up each egress slot's client in
+the connection map and reads that client's next block from its lane's copy.
+Each client's fill is held between two marks by skipping stored idles and
+inserting generated idles. The transmit ports assemble words and launch them
+with a forwarded clock. Both maps are double-buffered, loaded over the
+register ring and swapped at a calendar boundary.
+
+The rates follow from the 100GBASE-R block rate, as the following table
+derives.
+
+=============================  ====================  ==================================
+Quantity                       Value                 Derivation
+=============================  ====================  ==================================
+Port block rate                1.5625 Gblock/s       103.125 Gb/s / 66
+Port word (4 blocks)           2.56 ns, 390.625 MHz  4 / 1.5625 Gblock/s
+Calendar (20 slots, 5 words)   12.8 ns               5 x 2.56 ns
+Slot                           1 block per 12.8 ns   5.156 Gb/s, one twentieth of the port
+Core clock                     1.171875 GHz          3/4 of the port block rate
+Core period                    853.33 ps             1 / 1.171875 GHz
+Transmit clock                 390.625 MHz           core / 3
+Blocks per core cycle          4 in, 4 out           3 x 1.5625 / 1.171875
+=============================  ====================  ==================================
+
+The block is implemented, timed and signed off as one flat level, panay_xc.
+The receive capture islands are placement regions inside it. The number of
+client contexts is the parameter NUM_CLIENTS, accepted from 32 to 64 and set
+to 32 from the first placement. It is the only parameter that moves the size
+much (section 9.2).
+
+The block signs off against the targets in the following table, at SS (0.63 V,
+100 C) for setup and at SS and FF for hold, with 5% on-chip variation.
+
+==========================================  ==============================================
+Target                                      Value
+==========================================  ==============================================
+core_clk                                    853.33 ps, uncertainty 25 ps setup, 10 ps hold
+tx_clk                                      2560 ps (core / 3), the same uncertainty
+Receive window at the pins                  data within +/-120 ps of the rising rx_clkN
+                                            edge
+Receive spread at the capture flops         80 ps (data arrival minus clock arrival, per
+                                            port)
+Transmit window at the pins                 data within +/-80 ps of the tx_clkN edge
+ring_clk ports                              2.2 ns input delay, 2.0 ns output delay
+Clock insertion, core and rx trees          350 ps at most
+Clock insertion, tx tree                    420 ps at most, from core_clk
+Clock skew, every tree                      80 ps
+SLVT cells                                  25% of cells at most
+Outline                                     2:1, long side north, 52% starting utilization
+Signal layers, supply layers                M1 to M7, M8 and M9
+Static IR drop                              2% of each rail, 1.5 mW per buffer macro
+Throughput                                  4.0 blocks per core cycle in each direction
+==========================================  ==============================================
+
+The throughput figures are printed by the workload run of the testbench as
+ingress_blocks_per_cycle and egress_blocks_per_cycle. They count the blocks of
+valid receive words and the stored blocks sent, over 100 whole calendars once
+the fill has settled.
+
+The other figures in this specification are either requirements or derived
+and estimated where they stand. Measured figures are kept in the run records
+under runs/.
+
+2 Units and pipeline
+====================
+
+2.1 Units
+---------
+
+The units are listed in the following table. The cell counts are the
+estimates at 60 clients that sized the trial outline.
+
+======================  ====================  ===============  ====================================================  ============
+Unit                    Module                Clock            Function                                              Cells (est.)
+======================  ====================  ===============  ====================================================  ============
+Receive capture x3      rx_capture            rx_clkN          falling-edge capture of 266 bits, reset synchronizer  1,200
+Receive FIFO x3         rx_fifo               rx_clkN, core    4 entries of 266 bits, Gray pointers, read rule       6,000
+Ingress writer          ingress_writer        core             port turn, calendar tracking, parity, flags           3,500
+Block buffer x4         block_buffer          core             five sram_2p_128x64 per copy, slice select            20 macros
+Egress scheduler        egress_scheduler      core             sequence, lane prefix, pointer loop, marks, flags     11,500
+Client contexts         client_context        core             head, packet state and counters of every client       8,000
+Egress lane x4          egress_lane           core             lane register, parity check, substitution             2,000
+Transmit port x3        tx_port               core, tx_clk     holding word, launch flops, forwarded clock           2,700
+Maps                    map_tables,           core             two banks of both maps, derived tables, check, swap   6,500
+                        map_derive
+Ring node               ring_node,            ring_clk, core   ring pass-through, posted access, link state          1,500
+                        ring_handshake_core
+Registers               csr_block             core             control, marks, status, counters                      3,000
+Infrastructure          clock_divider,        all              wrappers around kit cells                             300
+                        clock_mux,
+                        clock_gate,
+                        clock_forward,
+                        sync_2ff, reset_sync
+======================  ====================  ===============  ====================================================  ============
+
+2.2 Core sequence
+-----------------
+
+The core runs a fixed sequence of three cycles, counted from the end of the
+core reset. In core cycle t the ingress writer reads the FIFO of port t mod 3,
+and the egress scheduler looks up port t mod 3, word (t div 3) mod 5 of that
+port's egress calendar. Port 0 has both turns in the first cycle after the
+reset.
+
+2.3 Ingress pipeline
+--------------------
+
+The ingress path is pipelined as in the following table. Cycle T is the core
+cycle of the port's turn.
+
+============  ==========================================================================
+Cycle         Work
+============  ==========================================================================
+rx fall       capture flops take the word on the falling edge of rx_clkN
+rx rise       the FIFO entry takes it on the next rising edge, and the Gray write
+              pointer moves
+T             read rule at the turn, and the FIFO output register takes the entry
+T+1           calendar tracking and write decision, the write position advances,
+              and parity and flags are registered with the row address
+T+2           the row is written into all twenty macros, and the flags into their
+              flops
+T+3           the scheduler's fill limits use the new write position
+============  ==========================================================================
+
+2.4 Egress pipeline
+-------------------
+
+The egress path is pipelined as in the following table. Cycle L is the cycle
+in which the scheduler presents the port and word to the connection map.
+
+============  ===========  =============================================================
+Cycle         Stage        Work
+============  ===========  =============================================================
+L             lookup       the active connection map is read for the four lanes
+L+1           fetch        lane prefix and lane count, context read, derived tables
+L+2           wrap         write-back bypass, candidate ranks (prefix - 1 to prefix + 2)
+                           and their epochs, fill limits of the head's calendar
+L+3           test         slot list lookup, rows and block positions, readable and
+                           fill tests, idle and end-of-packet flags
+L+4           loop         skip, generated-idle and underrun decision, choice among the
+                           prepared candidates, write-back, read address registered
+L+5           address      the macros and the slice selects take the read address
+L+6           read         macro read, slice select, lane register
+L+7           check        parity check and substitution, and the port's holding
+                           register loads
+============  ===========  =============================================================
+
+The launch flops take the holding word at the next rising edge of tx_clk,
+which comes 3, 2 and 1 core cycles after the holding load for ports 0, 1 and
+2, a phase fixed by the reset (section 7.2). The latency from the lookup to
+the transmit pins is therefore fixed for each port.
+
+A client is served once in three core cycles, since all its egress slots are
+on one port. The head written back at the end of its loop stage is taken by
+the wrap stage of its next service, one cycle later, through a bypass, while
+that service's context read in the fetch stage still sees the old value.
+
+3 Buffer organization
+=====================
+
+3.1 Rows and copies
+-------------------
+
+The buffer has four copies, one per egress lane, and every copy holds the same
+data. Each copy is five 128x64 two-port macros (fakeregfile_128x64 behind the
+wrapper sram_2p_128x64), so the buffer has twenty macros. A stored block is 67
+bits, the 66b block and one parity bit, with even parity over the 67 bits.
+
+A valid word of port N, word w of its calendar, is written to row
+{epoch[2:0], 5N + w} of all twenty macros, where epoch counts the port's
+calendars modulo 8. Rows 15, 31 and so on are never written, so 120 of the 128
+rows hold data. The depth per port is derived as 8 calendars x 12.8 ns = 102.4
+ns.
+
+The row is bit-sliced. Macro m of a copy holds bits [14m+13:14m] of each of
+the four stored blocks, block j in macro bits [14j+13:14j], and macro 4 holds
+the 11 bits [66:56]. Every unused macro bit is written as 0. The lane's
+four-to-one block select therefore sits beside each macro, registered with the
+read address, and only 67 bits leave each copy.
+
+3.2 Ports of a macro
+--------------------
+
+Every write goes to the same row of all twenty macros, and each copy is read
+only by its own lane. No macro sees more than one read and one write in a
+cycle. A macro is read only in the cycles in which its lane sends a stored
+block.
+
+3.3 Readable blocks and collisions
+----------------------------------
+
+A block is readable once the write position has passed it (section 2.3). The
+scheduler reads only readable blocks (section 4.4). It takes the write
+position through a register that changes on the edge of the row write, so
+the earliest read of a row comes four cycles after its write. A client is
+re-centred before its head falls more than seven calendars behind the write
+position (section 4.6), one calendar before its row is written again. A lane therefore never
+reads the row that is written in the same cycle, neither the new word nor the
+word that the write replaces. The scheduler asserts this for every lane. The
+kit has no model of this one-read one-write view, and the project's model
+returns X on a same-row read and write and fails an assertion as well.
+
+3.4 Flags
+---------
+
+Two flags of every stored block are kept in flops beside the scheduler, 960 in
+all (120 rows, 4 blocks, 2 flags). The idle flag marks a stored idle block,
+and the end-of-packet flag marks an idle, an ordered set or a terminate. The
+block types are listed in the Panay-XC interface, section 3. The flags are
+written with the row, and the scheduler reads them in the test stage, a cycle
+ahead of its decision.
+
+3.5 Depth and fill limits
+-------------------------
+
+Fill is counted in slot positions of the port's sequence (section 4.4). One
+slot position is 12.8 ns / 20 = 0.64 ns of the port's stream. The depth and
+the limits on the fill are derived in the following table.
+
+===============================  ================  ===========  =============================================
+Limit                            Slot positions    Time         Derivation
+===============================  ================  ===========  =============================================
+Buffer depth per port            160               102.4 ns     8 calendars of 20 positions
+Overflow limit                   140               89.6 ns      7 calendars, so the oldest head is re-centred
+                                                                a calendar (15 core cycles) before its row is
+                                                                written again, against about 6 cycles from
+                                                                the limit to the read
+Receive drift before a slip      4                 2.56 ns      one word either way (section 6.8)
+Low mark, default                8                 5.12 ns      two words, for the receive drift and the lag
+                                                                of the write position through the pipeline
+High mark, default               24                15.36 ns     the low mark and a band of 16 positions, most
+                                                                of a calendar
+Midpoint, default                16                10.24 ns     the fill from which a re-centred client
+                                                                starts, and its latency through the buffer
+===============================  ================  ===========  =============================================
+
+The marks are registers (MARKS). The high mark must stay below the overflow
+limit, so that a client drains by skipping idles before it overflows.
+
+4 Scheduler
+===========
+
+4.1 Egress sequence
+-------------------
+
+Core cycle t serves egress port t mod 3, word (t div 3) mod 5 of its
+calendar. The four egress slots of that word, 4w to 4w + 3, are lanes 0 to 3,
+and lane k of port N's word becomes block k of txN_data. A lane whose map
+entry is disabled sends the generated idle.
+
+4.2 Heads and lane prefix
+-------------------------
+
+Every client has a head {epoch[3:0], rank[4:0]}. The rank counts the client's
+blocks within a calendar, 0 to n - 1 for a client of n slots, in the order of
+its ingress slots, so rank r is the block in its r-th lowest slot. Derived
+tables of the active ingress map give each client its port, its slot count n
+and its start in a per-port list of that port's slots sorted by client
+(section 5.2).
+
+For each lane the scheduler takes the client from the active connection map
+and forms the lane prefix, the number of earlier lanes of the word with the
+same client, and the client's lane count in the word. The client's first lane
+is the one with prefix 0 and its last lane the one with prefix lanes - 1.
+Each lane of a client reads the block at rank + prefix, carried into the
+epoch, and looks it up in the slot list to find the row and block.
+
+4.3 Pointer update
+------------------
+
+A client can own several lanes of one word. The advance of a service is one
+of four values, as in the following table.
+
+=====================  ==========  ===========================================
+Case                   Advance     Lanes send
+=====================  ==========  ===========================================
+Underrun               0           substitutes on every lane (section 4.5)
+Generated idle         lanes - 1   an idle on the first lane, blocks head +
+                                   prefix - 1 on the others
+Normal                 lanes       blocks head + prefix
+Skip                   lanes + 1   blocks head + prefix + 1
+=====================  ==========  ===========================================
+
+The candidates for prefix - 1, prefix, prefix + 1 and prefix + 2 are wrapped
+into 0 to n - 1 in the wrap stage, with at most one wrap back and two forward,
+because a consistent client owns at most n lanes of a word. The loop stage
+only selects among them, and the client's last lane writes the new head back.
+
+4.4 Fill and marks
+------------------
+
+Heads and write positions carry epoch[3:0], one bit more than the row
+address, so fill is a signed number. Fill is counted in slot positions of the
+port's sequence (20 per calendar). The fill of a block is its port's write
+position minus the block's position. The low and high marks (register MARKS)
+are in the same unit.
+
+The tests of a service use the blocks that the following table gives. The
+farthest block is the one that the client's last lane needs, head + lanes - 1
+in the normal case. A later lane can read up to 19 slot positions ahead of the
+head, so the marks do not use the head alone.
+
+=================  ==================================  =================================
+Test               Block                               Condition
+=================  ==================================  =================================
+Readable           farthest needed block of the case   fill above 0
+Below low          farthest block                      fill below the low mark
+Above high         farthest block                      fill above the high mark
+Due                farthest block                      fill at or above the midpoint
+Overflow           head                                fill above 140
+=================  ==================================  =================================
+
+Above the high mark, a stored idle at the head is skipped and the advance is
+lanes + 1, provided that head + lanes is readable. At most one block is
+skipped per client and service.
+
+Below the low mark, a generated idle is sent in place of the head, but only at
+a packet boundary: the block before the head carries the end-of-packet flag,
+or the last block the client sent was generated. The advance is then lanes -
+1. A skip takes precedence over a generated idle.
+
+4.5 Underrun
+------------
+
+If the client's farthest needed block is not yet written, every lane of the
+client in that word sends a substitute: the error block inside a packet and
+the generated idle at a packet boundary. The head holds (advance 0), the
+client is marked as having sent a generated block, and each of its lanes
+counts one underrun in the client's counter. The next service is therefore at
+a boundary, so a client starved inside a packet sends one word of error blocks
+and idles after it.
+
+4.6 Re-centring and overflow
+----------------------------
+
+A client whose head is more than 140 slot positions (seven calendars) behind
+its port's write position counts an overflow and is re-centred. A client is
+also re-centred after the core reset, when its port is realigned (section
+4.7), when its ingress slot set changes at a swap, and when the map check
+releases it (section 5.3). Other clients are not disturbed.
+
+A re-centre takes effect at the client's next service. The client's head
+becomes rank 0 of the port's next calendar, the first calendar that the
+writer has not begun, and its lanes send the generated idle. It sends the
+generated idle, inside a packet too, until the fill of its farthest block
+reaches the midpoint of the marks, (low + high) / 2 rounded down, and then
+sends its blocks from rank 0 on. A waiting client counts no underrun.
+
+4.7 Realignment
+---------------
+
+A port is realigned by its receive reset, by a FIFO slip, or by a
+calendar-start mismatch. The cases are given in the following table.
+
+===========================  ====================================================================
+Event                        Writer
+===========================  ====================================================================
+Receive reset                the port loses alignment for the whole reset
+FIFO slip                    the port loses alignment
+rxN_cal on a word other      the word is written as word 0 of the next calendar, and the port stays
+than word 0                  aligned
+No rxN_cal on word 0         the word is dropped and the port loses alignment
+===========================  ====================================================================
+
+A port that loses alignment in the middle of a calendar moves its write
+position to the start of the next calendar, so no row of the broken calendar
+is counted as written. It then drops words until the next valid word with
+rxN_cal, which is written as word 0. Every realignment is counted in REALIGNS
+N, once per event, and re-centres every client of the port, so no stale row
+is sent as current. The services of those clients already in the egress
+pipeline send generated idles and write nothing back. A write position that moves other than one word forward
+is treated as a realignment too. A port is down while it is in reset or after
+five of its turns (one calendar) without a valid word.
+
+5 Maps and register access
+==========================
+
+5.1 Maps and banks
+------------------
+
+The ingress map gives a client and an enable for each of the 60 ingress slots
+(three ports of 20), and the connection map does the same for the 60 egress
+slots. Each map has two banks and an active-bank bit for each port. An enabled
+entry whose client is NUM_CLIENTS or more counts as disabled. Software writes
+the inactive bank over the register ring and then sets that port's swap
+request in register SWAP.
+
+5.2 Swap
+--------
+
+A swap request sets the pending bit of that map and port. Pending swaps are
+derived and committed one at a time, and their order is free. For each one
+map_derive builds the derived tables of the state that the swap will produce,
+client by client: each client's port, slot count and start, its entries in
+the per-port slot lists, and the map check. A client takes three cycles and
+one more for each of its enabled ingress slots, so the derivation takes
+3 x NUM_CLIENTS + S + 1 core cycles from the cycle in which the pending bit is
+set, where S is the number of enabled ingress slots after the swap. At 32
+clients that is at most 157 cycles (134 ns, about 10.5 calendars).
+
+The swap then commits at the port's next boundary, as the following table
+gives. The client tables change with the commit, and the slot lists two
+cycles later, when the first word looked up with the new tables reaches the
+slot lookup.
+
+=================  ==========================================================================
+Map                Commit
+=================  ==========================================================================
+Ingress            with the write of the port's next valid word with rxN_cal, or at once on
+                   a port that is down (section 4.7)
+Connection         at the lookup of the port's next egress word 0, which already uses the
+                   new bank
+=================  ==========================================================================
+
+The commit flips the active bank and clears the pending bit. While a swap is
+pending, writes to either bank of that map and port are refused. A second
+request of the same map and port that reaches the map state before the commit
+cycle is merged with the pending one. One that reaches it in or after the
+commit cycle starts a new swap.
+
+5.3 Map check
+-------------
+
+map_derive checks every client. Its enabled ingress slots lie on one port,
+its enabled egress slots lie on one port, and the two counts are equal. A
+client that fails is held: its lanes send generated idles and its head does
+not move, and its slots are placed at the end of their port's slot list, so
+they never move another client's range. It is re-centred at the commit at
+which its maps agree again. A move whose two swaps land at different
+boundaries therefore never sends another client's blocks. A client whose
+ingress slot set on the swapped port changes is re-centred and sends
+generated idles until its new blocks are due.
+
+5.4 Register ring node
+----------------------
+
+The ring node passes every word on with two ring_clk cycles of latency. A
+request for this node is posted: the node marks the passing header accepted
+or busy, and performs an accepted core access through the handshake of
+section 5.5. A read returns its data through a later read of the node's
+RESULT register. One core access is outstanding at a time. The packet format
+and the busy rules are given in the Panay-XC interface, section 4.
+
+The node arms a request one ring cycle after the data word passes its input
+stage and moves the request toggle in the next cycle. The core side presents
+the access to the register block once it has seen the toggle move, and every
+access takes four core cycles in the register block, from the cycle in which
+it is presented to the acknowledge. A swap request sets the pending bit in the
+second of those cycles, so the map state levels (section 5.6) move two edges
+ahead of the acknowledge.
+
+5.5 Handshake and link state
+----------------------------
+
+The node and the core side exchange a request toggle and an acknowledge
+toggle, each through a two-flop synchronizer. The request fields are held in
+ring-domain registers, stable from a ring cycle before the request toggle
+moves until the access completes, and the completion fields in core
+registers, stable until the next access. A toggle is acted on only while the
+link is open. The node drives two levels, node ready and link up, and the
+core side drives one, core ready. The node's pair steps 00, 10, 11, 01, 00,
+one bit at a time, so the core never samples a state that was not held.
+
+The link opens and closes by the following rules.
+
+* In its reset, and when it sees core ready low while link up is high, the
+  node drops node ready. One ring cycle later link up falls and the request
+  toggle is cleared to 0.
+* The node raises node ready again once it sees core ready low with link up
+  low, ignoring the first synchronizer sample after its own fall, which may
+  have been taken before the core could see it.
+* The core side drops core ready in its reset and whenever it sees node ready
+  low, and clears the acknowledge toggle one core cycle later. It raises core
+  ready only while it sees node ready high, link up low and the request toggle
+  at 0, with no access in its register pipeline, and not in the first cycle
+  after its reset. That cycle puts two edges between the map state levels
+  that the reset moves and the rise of core ready.
+* The node raises link up once it sees core ready high and the acknowledge
+  toggle at 0, outside its reset. The link is open while node ready and link
+  up are both high.
+
+Either reset therefore clears both toggles to 0, and no request is accepted
+until both sides have seen both toggles at 0. Each side drops its ready level
+one cycle before it clears its toggle, and both pass through synchronizers of
+the same depth, so the other side sees the ready level fall no later than the
+toggle move. The node takes an acknowledge only while it sees core ready
+high. The core takes a request only while its own core ready is high, which
+falls one core cycle after it sees node ready fall, a ring cycle before the
+cleared request toggle can arrive. No reset therefore creates a request or an
+acknowledge, and no access is performed twice. Each ready level is held until
+the other side has answered, so a reset of any length closes the link.
+
+5.6 Swap-pending copy
+---------------------
+
+The core returns, for each port and map, the 2-bit Gray-coded level {active
+bank, active bank XOR pending}, driven straight from flops that change with
+the bank state. It steps 00, 01, 11, 10, 00 one bit at a time, so the node
+decodes an old or a new state. The core updates the level
+two edges before it acknowledges the access that set it. The node sets its
+copy of a pending bit when it forwards a swap request and keeps it while
+any access is outstanding. Otherwise the copy follows the level. A new request
+merged in the commit cycle moves both bits of the level at once, but this
+happens only while the node holds its copy for that same request. While the
+link is closed after either reset the node answers busy, and the link opens
+only after the levels have passed the node's synchronizer. A write into a
+pending or active bank is therefore answered busy by the node, never accepted
+and dropped.
+
+6 Clocks and modes
+==================
+
+6.1 Clocks
+----------
+
+The clocks are listed in the following table. Insertion is measured at the
+slow corner from the clock's source port to the register clock pins, and skew
+is the spread of arrivals within one tree.
+
+==================  =======================================  =========  ==================  ======  =======
+Clock (SDC name)    Source                                   Period     Insertion           Skew    Mode
+==================  =======================================  =========  ==================  ======  =======
+core_clk            port core_clk, middle of the south edge  853.33 ps  350 ps at most      80 ps   func
+tx_clk              divide-by-3 of core_clk, on the output   2560 ps    420 ps at most      80 ps   func
+                    of the tx root clock mux                            from core_clk
+tx_clk0 to tx_clk2  generated on the forwarded-clock ports   2560 ps                                func
+rx_clk0 to rx_clk2  ports of the same name, north edge       2560 ps    350 ps at most      80 ps   func
+ring_clk            port ring_clk, west edge                 5000 ps                                func
+scan_clk            port scan_clk, south edge                10000 ps                               shift
+==================  =======================================  =========  ==================  ======  =======
+
+rx_clk0 to rx_clk2 and ring_clk are asynchronous to core_clk and to each
+other. The receive clocks are frequency-locked to the core by SyncE but of
+unknown phase. tx_clk is high for one core cycle in three, and its rising
+edge follows the core edge after the divider's count 0. The divider is clocked
+from an early tap of the core trunk, outside the balanced levels, and the tx
+tree is balanced so that tx sinks arrive 0 to 40 ps after the mean core sink
+and at most 420 ps after core_clk. Core-to-tx paths are then ordinary
+single-cycle paths.
+
+Within each port, the receive capture flops hang on one local subtree with at
+most 50 ps of skew. The transmit launch flops and the forwarded-clock cell
+(clock_forward, a delay cell matched to the launch flops' clock-to-output
+within about 15 ps at SS) hang on one local subtree with at most 40 ps of
+skew, with the forwarded-clock cell on the same last level as the launch
+flops.
+
+6.2 Modes
+---------
+
+The block has two modes. In func, test_mode and scan_en are 0. In shift,
+both are 1, and a clock mux at every root (core, tx after the divider,
+each rx, ring) selects scan_clk, so every flop shifts on scan_clk at 100 MHz,
+and test_mode holds every synchronized reset inactive. The paths that cross
+between clock domains in func are then paths within one clock, so they are
+timed in shift and repaired for hold there.
+
+6.3 Constraint set
+------------------
+
+The constraints are arranged by mode, clock and interface, one file each. The
+values that the requirements leave open are the constraint set's own, as in
+the following table.
+
+=========================  ===================  ==========================================================
+Item                       Value                Reason
+=========================  ===================  ==========================================================
+Driver of every input      BUFx4 (LVT)          a neighbouring block's port buffer, clocks included
+Load of every output       4 fF                 one BUFx4 input (0.53 fF) and about 20 um of wire at
+                                                0.17 fF/um
+rx_clk0 to rx_clk2         25 ps setup,         locked to the core by SyncE, so they carry the core's
+uncertainty                10 ps hold           figures
+ring_clk uncertainty       50 ps setup,         1% of the period for a free-running clock of unknown
+                           10 ps hold           source
+scan_clk uncertainty       100 ps setup,        shift hold keeps the core figure, and setup has ample room at
+                           10 ps hold           100 MHz
+tx_clk0 to tx_clk2         none                 one tx_clk edge launches both the data and the forwarded
+uncertainty                                     clock
+Ports in shift             inputs 1.0 to 4.0    the tester drives inputs 1 to 4 ns after the scan_clk
+                           ns after the edge,   edge and strobes outputs 3.5 to 4 ns before the next
+                           outputs 3.5 to 4.0   one, so shift hold needs no buffers on the transmit
+                           ns before the next   ports that would spoil their window
+Macro derate               10% early and late   the register file has a typical view only
+Other derates              5% early and late    on-chip variation
+=========================  ===================  ==========================================================
+
+The receive clocks are created with the late falling edge (two thirds of the
+cycle), which is the case for port hold and for the capture-to-FIFO half
+cycle. The maximum input delay carries another 853.33 ps, so that port setup
+is checked as with the early falling edge (one third).
+
+6.4 Receive capture margin
+--------------------------
+
+Receive data are edge-aligned: every bit changes within +/-120 ps of the
+rising edge of rx_clkN at the pins, and the bits are captured on the falling
+edge. With a duty cycle from one third to two thirds, the falling edge lies
+853.33 ps or 1706.67 ps after the rising edge. The clock reaches the capture
+flops 350 ps after the pin at most, while the data take only the input wiring.
+That wiring is left out below, which is conservative for hold, and the setup
+side has over 1 ns to cover it. The margins are derived in the following
+table.
+
+=================================  ================================  ================================
+Step                               Duty one third (setup side)       Duty two thirds (hold side)
+=================================  ================================  ================================
+Short side at the pins             853.33 - 120 = 733.33 ps          2560 - 120 - 1706.67 = 733.33 ps
+Tree insertion (350 ps)            733.33 + 350 = 1083.33 ps         733.33 - 350 = 383.33 ps
+Uncertainty                        1083.33 - 25 = 1058.33 ps         383.33 - 10 = 373.33 ps
+Capture flop (SDFLx1, SS,          setup under 20 ps: 1038 ps        hold under 32 ps: 341 ps
+slews up to 80 ps)
+=================================  ================================  ================================
+
+The insertion moves the capture edge later, so it helps setup at one third
+and costs hold at two thirds. The tight case is hold at two thirds, with about
+0.37 ns after insertion and uncertainty, and about 0.34 ns after the flop's
+hold time (derived). Across each port's bits, data arrival minus clock
+arrival at the capture flops must spread 80 ps at most. The local subtree
+takes up to 50 ps, which leaves 30 ps for the input wiring across the port's
+pin span.
+
+The capture-to-FIFO path is a half cycle inside the port island, from the
+falling edge to the next rising edge: 2560 - 1706.67 = 853.33 ps at two thirds
+and 1706.67 ps at one third, both on the same local subtree.
+
+6.5 Transmit window
+-------------------
+
+Every data bit must lie within +/-80 ps of its forwarded clock edge at the
+pins. Data and clock leave on the same tx_clk edge, and their paths part at
+the port's local subtree. The window is budgeted as in the following table,
+for a launch flop at the far end of the subtree's spread from the
+forwarded-clock cell (estimated before placement).
+
+========================================================  ========
+Item                                                      Budget
+========================================================  ========
+Local subtree skew, forwarded-clock cell at mid-spread    20 ps
+Variation, 5% of about 200 ps unshared on each side       20 ps
+Launch flop against forwarded-clock cell delay            15 ps
+Output wiring within the port's pin span                  10 ps
+Total                                                     65 ps
+========================================================  ========
+
+This leaves 15 ps of the 80 ps window. With the forwarded-clock cell at one
+end of a 40 ps spread the total would reach 85 ps, so the cell is placed in
+the middle of its port's launch flops on the same last level.
+
+6.6 Macro read path
+-------------------
+
+The macro read stage (L+6) is the second critical path. The view is typical
+only, so the read is derated by 10%, and the lane's parity check is moved to
+the next stage because it does not fit here. The stage is derived as follows
+(estimated, the macro figures resting on the typical-only view).
+
+========================================================  =========
+Item                                                      Delay
+========================================================  =========
+Macro clock to read data, 218 ps typical + 10%            240 ps
+Slice select, four to one, with registered select         82 ps
+Route from the macro to the lane register                 47 ps
+5% variation on select and route                          6 ps
+Lane register setup and setup uncertainty                 50 ps
+Total                                                     425 ps
+========================================================  =========
+
+Against 853.33 ps this leaves 428 ps, from which the skew between the macro
+clock pins and the lane registers is taken (80 ps at most). With the parity
+check in the same stage (287 ps for 67 bits, 110 ps to fan its flag out to
+the substitution muxes, and their share of variation) the stage came to
+842 ps before skew, which is why the check moved.
+
+The check stage (L+7) then runs from the lane register through the parity
+tree, the flag fan-out and the substitution mux to the holding registers in
+the three port islands. It is estimated at about 680 ps, of which about 120
+ps is the route of up to 230 um from a lane to the farthest island.
+
+6.7 Pointer loop
+----------------
+
+Listed as one cycle, the pointer update (context read, 5-bit add, wrap of up
+to two calendars, write-back) came to about 906 ps. The wrap stage therefore
+prepares the four candidates and their wrapped epochs two stages ahead, and
+the loop stage only routes the flags between the client's lanes, decides the
+case of section 4.3 and selects among the prepared heads. The loop stage runs
+from the loop registers through the decision (about four levels), a
+three-way head select and the write into the context array, a four-port write
+into NUM_CLIENTS clock-gated entries whose gate enables depend on the
+decision. It is estimated at about 400 ps against 853.33 ps. The head written
+back reaches the next service through one register and the bypass in the wrap
+stage.
+
+6.8 Receive FIFO occupancy
+--------------------------
+
+The FIFO has four entries and is written on every rx_clkN cycle, with valid
+carried as a data bit, because a receive port cannot be stalled. Port N's read
+side reads on its turn, once per three core cycles, which is also once per
+2560 ps. Its Gray-coded write pointer reaches the read side through a
+two-flop synchronizer, and the turn's decision is registered at the end of
+the turn, so a write is seen at a read edge once it is at least two core
+cycles (1707 ps) old.
+
+After a reset or a slip the read side waits until the synchronized occupancy
+at a turn is 2 or 3 and then reads one word on every turn. The lag L from the
+write of an entry to its read is fixed by that first read, because the clocks
+are frequency-locked. The bounds are derived as follows.
+
+* At the first read the newest seen write is 1707 to 1707 + 2560 = 4267 ps
+  old. The usual start, after a reset of the read side or a slip, sees the
+  occupancy climb from 0 and reads at 2, which gives L from 1707 + 2560 =
+  4267 ps to 4267 + 2560 = 6827 ps.
+* At every later turn the synchronized occupancy is then 2 (1 or 3 only where
+  a write meets the sampling edge), and the true occupancy before the read is
+  2 or 3.
+* A slip shows as a synchronized occupancy of 0 or 4 or more at a turn. That
+  needs L below 1707 ps or at least 1707 + 3 x 2560 = 9387 ps, so the lag may
+  drift by one whole word (2560 ps) either way before a slip is seen.
+* An entry is overwritten 4 x 2560 = 10240 ps after it is written, so a slip
+  at 4 is seen 853 ps before the entry being read is lost.
+* After a core reset alone the write side keeps running, and the first turn
+  can already see 3. L then lies from 6827 to 9387 ps, which leaves from 0 to
+  2560 ps of drift before a slip.
+
+A slip moves the read pointer to the synchronized write pointer, counts in
+SLIPS N and realigns the port (section 4.7). An occupancy of 4 or more seen
+while waiting is flushed in the same way without counting a slip, so the
+start-up wait is never a slip.
+
+6.9 Other crossings
+-------------------
+
+Every other crossing goes through sync_2ff, whose first stage feeds only the
+second, or through reset_sync. The crossings are the receive resets into the
+core, the request toggle and node levels into the core, the acknowledge
+toggle and core ready into the ring domain, and the map state levels into the
+ring domain. Multi-bit crossings are either Gray-coded (FIFO write pointers,
+map state levels, the node's level pair) or held stable by the handshake
+(request and completion fields).
+
+The ordering rules of sections 5.5 and 5.6 rest on two signals launched two
+core edges apart being sampled in that order. The wiring of every handshake
+and map state crossing must therefore stay below one core period less the
+spread of the flops' clock-to-output delays, which a datapath-only maximum
+delay of 0.8 ns secures. The held request and completion fields are stable for
+at least one ring cycle before they are used and need only a bound of 4 ns.
+The raw resets and the FIFO pointers are bounded at one core period.
+
+7 Resets
+========
+
+7.1 Resets and domains
+----------------------
+
+Each domain has its own active-low reset: core_rst_n (core and tx), rx_rst_n0
+to rx_rst_n2, and ring_rst_n. Each is sampled by a two-flop reset_sync in the
+clock it resets, so assertion and release both take two edges of that clock,
+and the logic uses synchronous reset because the kit's scan flops have no
+asynchronous reset. The synchronizers are given in the following table. In
+shift, test_mode holds every synchronized reset inactive.
+
+==============  ===========================  ==============================================
+Reset           Synchronizers                Logic reset
+==============  ===========================  ==============================================
+core_rst_n      two in series on core_clk    the divider by the first, the rest of the core
+                                             and the transmit launch flops by the second
+rx_rst_nN       one on rx_clkN, one on       capture side and FIFO write side by the
+                core_clk                     first, FIFO read side and writer by the second
+ring_rst_n      one on ring_clk              the ring node
+==============  ===========================  ==============================================
+
+No port accepts a transfer while the logic behind it is in reset.
+
+7.2 What each reset does alone
+------------------------------
+
+The effect of each reset, applied alone, is given in the following table.
+
+=============  ============================================================================
+Reset          Effect
+=============  ============================================================================
+core_rst_n     Every core register returns to its reset value: CONTROL 0 (transmit
+               disabled), MARKS 8 and 24, counters 0, both maps all disabled with
+               active banks 0 and nothing pending, every client re-centred with its
+               counters at 0. The FIFO read sides wait for entries again while the
+               write sides keep running, and the writer realigns every port at its
+               next rxN_cal. Receive words arriving during the reset are dropped.
+               tx_clk stops low while the divider is in reset. The divider leaves
+               reset two core cycles before the rest of the core, so the launch flops
+               take one tx_clk edge inside the reset, and txN_valid and txN_cal are 0
+               at its end. The core side of the handshake drops core ready, so the
+               node closes the link, clears its outstanding access and answers busy
+               until the link is open again. RESULT keeps its value.
+rx_rst_nN      The port's FIFO write side is reset, and the read side and the writer
+               follow through the core's synchronizer. Words arriving during the reset
+               are dropped. The port shows in reset in STATUS and is down, so a
+               pending ingress swap of the port commits as soon as it is derived. The
+               port is realigned once (REALIGNS N counts 1, or 0 if the port was
+               already in reset when the core left its own reset) and waits for its
+               next rxN_cal after the reset, and every client of the port is
+               re-centred.
+               Other ports are not disturbed.
+ring_rst_n     The node's pipeline, RESULT, its pending copies and its level pair are
+               reset, and ring_out_valid is 0, so words that reach the node during
+               the reset are dropped. The node drops node ready, so the core side
+               closes the link and clears its acknowledge. An access outstanding at
+               the reset is performed once or not at all. Core registers and maps are
+               not changed.
+=============  ============================================================================
+
+7.3 Minimum lengths
+-------------------
+
+A raw reset held low for two periods of a clock gives that clock's
+synchronizer at least one clean low sample. One sample is enough wherever
+every register that must clear has a synchronous reset, because the link
+state holds each ready level low until the other side has answered, so no
+reset needs to be long enough for the other domain. The receive reset is the
+exception. The read side must still be in reset when the write pointer that
+the reset clears has crossed into the core. That takes up to three rx_clkN
+edges and three core edges, one of each for a metastable first sample (7.68 +
+2.56 = 10.24 ns), while the read side leaves reset at least one core cycle
+after the raw release, so a reset of 10.24 ns keeps 0.85 ns of margin. The
+minimum lengths are given in the following table. The reset's clock must run
+throughout.
+
+==============  ====================================  ===========================
+Reset           Limited by                            Minimum length
+==============  ====================================  ===========================
+core_rst_n      one clean sample on core_clk          2 core_clk cycles (1.71 ns)
+rx_rst_nN       the write pointer reaching the core   4 rx_clkN cycles (10.24 ns)
+ring_rst_n      one clean sample on ring_clk          2 ring_clk cycles (10 ns)
+==============  ====================================  ===========================
+
+The resets may be applied together, in any order and from any state. A
+request sent in the first ring cycle after a reset ends is answered busy
+until the link is open, which takes about four ring cycles after the later
+of the two releases, and is accepted after that.
+
+8 Test
+======
+
+Every flop is a scan flop: SDFHx1 for rising-edge flops and SDFLx1 for the
+falling-edge receive capture flops. The clock gates are clock_gate wrappers
+around the kit's ICG, with scan_en on the test enable, so every gated register
+shifts. The scan ports stand in the RTL with the outputs tied low and are
+connected when the chains are inserted.
+
+Sixteen chains (scan_in[15:0] to scan_out[15:0]) are stitched after global
+placement. The chains are shared out between the clock domains in proportion
+to their flops, and each domain's flops are ordered by location. A domain too
+small for a chain of its own is appended to the shortest chain through a
+lockup latch (DLLx1), unless it has falling-edge flops. Those start a chain of
+their own, and in every receive chain the falling-edge flops come first,
+because a rising-edge flop feeding a falling-edge one would shift two places
+in one cycle. No chain ends on a synchronizer's first stage. In shift every root mux selects scan_clk and every
+synchronized reset is held inactive, so all flops shift together at 100 MHz.
+
+9 Floorplan and power plan
+==========================
+
+9.1 Outline
+-----------
+
+The outline is a rectangle of 2:1, long side north, sized for 52% starting
+utilization. The estimate at the target of 50,000 placed cells is derived as
+follows.
+
+===============================================  ==============
+Item                                             Area
+===============================================  ==============
+15,000 scan flops at 0.3645 um2                  5,468 um2
+35,000 other cells at about 0.10 um2             3,500 um2
+20 macros of 8.36 x 33.6 um                      5,618 um2
+Total                                            14,586 um2
+Core at 52%                                      28,050 um2
+2:1 core                                         237 x 118 um
+===============================================  ==============
+
+A trial core of 240 x 120 um is used until the first synthesis. After it, the
+floorplan sizes the core from the netlist's cell area, counting each flop as
+its scan twin, and the macros at 52% and 2:1, with a 1.08 um margin to the
+die. The outline is fixed at RTL freeze.
+
+9.2 Client count
+----------------
+
+NUM_CLIENTS is set from the first placement to come nearest 50,000 placed
+cells within 32 to 64. The units of section 2.1 were estimated at about 45,000
+synthesized cells at 60 clients, and buffering, cross-die repeaters, the clock
+trees and hold repair (macro inputs and scan shift) at about 16,000 more. The
+first placement held 60,876 cells at 60 clients and 52,720 at 32 clients,
+about 291 cells a client, so the count nearest 50,000 lies below the range and
+NUM_CLIENTS is 32.
+
+9.3 Bands
+---------
+
+The units are placed in bands, south to north, as in the following table.
+
+============  ============  ==================================================================
+Band          Height        Contents
+============  ============  ==================================================================
+Macro row     0 to 36 um    Copy groups 0 to 3 from west to east, five macros each, flush with
+                            the south core edge, with their pin edges facing channels of 3 to
+                            6 um. A central gap of at least 8 um holds core_clk and the south
+                            pins.
+Core          36 um to the  Lanes above their copy groups, scheduler, contexts and maps in the
+              islands       middle above the gap, and the writer above them. The ring node
+                            lies in a strip from the west edge to the east edge at 55% of the
+                            core height.
+Port islands  north edge    One fenced island under each port's pin span, 4 um narrower than
+                            the span and at least 16.2 um high at 60% density. It holds the
+                            port's capture flops and FIFO, its launch flops and holding
+                            register, and its own rx tree.
+============  ============  ==================================================================
+
+In each copy group, macro 0 stands alone with its pins facing west, and
+macros 1 and 2 and macros 3 and 4 are mirrored pairs that share one channel,
+so a group has three channels. At 240 um the row is derived as four groups of
+5 x 8.36 um of macros and two back gaps of 0.54 um, twelve channels and a
+central gap of at least 8 um, which gives channels of (240 - 8 - 4 x 42.88) /
+12 = 5.0 um. Soft blockages keep logic out of the channels, so only the
+buffers at the macro pins land there. The macros block M1 to M4 only, so M5 to
+M7 stay free over the row.
+
+The write bus (268 bits) runs east-west above the macro row with four taps a
+bit, and each lane's 67-bit output runs north to the three port islands. The
+macro clock pins sit at the top of their pin edges and are hung on the core
+register tree after it is built, to keep hold repair down.
+
+Each port's 534 north pins spread over a third of the core width, about 80 um
+at the trial outline, so a pin comes every 0.15 um, alternately on M5 and M7
+(0.30 um between pins of one layer, about six M5 or five M7 tracks). The pin
+order is given in the Panay-XC interface, section 2.
+
+9.4 Power plan
+--------------
+
+The rails are on M1 and M2. The supply mesh is on M9 (vertical), a VDD and
+VSS pair of 1.0 um straps every 7.2 um, so every macro is crossed by both
+nets. Each M9 strap reaches the rails below it and the macros' M4 supply
+stripes through via stacks two cuts wide, which leave M3 to M7 free for
+signals under the straps. M8 (horizontal) carries two pairs of 1.6 um straps
+at a 16.2 um pitch, across the macro band only, because over the rows an M8
+strap would cut the stacks of the other net's rails.
+
+The static IR drop is at most 2% of each rail at the typical corner (14 mV at
+0.7 V). The buffer macros are taken at 1.5 mW each (30 mW in all, in the
+south band), and the logic at the power of the workload run. The kit's view of
+fakeregfile_128x64 charges 1.345 pJ on every clock edge of each clock pin,
+which is about 6.3 mW a macro at this clock, a generator placeholder that the
+analysis would add to the 1.5 mW. The flow therefore gives the sign-off a
+run-time copy of that view, made by a script with the timing unchanged and
+the pins' internal power removed, so that the 1.5 mW is the macro's whole
+load.
+
+The block is fed from the chip's bumps above it. The specification takes one
+VDD and one VSS bump every 50 um in each direction, the VSS grid offset by 25
+um in both, and each bump feeds the block through the M9 straps of its net
+that lie under its 16 um pad. Feeding every strap end would understate the
+drop, because the current of the macro row and the port islands would then
+cross only a few microns of M9. The block is one flat level, so the whole 2%
+is its own.
