@@ -307,7 +307,7 @@ Address                         Name        Access   Reset            Fields
 ==============================  ==========  =======  ===============  ================================================
 0x0000                          ID          RO       32'h5058_4301    [31:0] identification
 0x0001                          CONTROL     RW       0                [2:0] tx_enable of ports 0 to 2
-0x0002                          MARKS       RW       0x1808           [7:0] low mark (8), [15:8] high mark (24), in
+0x0002                          MARKS       RW       0x1C08           [7:0] low mark (8), [15:8] high mark (28), in
                                                                       slot positions
 0x0003                          SWAP        W1S, RO  0                [2:0] ingress swap request of ports 0 to 2, [6:4]
                                                                       connection swap request of ports 0 to 2; a read

@@ -246,14 +246,20 @@ Overflow limit                   140               89.6 ns      7 calendars, so 
 Receive drift before a slip      4                 2.56 ns      one word either way (section 6.8)
 Low mark, default                8                 5.12 ns      two words, for the receive drift and the lag
                                                                 of the write position through the pipeline
-High mark, default               24                15.36 ns     the low mark and a band of 16 positions, most
-                                                                of a calendar
-Midpoint, default                16                10.24 ns     the fill from which a re-centred client
+High mark, default               28                17.92 ns     the low mark and a band of 20 positions, one
+                                                                calendar
+Midpoint, default                18                11.52 ns     the fill from which a re-centred client
                                                                 starts, and its latency through the buffer
 ===============================  ================  ===========  =============================================
 
 The marks are registers (MARKS). The high mark must stay below the overflow
-limit, so that a client drains by skipping idles before it overflows.
+limit, so that a client drains by skipping idles before it overflows. It must
+also exceed the low mark by at least 20 positions, because a one-slot client's
+fill moves in steps of a calendar (20 positions). With a narrower band such a
+client can pass from above the high mark to below the low mark in one step at
+some receive phases, and then skips and inserts idles in turn. The workload
+run showed this with marks 8 and 24 (egress 3.998 blocks a cycle) and not with
+8 and 28 (4.000).
 
 4 Scheduler
 ===========
@@ -799,7 +805,7 @@ The effect of each reset, applied alone, is given in the following table.
 Reset          Effect
 =============  ============================================================================
 core_rst_n     Every core register returns to its reset value: CONTROL 0 (transmit
-               disabled), MARKS 8 and 24, counters 0, both maps all disabled with
+               disabled), MARKS 8 and 28, counters 0, both maps all disabled with
                active banks 0 and nothing pending, every client re-centred with its
                counters at 0. The FIFO read sides wait for entries again while the
                write sides keep running, and the writer realigns every port at its

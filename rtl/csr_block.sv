@@ -52,7 +52,7 @@ module csr_block #(
 
   localparam logic [31:0] ID_VALUE        = 32'h5058_4301;
   localparam logic [7:0]  LOW_MARK_RESET  = 8'd8;
-  localparam logic [7:0]  HIGH_MARK_RESET = 8'd24;
+  localparam logic [7:0]  HIGH_MARK_RESET = 8'd28;
   localparam int          NUM_COUNTERS    = 10;
 
   // Local register offsets (address[4:0] of page 0)
