@@ -692,7 +692,9 @@ module egress_scheduler
   // ==========================================================================
 
   logic [3:0]           serve;
+  logic [3:0]           stopped;
   logic [3:0]           recentre;
+  logic [3:0]           substitute;
   logic [3:0]           wait_for_fill;
   logic [3:0]           boundary;
   logic [3:0]           overflow;
@@ -744,7 +746,9 @@ module egress_scheduler
       end
 
       serve[k]         = loop_on[k] & ~loop_held[k] & ~loop_killed[k] & ~port_event_any[loop_port[k]];
+      stopped[k]       = loop_on[k] & ~serve[k];
       recentre[k]      = serve[k] & (loop_pending[k] | overflow[k]);
+      substitute[k]    = (stopped[k] & ~loop_held[k]) | recentre[k];
       wait_for_fill[k] = serve[k] & ~recentre[k] & loop_waiting[k] & ~due_routed;
       active           = serve[k] & ~recentre[k] & ~wait_for_fill[k];
       boundary[k]      = eop_routed | loop_last_generated[k];
@@ -763,7 +767,10 @@ module egress_scheduler
       end
       underrun[k] = active & ~needed_readable;
 
-      if (!active || (generate_idle[k] && loop_first[k])) begin
+      // A service cut by a realignment or a re-centre ends a packet like an underrun
+      if (substitute[k]) begin
+        lane_kind[k] = boundary[k] ? KIND_IDLE : KIND_ERROR;
+      end else if (!active || (generate_idle[k] && loop_first[k])) begin
         lane_kind[k] = KIND_IDLE;
       end else if (underrun[k]) begin
         lane_kind[k] = boundary[k] ? KIND_IDLE : KIND_ERROR;
@@ -774,22 +781,24 @@ module egress_scheduler
   end
 
   // Write-back by the client's last lane
+  // A held or cut service keeps its head and notes the generated block, so
+  // the re-centre that follows it sees a packet boundary.
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       write_select[k]         = loop_last[k] & loop_on[k];
-      write_valid[k]          = loop_last[k] & serve[k] & ~wait_for_fill[k];
+      write_valid[k]          = loop_last[k] & loop_on[k] & ~wait_for_fill[k];
       write_client[k]         = loop_client[k];
       write_clear_pending[k]  = recentre[k];
-      write_waiting[k]        = recentre[k];
-      write_last_generated[k] = recentre[k] | underrun[k] | (generate_idle[k] & loop_single[k]);
+      write_waiting[k]        = recentre[k] | (stopped[k] & loop_waiting[k]);
+      write_last_generated[k] = stopped[k] | recentre[k] | underrun[k] | (generate_idle[k] & loop_single[k]);
       if (recentre[k]) begin
         write_head[k] = {recentre_epoch[loop_port[k]], 5'd0};
-      end else if (underrun[k]) begin
+      end else if (underrun[k] || stopped[k]) begin
         write_head[k] = loop_head[k];
       end else begin
         write_head[k] = loop_next_head[k][lane_choice[k]];
       end
-      lane_underrun[k] = (loop_last[k] & underrun[k]) ? loop_lanes[k] : 3'd0;
+      lane_underrun[k] = (loop_last[k] & (underrun[k] | (substitute[k] & ~boundary[k]))) ? loop_lanes[k] : 3'd0;
       lane_overflow[k] = loop_last[k] & serve[k] & overflow[k];
     end
   end

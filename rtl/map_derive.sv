@@ -33,20 +33,30 @@ module map_derive #(
   output logic                              client_held_any
 );
 
-  typedef enum logic [2:0] {
+  localparam int PAIRS      = (NUM_CLIENTS + 1) / 2;
+  localparam int WALK_STEPS = (PAIRS + 1 > 20) ? PAIRS + 1 : 20;
+
+  typedef enum logic [1:0] {
     PHASE_IDLE,
-    PHASE_COUNT,
-    PHASE_TABLE,
-    PHASE_PLACE,
+    PHASE_WALK,
     PHASE_READY,
     PHASE_COPY
   } phase_t;
 
+  // Number of set bits, added as a tree of four groups
+  function automatic logic [4:0] count_bits(input logic [19:0] bits);
+    logic [3:0][2:0] group;
+    for (int g = 0; g < 4; g++) begin
+      group[g] = {2'd0, bits[5*g]} + {2'd0, bits[5*g+1]} + {2'd0, bits[5*g+2]}
+               + {2'd0, bits[5*g+3]} + {2'd0, bits[5*g+4]};
+    end
+    count_bits = ({2'd0, group[0]} + {2'd0, group[1]}) + ({2'd0, group[2]} + {2'd0, group[3]});
+  endfunction
+
   phase_t     phase;
   logic       swap_ingress;
   logic [1:0] swap_port;
-  logic [5:0] client;
-  logic       last_client;
+  logic [5:0] step;
   logic       copy_delay;
   logic       copy_lists;
   logic       commit;
@@ -55,111 +65,178 @@ module map_derive #(
   // Entries of the state after the swap
   // ==========================================================================
 
-  logic [2:0]  target_ingress;
-  logic [2:0]  target_connection;
-  logic [59:0] new_ingress_hit;
-  logic [59:0] old_ingress_hit;
-  logic [59:0] new_connection_hit;
+  logic [2:0]       target_ingress;
+  logic [2:0]       target_connection;
+  logic [59:0]      new_ingress_valid;
+  logic [59:0][5:0] new_ingress_client;
+  logic [59:0]      old_ingress_valid;
+  logic [59:0][5:0] old_ingress_client;
+  logic [59:0]      new_connection_valid;
+  logic [59:0][5:0] new_connection_client;
 
   always_comb begin
     target_ingress    = active_bank_ingress;
     target_connection = active_bank_connection;
-    if (swap_ingress) begin
-      target_ingress[swap_port] = ~active_bank_ingress[swap_port];
-    end else begin
-      target_connection[swap_port] = ~active_bank_connection[swap_port];
+    for (int p = 0; p < 3; p++) begin
+      if (swap_port == 2'(p)) begin
+        target_ingress[p]    = active_bank_ingress[p] ^ swap_ingress;
+        target_connection[p] = active_bank_connection[p] ^ ~swap_ingress;
+      end
     end
   end
 
-  // Slots of the client under derivation, in both banks
+  // An entry whose client is out of range counts as disabled
   always_comb begin
     for (int j = 0; j < 60; j++) begin
-      logic [1:0] ingress_hit;
-      logic [1:0] connection_hit;
-      for (int b = 0; b < 2; b++) begin
-        ingress_hit[b]    = ingress_entry[b][j/20][j%20][6] & (ingress_entry[b][j/20][j%20][5:0] == client);
-        connection_hit[b] = connection_entry[b][j/20][j%20][6] & (connection_entry[b][j/20][j%20][5:0] == client);
-      end
-      new_ingress_hit[j]    = ingress_hit[target_ingress[j/20]];
-      old_ingress_hit[j]    = ingress_hit[active_bank_ingress[j/20]];
-      new_connection_hit[j] = connection_hit[target_connection[j/20]];
+      logic [6:0] new_ingress;
+      logic [6:0] old_ingress;
+      logic [6:0] new_connection;
+      new_ingress    = ingress_entry[target_ingress[j/20]][j/20][j%20];
+      old_ingress    = ingress_entry[active_bank_ingress[j/20]][j/20][j%20];
+      new_connection = connection_entry[target_connection[j/20]][j/20][j%20];
+      new_ingress_valid[j]     = new_ingress[6] & ({1'b0, new_ingress[5:0]} < 7'(NUM_CLIENTS));
+      old_ingress_valid[j]     = old_ingress[6] & ({1'b0, old_ingress[5:0]} < 7'(NUM_CLIENTS));
+      new_connection_valid[j]  = new_connection[6] & ({1'b0, new_connection[5:0]} < 7'(NUM_CLIENTS));
+      new_ingress_client[j]    = new_ingress[5:0];
+      old_ingress_client[j]    = old_ingress[5:0];
+      new_connection_client[j] = new_connection[5:0];
     end
   end
 
   // ==========================================================================
-  // Client counts
+  // Client walk, two clients a cycle
   // ==========================================================================
 
-  logic [59:0] ingress_hit_q;
-  logic [59:0] old_ingress_hit_q;
-  logic [59:0] connection_hit_q;
-  logic        count_changed;
+  // Clients 2g and 2g + 1 share the compare of the upper five bits
+  logic       walk_on;
+  logic [4:0] walk_pair;
 
-  always_ff @(posedge clk) begin
-    if (phase == PHASE_COUNT) begin
-      ingress_hit_q     <= new_ingress_hit;
-      old_ingress_hit_q <= old_ingress_hit;
-      connection_hit_q  <= new_connection_hit;
-    end
-  end
+  assign walk_on   = (phase == PHASE_WALK) & (step < 6'(PAIRS));
+  assign walk_pair = step[4:0];
 
-  assign count_changed = swap_ingress & ((ingress_hit_q ^ old_ingress_hit_q) != 60'd0);
-
-  logic [2:0][4:0] ingress_count;
-  logic [5:0]      connection_count;
-  logic [2:0]      ingress_ports;
-  logic [2:0]      connection_ports;
+  logic [1:0][2:0][4:0] ingress_count;
+  logic [1:0][2:0][4:0] connection_count;
+  logic [1:0]           slots_changed;
 
   always_comb begin
-    connection_count = '0;
-    for (int p = 0; p < 3; p++) begin
-      ingress_count[p] = '0;
-      for (int s = 0; s < 20; s++) begin
-        ingress_count[p] = ingress_count[p] + {4'd0, ingress_hit_q[20*p+s]};
-        connection_count = connection_count + {5'd0, connection_hit_q[20*p+s]};
+    for (int h = 0; h < 2; h++) begin
+      logic [59:0] new_ingress_hit;
+      logic [59:0] old_ingress_hit;
+      logic [59:0] new_connection_hit;
+      for (int j = 0; j < 60; j++) begin
+        new_ingress_hit[j]    = new_ingress_valid[j] & (new_ingress_client[j] == {walk_pair, 1'(h)});
+        old_ingress_hit[j]    = old_ingress_valid[j] & (old_ingress_client[j] == {walk_pair, 1'(h)});
+        new_connection_hit[j] = new_connection_valid[j] & (new_connection_client[j] == {walk_pair, 1'(h)});
       end
-      ingress_ports[p]    = |ingress_hit_q[20*p +: 20];
-      connection_ports[p] = |connection_hit_q[20*p +: 20];
+      for (int p = 0; p < 3; p++) begin
+        ingress_count[h][p]    = count_bits(new_ingress_hit[20*p +: 20]);
+        connection_count[h][p] = count_bits(new_connection_hit[20*p +: 20]);
+      end
+      slots_changed[h] = swap_ingress & ((new_ingress_hit ^ old_ingress_hit) != 60'd0);
     end
+  end
+
+  logic                 table_on;
+  logic [4:0]           table_pair;
+  logic [1:0][2:0][4:0] ingress_count_q;
+  logic [1:0][2:0][4:0] connection_count_q;
+  logic [1:0]           slots_changed_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_on <= 1'b0;
+    end else begin
+      table_on <= walk_on;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    table_pair         <= walk_pair;
+    ingress_count_q    <= ingress_count;
+    connection_count_q <= connection_count;
+    slots_changed_q    <= slots_changed;
   end
 
   // ==========================================================================
   // Client table after the swap
   // ==========================================================================
 
-  logic            several_ingress;
-  logic            several_connection;
-  logic [1:0]      port_index;
-  logic [4:0]      slot_count;
-  logic [2:0][4:0] port_fill;
-  logic [2:0][4:0] port_tail;
-  logic [4:0]      client_first;
-  logic            client_single;
+  // Starts count the slots of every lower client on the port, held ones too,
+  // in the same order as the slot lists.
+  logic [2:0][4:0]       port_fill;
+  logic [1:0][1:0]       table_port;
+  logic [1:0][4:0]       table_slots;
+  logic [1:0][4:0]       table_start;
+  logic [1:0]            table_consistent;
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      logic [2:0] ingress_ports;
+      logic [2:0] connection_ports;
+      logic [5:0] connection_total;
+      logic       several_ingress;
+      logic       several_connection;
+      for (int p = 0; p < 3; p++) begin
+        ingress_ports[p]    = (ingress_count_q[h][p] != 5'd0);
+        connection_ports[p] = (connection_count_q[h][p] != 5'd0);
+      end
+      connection_total   = {1'b0, connection_count_q[h][0]} + {1'b0, connection_count_q[h][1]}
+                         + {1'b0, connection_count_q[h][2]};
+      several_ingress    = (ingress_ports[0] & ingress_ports[1])
+                         | (ingress_ports[0] & ingress_ports[2])
+                         | (ingress_ports[1] & ingress_ports[2]);
+      several_connection = (connection_ports[0] & connection_ports[1])
+                         | (connection_ports[0] & connection_ports[2])
+                         | (connection_ports[1] & connection_ports[2]);
+      table_port[h]       = ingress_ports[2] ? 2'd2 : (ingress_ports[1] ? 2'd1 : 2'd0);
+      table_slots[h]      = ingress_count_q[h][table_port[h]];
+      table_consistent[h] = ~several_ingress & ~several_connection & ({1'b0, table_slots[h]} == connection_total);
+    end
+    table_start[0] = port_fill[table_port[0]];
+    table_start[1] = port_fill[table_port[1]] + ingress_count_q[0][table_port[1]];
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase == PHASE_IDLE) begin
+      port_fill <= '0;
+    end else if (table_on) begin
+      for (int p = 0; p < 3; p++) begin
+        port_fill[p] <= port_fill[p] + ingress_count_q[0][p] + ingress_count_q[1][p];
+      end
+    end
+  end
+
+  // The table is registered once more ahead of its fanout to the clients
+  logic                        entry_on;
+  logic [4:0]                  entry_pair;
+  logic [1:0][1:0]             entry_port;
+  logic [1:0][4:0]             entry_slots;
+  logic [1:0][4:0]             entry_start;
+  logic [1:0]                  entry_consistent;
+  logic [1:0]                  entry_changed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_on <= 1'b0;
+    end else begin
+      entry_on <= table_on;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    entry_pair       <= table_pair;
+    entry_port       <= table_port;
+    entry_slots      <= table_slots;
+    entry_start      <= table_start;
+    entry_consistent <= table_consistent;
+    entry_changed    <= slots_changed_q;
+  end
 
   logic [NUM_CLIENTS-1:0][1:0] shadow_port;
   logic [NUM_CLIENTS-1:0][4:0] shadow_slots;
   logic [NUM_CLIENTS-1:0][4:0] shadow_start;
   logic [NUM_CLIENTS-1:0]      shadow_consistent;
   logic [NUM_CLIENTS-1:0]      shadow_changed;
-
-  assign several_ingress    = (ingress_ports[0] & ingress_ports[1])
-                            | (ingress_ports[0] & ingress_ports[2])
-                            | (ingress_ports[1] & ingress_ports[2]);
-  assign several_connection = (connection_ports[0] & connection_ports[1])
-                            | (connection_ports[0] & connection_ports[2])
-                            | (connection_ports[1] & connection_ports[2]);
-  assign port_index         = ingress_ports[2] ? 2'd2 : (ingress_ports[1] ? 2'd1 : 2'd0);
-  assign slot_count         = ingress_count[port_index];
-
-  logic [1:0] table_port;
-  logic [4:0] table_slots;
-  logic [4:0] table_start;
-  logic       table_consistent;
-
-  assign table_port       = port_index;
-  assign table_slots      = slot_count;
-  assign table_start      = port_fill[port_index];
-  assign table_consistent = ~several_ingress & ~several_connection & ({1'b0, slot_count} == connection_count);
 
   for (genvar c = 0; c < NUM_CLIENTS; c++) begin : g_shadow
     logic       shadow_clk;
@@ -171,17 +248,17 @@ module map_derive #(
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      ((phase == PHASE_TABLE) & (client == 6'(c))),
+      .enable      (entry_on & (entry_pair == 5'(c / 2))),
       .test_enable (test_enable),
       .gated_clk   (shadow_clk)
     );
 
     always_ff @(posedge shadow_clk) begin
-      port_q       <= table_port;
-      slots_q      <= table_slots;
-      start_q      <= table_start;
-      consistent_q <= table_consistent;
-      changed_q    <= count_changed;
+      port_q       <= entry_port[c % 2];
+      slots_q      <= entry_slots[c % 2];
+      start_q      <= entry_start[c % 2];
+      consistent_q <= entry_consistent[c % 2];
+      changed_q    <= entry_changed[c % 2];
     end
 
     assign shadow_port[c]       = port_q;
@@ -191,51 +268,60 @@ module map_derive #(
     assign shadow_changed[c]    = changed_q;
   end
 
-  always_ff @(posedge clk) begin
-    if (phase == PHASE_TABLE) begin
-      client_first  <= table_start;
-      client_single <= ~several_ingress;
-    end
-  end
-
   // ==========================================================================
   // Slot lists after the swap
   // ==========================================================================
 
-  // The client's slots are placed one a cycle, lowest first. Clients on
-  // several ports are held, and their slots are stacked from the end of each
-  // list so that they never move another client's range.
-  logic [59:0]           placed;
-  logic [59:0]           unplaced;
-  logic [5:0]            pick;
-  logic [1:0]            pick_port;
-  logic [4:0]            pick_slot;
-  logic [4:0]            place_count;
-  logic [4:0]            place_index;
+  // Each port's list is its 20 slots sorted by client, lowest slot first
+  // within a client, and disabled slots last. One slot of every port is
+  // ranked a cycle against all 20, which gives the same starts as the walk.
+  logic [2:0][19:0][6:0] sort_key;
+  logic                  rank_on;
+  logic [4:0]            rank_slot;
+  logic [2:0][6:0]       rank_key;
+  logic                  place_on;
+  logic [4:0]            place_slot;
+  logic [2:0][4:0]       place_index;
   logic [2:0][19:0][4:0] shadow_list;
 
-  assign unplaced = ingress_hit_q & ~placed;
-
   always_comb begin
-    pick = 6'd0;
-    for (int j = 59; j >= 0; j--) begin
-      if (unplaced[j]) begin
-        pick = 6'(j);
-      end
-    end
-    if (pick >= 6'd40) begin
-      pick_port = 2'd2;
-      pick_slot = 5'(pick - 6'd40);
-    end else if (pick >= 6'd20) begin
-      pick_port = 2'd1;
-      pick_slot = 5'(pick - 6'd20);
-    end else begin
-      pick_port = 2'd0;
-      pick_slot = pick[4:0];
+    for (int j = 0; j < 60; j++) begin
+      sort_key[j/20][j%20] = new_ingress_valid[j] ? {1'b0, new_ingress_client[j]} : 7'h40;
     end
   end
 
-  assign place_index = client_single ? (client_first + place_count) : port_tail[pick_port];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rank_on  <= 1'b0;
+      place_on <= 1'b0;
+    end else begin
+      rank_on  <= (phase == PHASE_WALK) & (step < 6'd20);
+      place_on <= rank_on;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rank_slot <= step[4:0];
+    for (int p = 0; p < 3; p++) begin
+      rank_key[p] <= 7'h40;
+      for (int s = 0; s < 20; s++) begin
+        if (step == 6'(s)) begin
+          rank_key[p] <= sort_key[p][s];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    place_slot <= rank_slot;
+    for (int p = 0; p < 3; p++) begin
+      logic [19:0] below;
+      for (int s = 0; s < 20; s++) begin
+        below[s] = (sort_key[p][s] < rank_key[p]) | ((sort_key[p][s] == rank_key[p]) & (5'(s) < rank_slot));
+      end
+      place_index[p] <= count_bits(below);
+    end
+  end
 
   for (genvar p = 0; p < 3; p++) begin : g_list_port
     for (genvar i = 0; i < 20; i++) begin : g_list_entry
@@ -244,37 +330,16 @@ module map_derive #(
 
       clock_gate u_gate (
         .clk         (clk),
-        .enable      ((phase == PHASE_PLACE) & (unplaced != 60'd0) & (pick_port == 2'(p)) & (place_index == 5'(i))),
+        .enable      (place_on & (place_index[p] == 5'(i))),
         .test_enable (test_enable),
         .gated_clk   (entry_clk)
       );
 
       always_ff @(posedge entry_clk) begin
-        slot_q <= pick_slot;
+        slot_q <= place_slot;
       end
 
       assign shadow_list[p][i] = slot_q;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (phase == PHASE_IDLE) begin
-      port_fill <= '0;
-      port_tail <= {3{5'd19}};
-    end else if (phase == PHASE_TABLE && !several_ingress) begin
-      port_fill[port_index] <= port_fill[port_index] + slot_count;
-    end else if (phase == PHASE_PLACE && unplaced != 60'd0 && !client_single) begin
-      port_tail[pick_port] <= port_tail[pick_port] - 5'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (phase == PHASE_PLACE && unplaced != 60'd0) begin
-      placed[pick] <= 1'b1;
-      place_count  <= place_count + 5'd1;
-    end else if (phase != PHASE_PLACE) begin
-      placed      <= '0;
-      place_count <= '0;
     end
   end
 
@@ -282,35 +347,28 @@ module map_derive #(
   // Sequencer
   // ==========================================================================
 
-  assign last_client = (client == 6'(NUM_CLIENTS - 1));
-
+  // The walk ends when the last list entry and the last client are written
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase        <= PHASE_IDLE;
       swap_ingress <= 1'b0;
       swap_port    <= 2'd0;
-      client       <= 6'd0;
+      step         <= 6'd0;
       copy_delay   <= 1'b0;
     end else begin
       case (phase)
         PHASE_IDLE: begin
-          client <= 6'd0;
+          step <= 6'd0;
           if (derive_start) begin
-            phase        <= PHASE_COUNT;
+            phase        <= PHASE_WALK;
             swap_ingress <= derive_ingress;
             swap_port    <= derive_port;
           end
         end
-        PHASE_COUNT: begin
-          phase <= PHASE_TABLE;
-        end
-        PHASE_TABLE: begin
-          phase <= PHASE_PLACE;
-        end
-        PHASE_PLACE: begin
-          if (unplaced == 60'd0) begin
-            client <= client + 6'd1;
-            phase  <= last_client ? PHASE_READY : PHASE_COUNT;
+        PHASE_WALK: begin
+          step <= step + 6'd1;
+          if (step == 6'(WALK_STEPS + 1)) begin
+            phase <= PHASE_READY;
           end
         end
         PHASE_READY: begin
