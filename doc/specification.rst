@@ -365,10 +365,14 @@ releases it (section 5.3). Other clients are not disturbed.
 
 A re-centre takes effect at the client's next service. The client's head
 becomes rank 0 of the port's next calendar, the first calendar that the
-writer has not begun, and its lanes send the generated idle. It sends the
-generated idle, inside a packet too, until the fill of its farthest block
-reaches the midpoint of the marks, (low + high) / 2 rounded down, and then
-sends its blocks from rank 0 on. A waiting client counts no underrun.
+writer has not begun. The service that performs the re-centre follows the
+underrun rule of section 4.5: inside a packet each of the client's lanes in
+that word sends the error block and counts an underrun, and at a boundary
+they send the generated idle. The client is then at a boundary, so it sends
+the generated idle until the fill of its farthest block reaches the midpoint
+of the marks, (low + high) / 2 rounded down, and then sends its blocks from
+rank 0 on. The waiting services count no underrun. A held client sends
+generated idles, so its re-centre at release is at a boundary.
 
 4.7 Realignment
 ---------------
@@ -392,7 +396,11 @@ is counted as written. It then drops words until the next valid word with
 rxN_cal, which is written as word 0. Every realignment is counted in REALIGNS
 N, once per event, and re-centres every client of the port, so no stale row
 is sent as current. The services of those clients already in the egress
-pipeline send generated idles and write nothing back. A write position that moves other than one word forward
+pipeline are cut: they follow the underrun rule of section 4.5 (error blocks
+inside a packet, generated idles at a boundary), leave the head unchanged and
+mark the client as having sent a generated block. A packet cut by a
+realignment therefore ends in one word of error blocks. A write position that
+moves other than one word forward
 is treated as a realignment too. A port is down while it is in reset or after
 five of its turns (one calendar) without a valid word.
 
@@ -414,13 +422,15 @@ request in register SWAP.
 
 A swap request sets the pending bit of that map and port. Pending swaps are
 derived and committed one at a time, and their order is free. For each one
-map_derive builds the derived tables of the state that the swap will produce,
-client by client: each client's port, slot count and start, its entries in
-the per-port slot lists, and the map check. A client takes three cycles and
-one more for each of its enabled ingress slots, so the derivation takes
-3 x NUM_CLIENTS + S + 1 core cycles from the cycle in which the pending bit is
-set, where S is the number of enabled ingress slots after the swap. At 32
-clients that is at most 157 cycles (134 ns, about 10.5 calendars).
+map_derive builds the derived tables of the state that the swap will produce:
+each client's port, slot count and start, the per-port slot lists, and the
+map check. Two clients are handled a cycle, and each port's slot list is
+ranked in parallel one slot a cycle, so the derivation takes 22 core cycles
+(18.8 ns) at 32 clients. An ingress swap of a port that is down therefore
+lands within about 25 core cycles of its request reaching the map state,
+inside the two calendars (25.6 ns) that the review of finding R7 allows. A
+swap requested while another is armed waits for that swap's boundary first,
+up to one calendar more.
 
 The swap then commits at the port's next boundary, as the following table
 gives. The client tables change with the commit, and the slot lists two
@@ -448,8 +458,9 @@ commit cycle starts a new swap.
 map_derive checks every client. Its enabled ingress slots lie on one port,
 its enabled egress slots lie on one port, and the two counts are equal. A
 client that fails is held: its lanes send generated idles and its head does
-not move, and its slots are placed at the end of their port's slot list, so
-they never move another client's range. It is re-centred at the commit at
+not move. Its slots keep their place in client order in their port's slot
+list, and every other client's start and range are derived from the same
+list, so a held client never moves another client's range. It is re-centred at the commit at
 which its maps agree again. A move whose two swaps land at different
 boundaries therefore never sends another client's blocks. A client whose
 ingress slot set on the swapped port changes is re-centred and sends
@@ -823,8 +834,9 @@ rx_rst_nN      The port's FIFO write side is reset, and the read side and the wr
                port is realigned once (REALIGNS N counts 1, or 0 if the port was
                already in reset when the core left its own reset) and waits for its
                next rxN_cal after the reset, and every client of the port is
-               re-centred.
-               Other ports are not disturbed.
+               re-centred. A client cut inside a packet sends one word of error
+               blocks and counts its underruns (section 4.7). Other ports are not
+               disturbed.
 ring_rst_n     The node's pipeline, RESULT, its pending copies and its level pair are
                reset, and ring_out_valid is 0, so words that reach the node during
                the reset are dropped. The node drops node ready, so the core side

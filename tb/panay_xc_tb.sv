@@ -915,8 +915,8 @@ module panay_xc_tb;
     wait_calendars(12);
     expect_one_error_word(1, 0);
 
-    // Receive reset on port 0 for ten calendars: at most one error word, no
-    // block received before the reset sent after it, no overflow
+    // Receive reset on port 0 for ten calendars: one error word, no block
+    // received before the reset sent after it, no overflow
     for (int c = 3; c < 6; c++)
       clear_client(c);
     expect_in_packet();
@@ -924,7 +924,7 @@ module panay_xc_tb;
     wait_calendars(10);
     set_rx_reset(0, 1);
     wait_calendars(12);
-    expect_one_error_word(0, 1);
+    expect_one_error_word(1, 0);
     for (int c = 3; c < 6; c++)
       if (model.streams[c].resync)
         bench_error($sformatf("client %0d never resumed after the rx0 reset", c));
