@@ -23,10 +23,10 @@ localparam logic [1:0]  STATUS_ACCEPTED     = 2'b01;
 localparam logic [1:0]  STATUS_BUSY         = 2'b10;
 localparam logic [1:0]  STATUS_LOST         = 2'b11;
 
-// Minimum reset lengths
-localparam int          CORE_RESET_CYCLES   = 16;
-localparam int          RX_RESET_CYCLES     = 8;
-localparam int          RING_RESET_CYCLES   = 8;
+// Minimum reset lengths of the specification, section 7.3
+localparam int          CORE_RESET_CYCLES   = 2;
+localparam int          RX_RESET_CYCLES     = 4;
+localparam int          RING_RESET_CYCLES   = 2;
 
 // Receive calendar at one valid word in four
 localparam int          SPARSE_EVERY        = 4;
