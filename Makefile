@@ -39,7 +39,7 @@ define pnr_stage
 	  || { tail -n 20 $(PNR_DIR)/logs/$(3).log; exit 1; }
 endef
 
-.PHONY: ci ci-function ci-layout ci-equiv ci-early floorplan power scan_swap global_place scan_stitch place clock route eco \
+.PHONY: ci ci-function ci-sim ci-layout ci-equiv ci-early floorplan power scan_swap global_place scan_stitch place clock route eco \
         picture check-layout check-layout-cases pnr-clean
 
 # ----------------------------------------------------------------------------
@@ -53,7 +53,7 @@ endef
 SIGNOFF_EXE    ?= signoff
 SIGNOFF_CONFIG := signoff/$(DESIGN_TOP).toml
 CI_DIR         := build/ci
-CI_STEPS       := ci-function ci-layout ci-equiv ci-early
+CI_STEPS       := ci-function ci-sim ci-layout ci-equiv ci-early
 
 ci:
 	@passed=0; failed=0; \
@@ -71,6 +71,9 @@ ci:
 # Bench and mutants on the RTL
 ci-function:
 	$(SIGNOFF_EXE) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_DIR)/function
+
+# Macro collision and known outputs after reset, each with the bad case it must catch
+ci-sim: sim-checks
 
 # Flow through detailed placement, then the floorplan and scan check and its bad inputs
 ci-layout: place

@@ -841,7 +841,7 @@ module egress_scheduler
 
   // A lane reads only written blocks, so it never meets the row being written
   for (genvar k = 0; k < 4; k++) begin : g_collision
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !(read_enable[k] && write_enable && read_row[k] == write_row));
   end
 
