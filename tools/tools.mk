@@ -98,3 +98,50 @@ equiv: $(SYNTH_NETLIST)
 equiv-synth: $(SYNTH_NETLIST)
 	@echo "equivalence of $(SYNTH_NETLIST) with the RTL, in $(EQUIV_DIR)-synth"
 	@$(EQUIV_ENV) EQUIV_DIR='$(EQUIV_DIR)-synth' bash tools/equiv.sh $(SYNTH_NETLIST)
+
+# ----------------------------------------------------------------------------
+# Own simulations in four states
+# ----------------------------------------------------------------------------
+
+SIM_DIR        ?= build/tests
+KIT_VERILOG    ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_MODELS     ?= $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020, \
+                    -v $(KIT_VERILOG)/asap7sc7p5t_$(group).v)
+MACRO_MODEL    ?= model/sram_fault_pkg.sv model/fakeregfile_128x64.sv
+DESIGN_FILES   ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SRAM_TEST      := rtl/sram_2p_128x64.sv $(MACRO_MODEL) tests/sram_collision_tb.sv
+
+.PHONY: sim-checks sram-collision reset-known
+sim-checks: sram-collision reset-known
+
+# A read of another row during a write passes; a same-row read and write
+# must fail on the model's assertion.
+sram-collision:
+	mkdir -p $(SIM_DIR)
+	$(SIM_EXE) sim $(SRAM_TEST) --top sram_collision_tb +case=clean > $(SIM_DIR)/sram_clean.log 2>&1 \
+	  || { tail -n 20 $(SIM_DIR)/sram_clean.log; exit 1; }
+	grep -q "SRAM CASE clean DONE" $(SIM_DIR)/sram_clean.log
+	if $(SIM_EXE) sim $(SRAM_TEST) --top sram_collision_tb +case=collision > $(SIM_DIR)/sram_collision.log 2>&1; then \
+	  echo "sram-collision: a same-row read and write passed"; exit 1; \
+	fi
+	grep -q "read while written" $(SIM_DIR)/sram_collision.log
+	echo "sram-collision: clean case passed, collision caught"
+
+# No control output is unknown once the core leaves reset. The second case
+# releases the divider with the rest of the core, so the transmit flops see
+# no clock edge in reset, and must fail.
+reset-known:
+	mkdir -p $(SIM_DIR)
+	$(SIM_EXE) sim $(KIT_MODELS) $(MACRO_MODEL) $(DESIGN_FILES) tests/reset_known_tb.sv \
+	  --top reset_known_tb > $(SIM_DIR)/reset_known.log 2>&1 \
+	  || { grep -v warning $(SIM_DIR)/reset_known.log | tail -n 20; exit 1; }
+	grep -q "RESET KNOWN DONE" $(SIM_DIR)/reset_known.log
+	sed 's/^    .rst_n       (divider_rst_n),$$/    .rst_n       (rst_n),/' rtl/panay_xc.sv > $(SIM_DIR)/panay_xc_late_divider.sv
+	! cmp -s rtl/panay_xc.sv $(SIM_DIR)/panay_xc_late_divider.sv
+	if $(SIM_EXE) sim $(KIT_MODELS) $(MACRO_MODEL) $(filter-out rtl/panay_xc.sv,$(DESIGN_FILES)) \
+	     $(SIM_DIR)/panay_xc_late_divider.sv tests/reset_known_tb.sv --top reset_known_tb \
+	     > $(SIM_DIR)/reset_known_late_divider.log 2>&1; then \
+	  echo "reset-known: a divider released with the core passed"; exit 1; \
+	fi
+	grep -q "tx0_valid is unknown" $(SIM_DIR)/reset_known_late_divider.log
+	echo "reset-known: outputs known after reset, late divider caught"
