@@ -171,3 +171,9 @@ check-layout-cases: check-layout
 
 pnr-clean:
 	rm -rf $(PNR_DIR)
+
+# Pointer loop, macro read stage and lane check on the placed design
+.PHONY: path-reports
+path-reports: $(PNR_DIR)/6_detail_place.odb
+	$(call pnr_stage,report_paths,$<,path_reports)
+	grep -h "^path " $(PNR_DIR)/logs/path_reports.log

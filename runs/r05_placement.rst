@@ -5,7 +5,7 @@
 r05 Placement at 32 clients
 ===========================
 
-This is the database that the CI flow rebuilds (make place). It was checked
+It was checked
 by the layout check, the equivalence check and the early sign-off run.
 
 ================================  ====================================
@@ -39,6 +39,3 @@ clock's path through its driver cell counts as zero while the data path
 counts its clock-to-output delay, so the window can only be judged after the
 clock tree. Hold, clock insertion and skew were not measured in this run.
 
-.. image:: place_r05.png
-
-The picture is made by make picture and reduced to 32 colours by ImageMagick.

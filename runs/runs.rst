@@ -23,6 +23,7 @@ r02   detailed placement        60       +16.5            -18.9           -8.7  
 r03   detailed placement        60       -1.1             -42.0           -22.4       n/a       n/a   0          16,165
 r04   detailed placement        32       +24.6            -57.5           -31.2       n/a       n/a   0          14,836
 r05   detailed placement        32       +24.6            -57.5           -31.2       n/a       n/a   0          14,836
+r06   detailed placement        32       +37.9            -44.6           -21.7       n/a       n/a   0          14,999
 ====  ========================  =======  ===============  ==============  ==========  ========  ====  =========  ===========
 
 Cell counts by run (standard cells without taps, macros aside):
@@ -35,10 +36,12 @@ r02   55,363              61,594        2,102   16,069
 r03   54,561              60,876        2,102   16,081
 r04   47,236              52,720        1,972   14,541
 r05   47,236              52,720        1,972   14,541
+r06   48,961              54,591        1,998   14,424
 ====  ==================  ============  ======  =========
 
 Area is the standard-cell area that the placer reports, macros excluded.
-The worst paths outside core_clk in r03 to r05 are the transmit outputs
+The worst paths outside core_clk in r03 to r06 are the transmit outputs
 against their forwarded clocks. With ideal clocks the forwarded clock's own
 path through its driver cell is not counted, so these figures are not
 meaningful before the clock tree (see r05).
+r06 is the database that the CI flow builds.
