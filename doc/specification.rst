@@ -928,7 +928,8 @@ synthesized cells at 60 clients, and buffering, cross-die repeaters, the clock
 trees and hold repair (macro inputs and scan shift) at about 16,000 more. The
 first placement held 60,876 cells at 60 clients and 52,720 at 32 clients,
 about 291 cells a client, so the count nearest 50,000 lies below the range and
-NUM_CLIENTS is 32.
+NUM_CLIENTS is 32. The faster swap derivation of section 5.2 later brought the
+placed count at 32 clients to 54,591 (run r06).
 
 9.3 Bands
 ---------
