@@ -63,9 +63,9 @@ R10    An 80 ps tree skew uses up the receive    S    Each port's capture group,
                                                       on one local subtree of 50 ps and 40 ps     figure of each port on the routed
                                                       (sections 6.1 and 6.5). Closed with the     database (runs/)
                                                       clock tree and routing.
-R11    The macro read, slice select, parity and  S    The selected block is registered raw, and   placement timing report at SS, macro
-       its fan-out came to 842 ps of 853 ps           parity is checked on the lane-to-holding    clock pins to lane registers (runs/)
-       before skew.                                   path (section 6.6).
+R11    The macro read, slice select, parity and  S    The selected block is registered raw, and   make path-reports on the placed design
+       its fan-out came to 842 ps of 853 ps           parity is checked on the lane-to-holding    (run r06: macro read +464.2 ps, lane
+       before skew.                                   path (section 6.6).                         check +291.0 ps at SS)
 R12    The drop analysis would load each macro   S    A run-time copy of the macro view, with     sign-off power and IR checks on the
        with the view's 6.3 mW of clock-pin            the pins' internal power removed, makes     first routed database (runs/)
        energy on top of the specified 1.5 mW.         1.5 mW the whole load (section 9.4).
@@ -77,21 +77,22 @@ R14    The receive margin was stated as 1.1 ns   M    The margins are derived wi
        each way, while the short side is 733 ps       at both duty extremes (section 6.4).        SS and FF (late falling edge,
        at the pins and about 0.37 ns after                                                        maximum delay extended for the early
        insertion at two thirds.                                                                   one)
-R15    tx_clk stops while the divider is in      M    The divider leaves reset two core cycles    four-state reset simulation; bench
-       reset, so the tx domain cannot reset and       before the rest of the core, so the launch  runs test=reset_alone and
-       txN_valid is unknown at power-up.              flops take one tx_clk edge inside the       test=reset_min (transmit valid low
-                                                      reset (section 7.2).                        at the end of every core reset)
-R16    The kit has no model of the one-read      M    The project's own macro model returns X on  every bench run (the model's
-       one-write view, and nothing defines a          a same-row read and write and fails an      assertion); no run provokes a
-       same-row read during a write.                  assertion. The readable rule prevents the   collision on purpose
-                                                      collision (section 3.3).
-R17    The cell estimate left out about 16,000   M    The buffering is budgeted, the macro clock  placed_cells at the first placement
-       buffering and hold cells.                      pins hang on the register tree, and         with scan and trees (runs/)
+R15    tx_clk stops while the divider is in      M    The divider leaves reset two core cycles    make reset-known (four-state run, no
+       reset, so the tx domain cannot reset and       before the rest of the core, so the launch  unknown control output once the core
+       txN_valid is unknown at power-up.              flops take one tx_clk edge inside the       leaves reset; fails with the divider
+                                                      reset (section 7.2).                        released late); bench runs
+                                                                                                  test=reset_alone and test=reset_min
+R16    The kit has no model of the one-read      M    The project's own macro model returns X on  make sram-collision (a same-row read
+       one-write view, and nothing defines a          a same-row read and write and fails an      and write fails on the assertion, a
+       same-row read during a write.                  assertion. The readable rule prevents the   read of another row passes); the
+                                                      collision (section 3.3).                    assertion in every bench run
+R17    The cell estimate left out about 16,000   M    The buffering is budgeted, the macro clock  placed cells at the first placements
+       buffering and hold cells.                      pins hang on the register tree, and         (runs r02 to r06)
                                                       NUM_CLIENTS is set from the first placed
                                                       count (section 9.2).
-R18    The pointer update as listed (lookup,     M    The candidates are prepared two stages      placement timing report at SS, loop
-       add, wrap compare, write-back) takes           ahead, and the loop only selects among      registers to context registers
-       about 906 ps.                                  them (section 6.7).                         (runs/)
+R18    The pointer update as listed (lookup,     M    The candidates are prepared two stages      make path-reports (run r06: head
+       add, wrap compare, write-back) takes           ahead, and the loop only selects among      register to head register +606.3 ps
+       about 906 ps.                                  them (section 6.7).                         at SS)
 =====  ========================================  ===  ==========================================  ====================================
 
 2 Second review
