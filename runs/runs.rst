@@ -24,6 +24,7 @@ r03   detailed placement        60       -1.1             -42.0           -22.4 
 r04   detailed placement        32       +24.6            -57.5           -31.2       n/a       n/a   0          14,836
 r05   detailed placement        32       +24.6            -57.5           -31.2       n/a       n/a   0          14,836
 r06   detailed placement        32       +37.9            -44.6           -21.7       n/a       n/a   0          14,999
+r07   clock tree (trial)        32       +12.8            +12.8           0           +10.2     n/a   n/a        not kept
 ====  ========================  =======  ===============  ==============  ==========  ========  ====  =========  ===========
 
 Cell counts by run (standard cells without taps, macros aside):
