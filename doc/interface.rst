@@ -72,7 +72,7 @@ mean arrival of ring_clk at the ring registers.
 Port               Dir  Width  Clock     Budget
 =================  ===  =====  ========  =============================================
 ring_clk           in   1                200 MHz, asynchronous to every other clock
-ring_rst_n         in   1      none      asynchronous, active low, at least 10 ns with
+ring_rst_n         in   1      none      asynchronous, active low, at least 15 ns with
                                          ring_clk running
 ring_in_valid      in   1      ring_clk  input delay 0 to 2.2 ns
 ring_in_sop        in   1      ring_clk  input delay 0 to 2.2 ns
@@ -92,7 +92,7 @@ table.
 Port           Dir  Width  Clock      Budget
 =============  ===  =====  =========  ==============================================================
 core_clk       in   1                 1.171875 GHz from the chip PLL
-core_rst_n     in   1      none       asynchronous, active low, at least 1.71 ns with core_clk
+core_rst_n     in   1      none       asynchronous, active low, at least 2.56 ns with core_clk
                                       running; resets the core and the transmit ports
 scan_clk       in   1                 100 MHz in shift, unused in func
 test_mode      in   1      none       0 in func, 1 in shift, static in each mode

@@ -848,25 +848,30 @@ ring_rst_n     The node's pipeline, RESULT, its pending copies and its level pai
 7.3 Minimum lengths
 -------------------
 
-A raw reset held low for two periods of a clock gives that clock's
-synchronizer at least one clean low sample. One sample is enough wherever
-every register that must clear has a synchronous reset, because the link
-state holds each ready level low until the other side has answered, so no
-reset needs to be long enough for the other domain. The receive reset is the
-exception. The read side must still be in reset when the write pointer that
-the reset clears has crossed into the core. That takes up to three rx_clkN
-edges and three core edges, one of each for a metastable first sample (7.68 +
-2.56 = 10.24 ns), while the read side leaves reset at least one core cycle
-after the raw release, so a reset of 10.24 ns keeps 0.85 ns of margin. The
-minimum lengths are given in the following table. The reset's clock must run
-throughout.
+A raw reset held low for three periods of a clock gives that clock's
+synchronizer at least two clean low samples, whatever its phase. Two samples
+are needed in the core and the ring node. In the core, the divider leaves
+reset two core cycles before the rest, and the transmit flops take their
+reset on the divider's first edge. With a single clean sample that edge comes
+in the cycle in which the rest of the core enters reset, so the transmit
+flops would miss it. In the ring node, the request toggle and the link state
+clear one edge after node ready falls, so they need a second edge in reset.
+The receive reset needs more. The read side must still be in reset when the
+write pointer that the reset clears has crossed into the core. That takes up
+to three rx_clkN edges and three core edges, one of each for a metastable
+first sample (7.68 + 2.56 = 10.24 ns), while the read side leaves reset at
+least one core cycle after the raw release, so a reset of 10.24 ns keeps
+0.85 ns of margin. The minimum lengths are given in the following table. The
+reset's clock must run throughout.
 
 ==============  ====================================  ===========================
 Reset           Limited by                            Minimum length
 ==============  ====================================  ===========================
-core_rst_n      one clean sample on core_clk          2 core_clk cycles (1.71 ns)
+core_rst_n      two clean samples on core_clk, for    3 core_clk cycles (2.56 ns)
+                the transmit flops
 rx_rst_nN       the write pointer reaching the core   4 rx_clkN cycles (10.24 ns)
-ring_rst_n      one clean sample on ring_clk          2 ring_clk cycles (10 ns)
+ring_rst_n      two clean samples on ring_clk, for    3 ring_clk cycles (15 ns)
+                the request toggle and link state
 ==============  ====================================  ===========================
 
 The resets may be applied together, in any order and from any state. A

@@ -347,7 +347,9 @@ package panay_xc_model_pkg;
     // Receive words
     // ------------------------------------------------------------------------
 
-    // Returns 1 when rx_cal came in an unexpected place, which realigns the port
+    // Returns 1 when rx_cal came in an unexpected place or was missing, which
+    // realigns the port. A word 0 without rx_cal is dropped, and so is every
+    // word up to the next rx_cal.
     function bit receive(int port, bit valid, bit cal, logic [263:0] data, realtime now);
       bit unexpected;
       unexpected = 0;
@@ -367,6 +369,9 @@ package panay_xc_model_pkg;
         if (rx_word[port] == WORDS) begin
           rx_word[port] = 0;
           rx_calendar[port]++;
+          rx_aligned[port] = 0;
+          resync_port(port, now);
+          return 1;
         end
       end
       if (!rx_aligned[port])

@@ -232,25 +232,27 @@ package panay_tb_pkg;
     return {25'h0, 1'b1, 6'(client)};
   endfunction
 
-  // Full plan: every ingress and egress slot mapped. Client sizes per ingress
-  // port and their egress ports are fixed so each egress port also sums to
-  // twenty. Slots are spread over the words by stepping 7 (ingress) and 11
-  // (egress) modulo 20, and the 4-slot client of port 0 owns every lane of
-  // egress word 1 on port 2.
+  // Full plan: every ingress and egress slot mapped, by clients 0 to 31.
+  // Client sizes per ingress port and their egress ports are fixed so each
+  // egress port also sums to twenty. Slots are spread over the words by
+  // stepping 7 (ingress) and 11 (egress) modulo 20, and the 4-slot client of
+  // port 0 owns every lane of egress word 1 on port 2. With these sizes the
+  // single-slot clients at list index 7 of ports 0 and 1 leave on lane 1,
+  // and client 11 ends one of its words on lane 2.
   function automatic void full_plan(map_plan plan);
-    int sizes [PORTS][6];
-    int destinations [PORTS][6];
+    int sizes [PORTS][12];
+    int destinations [PORTS][12];
     int in_count [PORTS];
     int out_count [PORTS];
     bit out_used [PORTS][SLOTS];
     int client;
 
-    sizes[0] = '{8, 5, 4, 2, 1, 0};
-    sizes[1] = '{7, 6, 3, 2, 1, 1};
-    sizes[2] = '{8, 4, 3, 3, 1, 1};
-    destinations[0] = '{1, 0, 2, 1, 2, 0};
-    destinations[1] = '{0, 2, 1, 2, 2, 2};
-    destinations[2] = '{0, 1, 1, 2, 2, 2};
+    sizes[0] = '{1, 2, 4, 1, 2, 3, 1, 2, 1, 3, 0, 0};
+    sizes[1] = '{1, 4, 2, 1, 3, 2, 2, 1, 1, 1, 1, 1};
+    sizes[2] = '{1, 1, 3, 3, 2, 1, 4, 2, 2, 1, 0, 0};
+    destinations[0] = '{0, 0, 2, 1, 0, 0, 2, 1, 1, 0, 0, 0};
+    destinations[1] = '{2, 1, 0, 1, 2, 0, 0, 2, 2, 2, 2, 1};
+    destinations[2] = '{0, 2, 2, 1, 2, 2, 1, 0, 1, 1, 0, 0};
     for (int p = 0; p < PORTS; p++) begin
       in_count[p] = 0;
       out_count[p] = 0;
@@ -261,9 +263,9 @@ package panay_tb_pkg;
       out_used[2][i] = 1;
 
     plan.clear();
-    client = 2;
+    client = 0;
     for (int p = 0; p < PORTS; p++)
-      for (int k = 0; k < 6; k++) begin
+      for (int k = 0; k < 12; k++) begin
         int destination;
         int in_slots[$];
         int out_slots[$];

@@ -161,6 +161,9 @@ module panay_xc_tb;
   bit           traffic_on [PORTS];
   int           valid_low_percent [PORTS];
   bit           inject_cal [PORTS];
+  bit           omit_cal [PORTS];
+  int           calendar_gap [PORTS];
+  int           gap_words [PORTS];
   int           rx_word_index [PORTS];
   longint       rx_words_sent [PORTS];
   longint       rx_words_valid [PORTS];
@@ -170,6 +173,9 @@ module panay_xc_tb;
   bit           tx_valid_expected [PORTS];
   bit           tx_valid_checked [PORTS];
   bit           tx_active [PORTS];
+  realtime      core_rise_time;
+  realtime      tx_rise_time [PORTS];
+  bit           tx_pulse_timed [PORTS];
 
   initial begin
     core_clk = 0;
@@ -200,13 +206,19 @@ module panay_xc_tb;
       traffic_on[p] = 0;
       valid_low_percent[p] = 0;
       inject_cal[p] = 0;
+      omit_cal[p] = 0;
+      calendar_gap[p] = 0;
+      gap_words[p] = 0;
       rx_word_index[p] = 0;
       rx_words_sent[p] = 0;
       rx_words_valid[p] = 0;
       tx_valid_expected[p] = 0;
       tx_valid_checked[p] = 0;
       tx_active[p] = 0;
+      tx_rise_time[p] = 0;
+      tx_pulse_timed[p] = 0;
     end
+    core_rise_time = 0;
   end
 
   // ==========================================================================
@@ -235,6 +247,7 @@ module panay_xc_tb;
   // rx cycle, which is how phase changes and slips are made.
   always @(posedge core_clk) begin
     core_cycle++;
+    core_rise_time = $realtime;
     if (core_cycle % 3 == 0)
       for (int port = 0; port < PORTS; port++)
         if (!rx_clock_stop[port])
@@ -367,14 +380,23 @@ module panay_xc_tb;
     valid = traffic_on[port];
     if (valid && valid_low_percent[port] > 0 && valid_random.chance(valid_low_percent[port]))
       valid = 0;
+    if (valid && rx_word_index[port] == 0 && gap_words[port] < calendar_gap[port]) begin
+      valid = 0;
+      gap_words[port]++;
+    end
     cal = 0;
     rx_words_sent[port]++;
     if (valid) begin
+      gap_words[port] = 0;
       if (inject_cal[port]) begin
         inject_cal[port] = 0;
         rx_word_index[port] = 0;
       end
       cal = rx_word_index[port] == 0;
+      if (cal && omit_cal[port]) begin
+        omit_cal[port] = 0;
+        cal = 0;
+      end
       for (int j = 0; j < LANES; j++) begin
         int slot;
         int client;
@@ -446,6 +468,28 @@ module panay_xc_tb;
   always @(negedge tx_clk0) monitor_word(0, tx0_valid, tx0_cal, tx0_data);
   always @(negedge tx_clk1) monitor_word(1, tx1_valid, tx1_cal, tx1_data);
   always @(negedge tx_clk2) monitor_word(2, tx2_valid, tx2_cal, tx2_data);
+
+  // tx_clkN is high for one core cycle in three. Only pulses that start and
+  // end on core edges in functional mode are timed, so the switch of the
+  // clock muxes into and out of shift is left out.
+  task automatic tx_clock_edge(int port, logic value);
+    bit on_core_edge;
+    real high_ns;
+    on_core_edge = test_mode === 1'b0 && core_clock_run && $realtime - core_rise_time < 0.1;
+    if (value) begin
+      tx_rise_time[port] = $realtime;
+      tx_pulse_timed[port] = on_core_edge;
+      return;
+    end
+    high_ns = $realtime - tx_rise_time[port];
+    if (tx_pulse_timed[port] && on_core_edge && (high_ns < 0.5 * core_period_ns || high_ns > 1.5 * core_period_ns))
+      bench_error($sformatf("tx_clk%0d high for %0.3f ns", port, high_ns));
+    tx_pulse_timed[port] = 0;
+  endtask
+
+  always @(tx_clk0) tx_clock_edge(0, tx_clk0);
+  always @(tx_clk1) tx_clock_edge(1, tx_clk1);
+  always @(tx_clk2) tx_clock_edge(2, tx_clk2);
 
   // ==========================================================================
   // Register access
@@ -730,10 +774,6 @@ module panay_xc_tb;
 
     watchdog_ns = 16000;
     full_plan(plan);
-    for (int p = 0; p < PORTS; p++) begin
-      string line;
-      line = "";
-    end
     for (int c = 0; c < MAX_CLIENTS; c++)
       sources[c].set_packets(0, 3, 1, 12);
     bring_up(plan);
@@ -763,7 +803,7 @@ module panay_xc_tb;
     if (ingress_rate < 3.99)
       bench_error($sformatf("ingress %0.3f blocks per cycle", ingress_rate));
 
-    for (int c = 2; c < 19; c++)
+    for (int c = 0; c < 32; c++)
       expect_traffic(c, 20, "workload");
     expect_reg(REG_STATUS, 32'h0000_0177, 32'h0000_0007, "workload status");
   endtask
@@ -844,8 +884,14 @@ module panay_xc_tb;
   // Test: marks
   // ==========================================================================
 
+  // Port 0 clients with long packets, and clients with short packets and
+  // many gaps in the marks run
+  localparam int PACKET_CLIENTS [5] = '{3, 4, 5, 10, 27};
+  localparam int IDLE_CLIENTS [9]   = '{13, 14, 15, 16, 17, 18, 19, 20, 30};
+
   task automatic test_marks();
     map_plan plan;
+    int skips_start [9];
     int skips_before;
     int generated_before;
     longint fill_high;
@@ -859,8 +905,39 @@ module panay_xc_tb;
     plan.add(5, 0, '{2, 3, 14}, 1, '{12, 13, 14});
     plan.add(6, 0, '{0, 19}, 2, '{8, 9});
     plan.add(7, 2, '{5}, 0, '{7});
-    for (int c = 3; c < 6; c++)
-      sources[c].set_packets(1, 2, 1000, 1200);
+    plan.add(10, 0, '{1}, 2, '{1});
+    plan.add(27, 0, '{4}, 2, '{2});
+    plan.add(31, 2, '{3}, 0, '{1});
+    plan.add(13, 1, '{3}, 2, '{3});
+    plan.add(14, 2, '{16}, 0, '{19});
+    plan.add(15, 2, '{18}, 1, '{7});
+    plan.add(16, 0, '{16}, 1, '{3});
+    plan.add(17, 0, '{17}, 0, '{0});
+    plan.add(18, 0, '{18}, 0, '{6});
+    plan.add(19, 1, '{17}, 2, '{4});
+    plan.add(20, 1, '{18}, 1, '{5});
+    plan.add(30, 2, '{0, 7, 14}, 1, '{0, 1, 2});
+    plan.add(0, 0, '{10}, 0, '{4});
+    plan.add(1, 0, '{11, 13}, 0, '{5, 8});
+    plan.add(8, 0, '{7}, 0, '{2});
+    plan.add(9, 0, '{8}, 0, '{3});
+    plan.add(11, 0, '{5, 6}, 0, '{9, 10});
+    plan.add(12, 0, '{15}, 0, '{11});
+    plan.add(21, 1, '{0}, 2, '{7});
+    plan.add(22, 1, '{2}, 2, '{11});
+    plan.add(23, 1, '{4, 5}, 2, '{12, 13});
+    plan.add(24, 1, '{7}, 2, '{14});
+    plan.add(25, 1, '{8, 9, 10}, 0, '{12, 13, 14});
+    plan.add(26, 1, '{12}, 0, '{15});
+    plan.add(28, 1, '{13, 14}, 0, '{16, 17});
+    plan.add(29, 1, '{15}, 0, '{18});
+    foreach (PACKET_CLIENTS[i])
+      sources[PACKET_CLIENTS[i]].set_packets(1, 2, 1000, 1200);
+    sources[31].set_packets(1, 2, 1000, 1200);
+    foreach (IDLE_CLIENTS[i]) begin
+      sources[IDLE_CLIENTS[i]].set_packets(1, 3, 1, 3);
+      sources[IDLE_CLIENTS[i]].ordered_set_percent = 40;
+    end
     sources[2].set_packets(0, 2, 1, 9);
     bring_up(plan);
     wait_calendars(10);
@@ -908,8 +985,8 @@ module panay_xc_tb;
     // Port 0 starved by valid-low words: every client inside a packet
     // sends one word of error blocks on all its lanes, then idles, and
     // resumes with its next block
-    for (int c = 3; c < 6; c++)
-      clear_client(c);
+    foreach (PACKET_CLIENTS[i])
+      clear_client(PACKET_CLIENTS[i]);
     expect_in_packet();
     starve_port(0, 15);
     wait_calendars(12);
@@ -917,24 +994,54 @@ module panay_xc_tb;
 
     // Receive reset on port 0 for ten calendars: one error word, no block
     // received before the reset sent after it, no overflow
-    for (int c = 3; c < 6; c++)
-      clear_client(c);
+    foreach (PACKET_CLIENTS[i])
+      clear_client(PACKET_CLIENTS[i]);
     expect_in_packet();
     set_rx_reset(0, 0);
     wait_calendars(10);
     set_rx_reset(0, 1);
     wait_calendars(12);
     expect_one_error_word(1, 0);
-    for (int c = 3; c < 6; c++)
-      if (model.streams[c].resync)
-        bench_error($sformatf("client %0d never resumed after the rx0 reset", c));
+    foreach (PACKET_CLIENTS[i])
+      if (model.streams[PACKET_CLIENTS[i]].resync)
+        bench_error($sformatf("client %0d never resumed after the rx0 reset", PACKET_CLIENTS[i]));
+
+    // Clients of short packets on the high slots of every port and on every
+    // lane are pushed above a raised low mark by generated idles, then skip
+    // stored idles down to a lowered high mark. Their gaps mix idles with
+    // ordered sets, so that the model sees which idle was skipped.
+    set_marks(60, 90);
+    wait_calendars(12);
+    foreach (IDLE_CLIENTS[i])
+      skips_start[i] = model.streams[IDLE_CLIENTS[i]].skips;
+    set_marks(4, 30);
+    wait_calendars(12);
+    foreach (IDLE_CLIENTS[i])
+      if (model.streams[IDLE_CLIENTS[i]].skips == skips_start[i])
+        bench_error($sformatf("client %0d skipped no idle above the high mark", IDLE_CLIENTS[i]));
+    set_marks(8, 28);
+    wait_calendars(4);
+
+    // Port 2 pauses just before rx2_cal for 6 to 11 words, four calendars
+    // apart. Its clients then wait at the end of a calendar with the next one
+    // unwritten, each time at another point of their own calendar, and
+    // insert idles and underrun at and inside packets.
+    for (int pause = 6; pause < 12; pause++) begin
+      calendar_gap[2] = pause;
+      wait (gap_words[2] == pause);
+      calendar_gap[2] = 0;
+      wait_calendars(4);
+    end
+    wait_calendars(4);
+    for (int c = 0; c < 32; c++)
+      expect_traffic(c, 8, "marks");
   endtask
 
   function automatic void expect_in_packet();
-    for (int c = 3; c < 6; c++) begin
-      model.streams[c].sent_error = 0;
-      if (!sources[c].in_packet)
-        bench_error($sformatf("client %0d is not inside a packet", c));
+    foreach (PACKET_CLIENTS[i]) begin
+      model.streams[PACKET_CLIENTS[i]].sent_error = 0;
+      if (!sources[PACKET_CLIENTS[i]].in_packet)
+        bench_error($sformatf("client %0d is not inside a packet", PACKET_CLIENTS[i]));
     end
   endfunction
 
@@ -945,16 +1052,18 @@ module panay_xc_tb;
     valid_low_percent[port] = 0;
   endtask
 
-  // Clients 3 and 4 own one lane each and client 5 three lanes of one word.
-  // Each counts one underrun per lane of every word that underruns, so the
-  // counter holds at least its error lanes.
+  // Client 5 owns three lanes of one word and the other clients of port 0
+  // with long packets one lane each. Each counts one underrun per lane of
+  // every word that underruns, so the counter holds at least its error lanes.
   task automatic expect_one_error_word(bit required, bit may_skip);
     int underruns;
     int overflows;
     bit held;
-    for (int c = 3; c < 6; c++) begin
+    foreach (PACKET_CLIENTS[i]) begin
+      int c;
       int lanes;
       int errors;
+      c = PACKET_CLIENTS[i];
       lanes = c == 5 ? 3 : 1;
       errors = model.streams[c].sent_error;
       read_client(c, underruns, overflows, held);
@@ -993,6 +1102,8 @@ module panay_xc_tb;
   task automatic test_errors();
     map_plan plan;
     logic [31:0] count;
+    int level;
+    int sent_before;
     plan = new();
 
     watchdog_ns = 16000;
@@ -1020,6 +1131,32 @@ module panay_xc_tb;
     expect_reg(REG_REALIGNS, 32'hFFFF, 0, "realignments during the rx0 sweep");
     expect_traffic(2, 40, "rx0 sweep");
 
+    // rx0 moved on in 160 ps steps, each followed by one rx_clk0 edge 1.2 ns
+    // late, until a late edge leaves the FIFO empty at its turn. That must
+    // count one slip and realign the port, without sending the stale entry.
+    // A later edge would merge its pulse with the next one, so the FIFO is
+    // brought near empty by the steps first.
+    level = rx_phase_ps[0];
+    count = 0;
+    for (int step = 0; step < 20 && count[15:0] == 0; step++) begin
+      level += 160;
+      rx_phase_ps[0] = level;
+      repeat (4) @(posedge rx_clk0);
+      model.resync_port(0, $realtime);
+      late_rx_edge(0, level + 1200);
+      repeat (2) @(posedge rx_clk0);
+      reg_read(REG_SLIPS, count);
+    end
+    bench_note($sformatf("rx0 phase %0d ps, one edge at %0d ps", level, level + 1200));
+    sent_before = model.streams[2].sent_stored;
+    wait_calendars(8);
+    expect_reg(REG_SLIPS, 32'hFFFF, 1, "slips after a late rx0 edge");
+    expect_reg(REG_REALIGNS, 32'hFFFF, 1, "realignments after a late rx0 edge");
+    expect_traffic(2, sent_before + 8, "after the rx0 slip");
+    for (int c = 2; c < 4; c++)
+      if (model.streams[c].resync)
+        bench_error($sformatf("client %0d never resumed after the rx0 slip", c));
+
     // rx_clk2 stopped for four cycles
     rx_clock_stop[2] = 1;
     model.resync_port(2, $realtime);
@@ -1044,6 +1181,22 @@ module panay_xc_tb;
     reg_read(REG_REALIGNS + 16'd1, count);
     if (count[15:0] == 0)
       bench_error("no realignment counted on port 1 after an early rx1_cal");
+
+    // rx1_cal after word 1, and none on the word 0 that follows: two
+    // realignments, and the port takes words again from the next rx1_cal
+    reg_write(REG_REALIGNS + 16'd1, 0);
+    wait (rx_word_index[1] == 2);
+    @(negedge rx_clk1);
+    inject_cal[1] = 1;
+    @(posedge rx_clk1);
+    @(negedge rx_clk1);
+    omit_cal[1] = 1;
+    sent_before = model.streams[4].sent_stored;
+    wait_calendars(12);
+    expect_reg(REG_REALIGNS + 16'd1, 32'hFFFF, 2, "realignments after an early and a missing rx1_cal");
+    expect_reg(REG_SLIPS + 16'd1, 32'hFFFF, 0, "slips after an early and a missing rx1_cal");
+    expect_reg(REG_STATUS, 32'h0000_0002, 32'h0000_0002, "port 1 aligned again");
+    expect_traffic(4, sent_before + 12, "after the missing rx1_cal");
 
     // rx_rst_n1 after word 2, at its minimum length
     wait (rx_word_index[1] == 3);
@@ -1073,6 +1226,19 @@ module panay_xc_tb;
     end
     wait_calendars(12);
     expect_parity_counts();
+  endtask
+
+  // One rx_clkN edge moved to a later phase, the next one back in place.
+  // The phase is taken at the core edge that launches the rx cycle.
+  task automatic late_rx_edge(int port, int phase_ps);
+    int normal;
+    normal = rx_phase_ps[port];
+    @(negedge core_clk);
+    while (core_cycle % 3 != 2)
+      @(negedge core_clk);
+    rx_phase_ps[port] = phase_ps;
+    @(negedge core_clk);
+    rx_phase_ps[port] = normal;
   endtask
 
   // The lanes' counters must add up to the error blocks seen, and the

@@ -213,12 +213,53 @@ module ring_bfm #(
     answer_data   = answer_words[1][31:0];
   endtask
 
+  // Reads of one node-local register back to back, at most POLL_LIMIT. Each answer is
+  // judged while the next read is already on the ring, and the polling stops at the
+  // first RESULT accepted, or at the first NODE_STATUS with nothing outstanding and the
+  // link open.
+  task automatic engine_poll(input logic [15:0] address);
+    int unsigned first;
+    int          sent;
+    bit          done;
+    word_t       head;
+    word_t       data;
+
+    done = 1'b0;
+    sent = 0;
+    answer_status = STATUS_BUSY;
+    answer_data = 32'd0;
+    answer_ready = 1'b0;
+    @(negedge clock);
+    first = cycle;
+    while (!done && (sent < 2 * POLL_LIMIT)) begin
+      if (sent % 2 == 0)
+        {ring_in_valid, ring_in_sop, ring_in_data} =
+            {2'b11, header(NODE_ADDRESS, 1'b0, STATUS_REQUEST, address)};
+      else
+        {ring_in_valid, ring_in_sop, ring_in_data} = {2'b10, 32'd0};
+      @(negedge clock);
+      sent++;
+      if ((sent % 2 == 0) && (sent >= 4)) begin
+        head = out_at(first + sent - 4 + LATENCY);
+        data = out_at(first + sent - 3 + LATENCY);
+        answer_status = status_of(head);
+        answer_data = data[31:0];
+        if (address == ADDRESS_NODE)
+          done = (answer_status == STATUS_ACCEPTED) && (answer_data[1:0] == 2'b00);
+        else
+          done = (answer_status == STATUS_ACCEPTED);
+      end
+    end
+    ring_in_valid = 1'b0;
+    ring_in_sop   = 1'b0;
+    ring_in_data  = 32'd0;
+    answer_ready = done;
+  endtask
+
   // Poll RESULT until the outstanding core access has completed
   task automatic engine_read_result();
-    answer_status = STATUS_BUSY;
-    for (int poll = 0; (poll < POLL_LIMIT) && (answer_status == STATUS_BUSY); poll++)
-      engine_access(1'b0, ADDRESS_RESULT, 32'd0);
-    if (answer_status == STATUS_BUSY) begin
+    engine_poll(ADDRESS_RESULT);
+    if (answer_status != STATUS_ACCEPTED) begin
       answer_status = STATUS_LOST;
       report("RESULT still busy after the poll limit");
     end
@@ -238,13 +279,8 @@ module ring_bfm #(
         if (!is_local(request_address) && (answer_status == STATUS_ACCEPTED))
           engine_read_result();
       end
-      OPERATION_WAIT_READY: begin
-        answer_ready = 1'b0;
-        for (int poll = 0; (poll < POLL_LIMIT) && !answer_ready; poll++) begin
-          engine_access(1'b0, ADDRESS_NODE, 32'd0);
-          answer_ready = (answer_status == STATUS_ACCEPTED) && (answer_data[1:0] == 2'b00);
-        end
-      end
+      OPERATION_WAIT_READY:
+        engine_poll(ADDRESS_NODE);
       default:
         repeat (request_count) @(negedge clock);
     endcase

@@ -24,9 +24,9 @@ localparam logic [1:0]  STATUS_BUSY         = 2'b10;
 localparam logic [1:0]  STATUS_LOST         = 2'b11;
 
 // Minimum reset lengths of the specification, section 7.3
-localparam int          CORE_RESET_CYCLES   = 2;
+localparam int          CORE_RESET_CYCLES   = 3;
 localparam int          RX_RESET_CYCLES     = 4;
-localparam int          RING_RESET_CYCLES   = 2;
+localparam int          RING_RESET_CYCLES   = 3;
 
 // Receive calendar at one valid word in four
 localparam int          SPARSE_EVERY        = 4;
@@ -220,6 +220,40 @@ task automatic wait_swaps_landed(string what);
     bench_error($sformatf("%s: swap still pending (NODE_STATUS %h)", what, state));
 endtask
 
+// Each map entry gets its own nonzero value, so that a lost write, a stuck bit or a
+// write that lands in another entry shows in the read-back
+function automatic logic [6:0] entry_pattern(int map, int bank, int port, int slot);
+  int index;
+  index = ((map * 2 + bank) * 3 + port) * 20 + slot;
+  return 7'(1 + (index * 37) % 127);
+endfunction
+
+// A variable bound keeps the simulator from unrolling the loop around the accesses
+int map_entry_count = 120;
+
+// Every entry of the inactive bank of both maps and every port
+task automatic write_inactive_banks();
+  for (int k = 0; k < map_entry_count; k++) begin
+    int          map;
+    int          port;
+    int          slot;
+    int          bank;
+    logic [15:0] address;
+    map = k / 60;
+    port = (k / 20) % 3;
+    slot = k % 20;
+    if (map == 0) begin
+      bank = !expect_ingress_bank[port];
+      address = ingress_address(bank, port, slot);
+    end
+    else begin
+      bank = !expect_connection_bank[port];
+      address = connection_address(bank, port, slot);
+    end
+    control_write(address, 32'(entry_pattern(map, bank, port, slot)));
+  end
+endtask
+
 // Swap one connection port and let it land, so that the swap stays the last core access
 task automatic connection_swap(int port);
   control_write(ADDRESS_SWAP, 32'(1 << (4 + port)));
@@ -322,6 +356,90 @@ task automatic expect_tx_quiet(string what);
     bench_error($sformatf("%s: tx valid %b at the end of core reset",
                           what, {tx2_valid, tx1_valid, tx0_valid}));
 endtask
+
+// After every core reset of a control run: valid and cal low at the end of the reset,
+// then generated idles in every slot, because both maps are empty, with txN_cal on
+// every fifth word. A new core reset ends the check.
+bit tx_reset_check = 1'b0;
+int tx_words_after_reset = 10;
+
+task automatic check_tx_after_reset();
+  logic [263:0] idle_word;
+  int           first_cal [3];
+  int           bad_data [3];
+  int           bad_cal [3];
+  int           bad_clock;
+  realtime      release_time;
+  realtime      rise_time;
+  realtime      fall_time;
+
+  idle_word = {4{IDLE_BLOCK}};
+  first_cal = '{-1, -1, -1};
+  bad_data = '{0, 0, 0};
+  bad_cal = '{0, 0, 0};
+  bad_clock = 0;
+  release_time = $realtime;
+
+  // The divider leaves reset at least two core edges after the release, and an edge
+  // that comes sooner still belongs to the old calendar
+  do
+    @(posedge tx_clk0);
+  while ($realtime - release_time < 1.5 * core_period_ns);
+  rise_time = $realtime;
+  @(negedge tx_clk0);
+  if (!core_rst_n)
+    return;
+  if (($realtime - rise_time < 0.9 * core_period_ns) ||
+      ($realtime - rise_time > 1.1 * core_period_ns))
+    bench_error($sformatf("tx_clk0 high for %0.3f ns after core reset", $realtime - rise_time));
+  if ({tx2_valid, tx1_valid, tx0_valid, tx2_cal, tx1_cal, tx0_cal} !== 6'd0)
+    bench_error($sformatf("tx valid %b and cal %b at the end of core reset",
+                          {tx2_valid, tx1_valid, tx0_valid}, {tx2_cal, tx1_cal, tx0_cal}));
+
+  for (int w = 0; w < tx_words_after_reset; w++) begin
+    logic [263:0] data [3];
+    logic         cal [3];
+    fall_time = $realtime;
+    @(negedge tx_clk0);
+    if (!core_rst_n)
+      return;
+    if (($realtime - fall_time < 2.9 * core_period_ns) ||
+        ($realtime - fall_time > 3.1 * core_period_ns))
+      bad_clock++;
+    data = '{tx0_data, tx1_data, tx2_data};
+    cal = '{tx0_cal, tx1_cal, tx2_cal};
+    for (int p = 0; p < 3; p++) begin
+      if (data[p] !== idle_word)
+        bad_data[p]++;
+      if (cal[p] === 1'b1) begin
+        if ((first_cal[p] >= 0) && ((w - first_cal[p]) % 5 != 0))
+          bad_cal[p]++;
+        if (first_cal[p] < 0)
+          first_cal[p] = w;
+      end
+      else if ((cal[p] !== 1'b0) || ((first_cal[p] >= 0) && ((w - first_cal[p]) % 5 == 0)))
+        bad_cal[p]++;
+    end
+  end
+
+  if (bad_clock > 0)
+    bench_error($sformatf("tx_clk0 period not three core cycles %0d times after core reset",
+                          bad_clock));
+  for (int p = 0; p < 3; p++) begin
+    if (bad_data[p] > 0)
+      bench_error($sformatf("tx%0d: %0d of the first %0d words after core reset are not idle",
+                            p, bad_data[p], tx_words_after_reset));
+    if ((bad_cal[p] > 0) || (first_cal[p] < 0) || (first_cal[p] > 4))
+      bench_error($sformatf("tx%0d_cal after core reset: first on word %0d, %0d misplaced",
+                            p, first_cal[p], bad_cal[p]));
+  end
+endtask
+
+initial forever begin
+  @(posedge core_rst_n);
+  if (tx_reset_check && !test_mode)
+    check_tx_after_reset();
+end
 
 // ============================================================================
 // Test: ring
@@ -567,6 +685,9 @@ task automatic ring_pending_bank();
   if (state[13:2] !== 12'd0)
     bench_error($sformatf("NODE_STATUS after a core reset during a swap: %h", state));
   check_registers("core reset during a pending swap");
+
+  wait_calendars(8);
+  ring_swap_order();
   stop_sparse(port);
 endtask
 
@@ -659,8 +780,115 @@ task automatic ring_core_in_reset();
   check_registers("requests during core reset");
 endtask
 
+// The node's pending copies while a swap request is outstanding: set for the requested
+// maps from the forwarding on, and every other copy still clear
+task automatic swap_status_burst(logic [6:0] request, string what);
+  ring_burst_t words;
+  ring_burst_t seen;
+  logic [5:0]  requested;
+  logic [31:0] state;
+  int          outstanding;
+
+  requested = {request[6:4], request[2:0]};
+  words = '{default: '0};
+  words[0] = {2'b11, ring.header(8'h5A, 1'b1, 2'b00, ADDRESS_SWAP)};
+  words[1] = {2'b10, 32'(request)};
+  for (int i = 2; i < 16; i += 2) begin
+    words[i] = {2'b11, ring.header(8'h5A, 1'b0, 2'b00, ADDRESS_NODE_STATUS)};
+    words[i + 1] = {2'b10, 32'h0};
+  end
+  ring.send_words(16, words, seen);
+  if (ring.status_of(seen[0]) != STATUS_ACCEPTED)
+    bench_error($sformatf("%s: swap request status %b", what, ring.status_of(seen[0])));
+
+  outstanding = 0;
+  for (int i = 2; i < 16; i += 2) begin
+    state = seen[i + 1][31:0];
+    if (ring.status_of(seen[i]) != STATUS_ACCEPTED)
+      bench_error($sformatf("%s: NODE_STATUS read %0d status %b", what, i / 2,
+                            ring.status_of(seen[i])));
+    else if (state[0]) begin
+      outstanding++;
+      if (state[7:2] !== requested)
+        bench_error($sformatf("%s: NODE_STATUS %h while the request is outstanding", what, state));
+    end
+    else if ((state[7:2] & ~requested) !== 6'd0)
+      bench_error($sformatf("%s: NODE_STATUS %h shows a swap that was not requested", what, state));
+  end
+  if (outstanding == 0)
+    bench_error($sformatf("%s: no NODE_STATUS read saw the request outstanding", what));
+  ring_settle(what);
+  wait_swaps_landed(what);
+  expect_ingress_bank = expect_ingress_bank ^ request[2:0];
+  expect_connection_bank = expect_connection_bank ^ request[6:4];
+endtask
+
+task automatic ring_swap_status();
+  swap_status_burst(7'h40, "connection swap of port 2");
+  swap_status_burst(7'h01, "ingress swap of port 0");
+  check_registers("after the swaps seen in NODE_STATUS");
+endtask
+
+// A swap requested while another is derived or armed lands after it. The swap of port 1,
+// at one valid word in four, is armed for up to a 51.2 ns calendar, while port 0 is down
+// and would land at once if its swap overtook. The request delays after rx1_cal move the
+// second request across that window.
+int order_delays [3] = '{0, 3, 6};
+int order_rounds = 3;
+int order_polls = 60;
+int order_retries = 40;
+
+task automatic ring_swap_order();
+  logic [31:0] state;
+  logic [1:0]  status;
+  bit          overtaken;
+
+  for (int round = 0; round < order_rounds; round++) begin
+    do
+      @(negedge rx_clk1);
+    while (!(rx1_valid && rx1_cal));
+    wait_ring_falling(order_delays[round]);
+    ring.write_reg(ADDRESS_SWAP, 32'h2, status);
+    if (status != STATUS_ACCEPTED)
+      bench_error($sformatf("ingress swap of port 1: status %b", status));
+    status = STATUS_BUSY;
+    for (int attempt = 0; (attempt < order_retries) && (status == STATUS_BUSY); attempt++)
+      ring.write_reg(ADDRESS_SWAP, 32'h1, status);
+    if (status != STATUS_ACCEPTED)
+      bench_error($sformatf("ingress swap of port 0 behind port 1: status %b", status));
+
+    overtaken = 1'b0;
+    state = 32'hFFFF_FFFF;
+    for (int poll = 0; (poll < order_polls) && (state[4:2] != 3'd0); poll++) begin
+      node_status(state);
+      if (!state[2] && state[3])
+        overtaken = 1'b1;
+    end
+    if (overtaken)
+      bench_error($sformatf("round %0d: ingress swap of port 0 landed ahead of port 1", round));
+    if (state[4:2] != 3'd0)
+      bench_error($sformatf("round %0d: ingress swaps still pending (NODE_STATUS %h)",
+                            round, state));
+    expect_ingress_bank[1:0] = ~expect_ingress_bank[1:0];
+  end
+  ring_settle("swap order");
+  check_registers("after the ordered swaps");
+endtask
+
+// Both banks of both maps with distinct values, all six swaps in one write between the
+// two halves; ring_core_in_reset then reads every entry back as 0
+task automatic ring_map_readback();
+  write_inactive_banks();
+  control_write(ADDRESS_SWAP, 32'h77);
+  wait_swaps_landed("swap of every map and port");
+  expect_ingress_bank = ~expect_ingress_bank;
+  expect_connection_bank = ~expect_connection_bank;
+  write_inactive_banks();
+  check_registers("map read-back");
+endtask
+
 task automatic test_ring();
-  watchdog_ns = 60000;
+  watchdog_ns = 100000;
   apply_reset_all();
   ring_settle("start");
   expect_reset_values();
@@ -668,9 +896,11 @@ task automatic test_ring();
   ring_identity();
   ring_map_banks();
   ring_back_to_back();
+  ring_swap_status();
   ring_foreign();
   ring_pending_bank();
   ring_port_down();
+  ring_map_readback();
   ring_core_in_reset();
   bench_note($sformatf("ring words checked: %0d", ring.words_checked));
 endtask
@@ -719,7 +949,40 @@ task automatic first_cycle_write(logic [15:0] address, logic [31:0] value, logic
     bench_error($sformatf("write refused (%b) in the first cycle after reset was performed", status));
 endtask
 
+// Traffic of the reset runs: clients on every port, some of them on odd client numbers
+// and high slots. Client 2 takes slot 15 or slot 16 of port 0.
+function automatic void control_plan(map_plan plan, int last_slot);
+  plan.clear();
+  plan.add(2, 0, '{0, 5, 10, last_slot}, 1, '{2, 3, 6, 7});
+  plan.add(3, 0, '{1}, 2, '{9});
+  plan.add(4, 1, '{4, 5}, 0, '{0, 1});
+  plan.add(5, 2, '{8, 9, 10}, 2, '{12, 13, 14});
+  plan.add(6, 1, '{17}, 0, '{18});
+  plan.add(7, 2, '{3}, 1, '{19});
+  plan.add(13, 1, '{14}, 2, '{0});
+  plan.add(31, 0, '{14}, 0, '{5});
+endfunction
+
+// Client 2 moves from slot 15 to slot 16 of port 0 in an ingress swap of every port.
+// It is re-centred, and every other client must pass through undisturbed.
+task automatic ingress_move_one_client();
+  map_plan plan;
+  plan = new();
+  wait_calendars(6);
+  for (int c = 2; c < 32; c++)
+    if ((model.ingress_port_of(c) >= 0) && model.streams[c].resync)
+      bench_error($sformatf("client %0d not flowing before the ingress swap", c));
+  control_plan(plan, 16);
+  program_bank(plan, 1 - model.ingress_bank[0], 1'b1, 1'b0);
+  swap_maps(3'b111, 3'b000);
+  wait_calendars(8);
+  for (int c = 2; c < 32; c++)
+    if ((model.ingress_port_of(c) >= 0) && model.streams[c].resync)
+      bench_error($sformatf("client %0d never resumed after the ingress swap", c));
+endtask
+
 task automatic test_reset_alone();
+  map_plan     plan;
   logic [31:0] realigns [3];
   logic [31:0] slips_count [3];
   logic [31:0] data;
@@ -732,8 +995,11 @@ task automatic test_reset_alone();
   ring_settle("start");
   expect_reset_values();
   forget_touched();
-  traffic_basic();
+  plan = new();
+  control_plan(plan, 15);
+  start_plan(plan);
   ring_settle("traffic");
+  ingress_move_one_client();
   load_expectations();
   inactive = !expect_ingress_bank[0];
   control_write(ingress_address(inactive, 0, 11), 32'h43);
@@ -1168,6 +1434,7 @@ endtask
 
 task automatic run_control_test(input string name, output bit found);
   found = 1'b1;
+  tx_reset_check = 1'b1;
   case (name)
     "ring":        test_ring();
     "reset_alone": test_reset_alone();
