@@ -21,7 +21,12 @@ set holding [get_pins -hierarchical g_tx*.u_tx_port.holding_data*/D]
 report_checks -path_delay max -from [get_pins -hierarchical u_egress_scheduler.g_lane*.u_lane.lane_register*/CLK] \
   -to $holding -digits 1 > $prefix.lane_check.rpt
 
-foreach name {pointer_loop macro_read lane_check} {
+# Receive capture, setup and hold from the port pins
+set receive [get_ports {rx0_data* rx0_valid rx0_cal rx1_data* rx1_valid rx1_cal rx2_data* rx2_valid rx2_cal}]
+report_checks -path_delay max -from $receive -digits 1 > $prefix.receive_setup.rpt
+report_checks -path_delay min -from $receive -digits 1 > $prefix.receive_hold.rpt
+
+foreach name {pointer_loop macro_read lane_check receive_setup receive_hold} {
   set channel [open $prefix.$name.rpt]
   set text [read $channel]
   close $channel

@@ -39,7 +39,15 @@ Path                                            Arrival    Slack
 Pointer loop, head register to head register    179.9 ps   +606.3 ps
 Macro read, macro clock to lane register        332.3 ps   +464.2 ps
 Lane check, lane register to holding register   498.5 ps   +291.0 ps
+Receive capture setup (falling edge at 1/3)     974.1 ps   +668.6 ps
+Receive capture hold (falling edge at 2/3)      n/a        +708.4 ps
 ==============================================  =========  =======
+
+The receive figures use the constraint set's single waveform (falling edge at
+two thirds, maximum input delay raised by a third of the period for the early
+edge) with ideal clocks. The receive tree's insertion moves the capture edge
+later, which adds to the setup margin and takes from the hold margin, so
+finding R14 is closed only by the same reports after the clock tree.
 
 The worst core_clk path now runs from the egress sequence counter to the
 connection-map lookup register::
