@@ -8,12 +8,40 @@ source $flow_dir/settings/place.tcl
 
 set block [ord::get_db_block]
 
+# Mean clock arrival (late, rising) at a list of pins
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# Register clock pins of a clock, macros and the divider left out
+proc register_clock_pins {clock} {
+  global divider_pattern
+  set pins {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set name [get_full_name $pin]
+    if {![string match *u_macro/* $name] && ![string match $divider_pattern $name]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc tx_offset {} {
+  set core [mean_arrival [register_clock_pins core_clk]]
+  set tx   [mean_arrival [register_clock_pins tx_clk]]
+  return [list [expr {$tx - $core}] $core $tx]
+}
+
 # ----------------------------------------------------------------------------
 # Macro clock pins
 # ----------------------------------------------------------------------------
 # The tree builder would put the macros on a tree of their own, clocked well
 # ahead of the registers. Their clock pins are taken off before the tree is
-# built and hung on the register tree's net afterwards.
+# built and hung on the register tree afterwards.
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $macro_master} {
@@ -21,10 +49,48 @@ foreach inst [$block getInsts] {
   }
   foreach pin {wclk rclk} {
     set iterm [$inst findITerm $pin]
-    lappend macro_clock_pins [list $iterm [$iterm getNet]]
+    lappend macro_clock_pins $iterm
     $iterm disconnect
   }
 }
+
+# ----------------------------------------------------------------------------
+# Divider output
+# ----------------------------------------------------------------------------
+# The divider's output register, the inverter behind its QN and the transmit
+# mux are timed as clock cells. Fast cells there keep the transmit tree within
+# reach of the core tree.
+set db [ord::get_db]
+set tx_mux [$block findInst $tx_mux_instance]
+$tx_mux swapMaster [$db findMaster $tx_mux_master]
+set divider_output ""
+foreach iterm [$tx_mux getITerms] {
+  if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 3} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[string match $divider_pattern [$inst getName]]} {
+      set divider_output $inst
+      break
+    }
+    if {![string match INV* [[$inst getMaster] getName]]} {
+      break
+    }
+    $inst swapMaster [$db findMaster $divider_inverter]
+    set net [[$inst findITerm A] getNet]
+  }
+}
+if {$divider_output eq ""} {
+  fail "no divider register found behind $tx_mux_instance"
+}
+$divider_output swapMaster [$db findMaster $divider_flop_master]
+puts "divider output [$divider_output getName] is [[$divider_output getMaster] getName]"
 
 # ----------------------------------------------------------------------------
 # Trees
@@ -33,14 +99,155 @@ set_wire_rc -clock -layer $cts_wire_layer
 clock_tree_synthesis \
   -buf_list      $cts_buffers \
   -root_buf      $cts_root_buffer \
-  -sink_clustering_enable \
-  -balance_levels
+  -max_skew      $cts_max_skew \
+  -no_gate_clones
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
-foreach entry $macro_clock_pins {
-  lassign $entry iterm net
-  $iterm connect $net
+# ----------------------------------------------------------------------------
+# Divider on the core trunk
+# ----------------------------------------------------------------------------
+# The divider is clocked from the net at the core root mux, ahead of the
+# balanced levels, so that the transmit tree below it lands just after the
+# mean core sink. Delay cells in front of the divider then set the offset.
+set root_iterm [$block findITerm $core_mux_pin]
+set root_net   [$root_iterm getNet]
+set divider_pins {}
+foreach inst [$block getInsts] {
+  if {![string match $divider_pattern [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isClocked]} {
+      $iterm disconnect
+      $iterm connect $root_net
+      lappend divider_pins [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set divider_inst $inst
+    }
+  }
+}
+if {[llength $divider_pins] != 3} {
+  fail "expected the three divider flops, found [llength $divider_pins] clock pins"
+}
+estimate_parasitics -placement
+
+lassign [$divider_inst getLocation] divider_x divider_y
+set delay_count 0
+lassign [tx_offset] offset core_mean tx_mean
+puts "divider on the trunk: tx sinks [format %.1f $offset] ps after the core mean"
+while {$offset < $tx_offset_min && $delay_count < $delay_cells_max} {
+  set cell [insert_buffer -buffer_cell $delay_cell -load_pins $divider_pins \
+              -location [list [expr {$divider_x / 1000.0}] [expr {$divider_y / 1000.0}]] \
+              -buffer_name divider_delay -net_name divider_clock]
+  set_dont_touch $cell
+  incr delay_count
+  estimate_parasitics -placement
+  lassign [tx_offset] offset core_mean tx_mean
+}
+puts "divider delay cells: $delay_count, tx sinks [format %.1f $offset] ps after the core mean"
+if {$offset < 0 || $offset > 40} {
+  puts "FLOW WARNING: tx offset [format %.1f $offset] ps is outside 0 to 40 ps"
+}
+
+# ----------------------------------------------------------------------------
+# Macro clock pins onto the register tree
+# ----------------------------------------------------------------------------
+# Each macro gets a buffer of its own beside its clock pins, fed from the
+# ungated core tree net that, with the buffer and the way to it, lands
+# nearest the mean core sink less the lead. Clocked early, the macro inputs
+# keep hold without padding, and the read path has room for it. The buffer
+# keeps the macros' pin load off the register tree.
+set tree_nets {}
+set frontier [list $root_net]
+while {[llength $frontier]} {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential] || [string match ICG* [$master getName]] || [$master getType] ne "CORE"} {
+        continue
+      }
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend next [$out getNet]
+          lappend tree_nets [list [$out getNet] $inst [$master getName] [$out getMTerm]]
+        }
+      }
+    }
+  }
+  set frontier $next
+}
+set core_mean [mean_arrival [register_clock_pins core_clk]]
+set target [expr {$core_mean - $macro_clock_lead - $macro_buffer_delay}]
+set taps {}
+foreach entry $tree_nets {
+  lassign $entry net inst master mterm
+  if {![string match BUF* $master]} {
+    continue
+  }
+  set arrival [get_property [sta::find_pin "[$inst getName]/[$mterm getName]"] arrival_max_rise]
+  lassign [$inst getLocation] x y
+  lappend taps [list $net $arrival $x $y]
+}
+if {![llength $taps]} {
+  fail "no buffered net on the ungated core tree"
+}
+puts "macro taps: [llength $taps] buffered core tree nets, target arrival [format %.1f $target] ps"
+
+set macro_insts {}
+foreach iterm $macro_clock_pins {
+  set inst [$iterm getInst]
+  if {[lsearch -exact $macro_insts $inst] < 0} {
+    lappend macro_insts $inst
+  }
+}
+set buffer_master [$db findMaster $macro_clock_buffer]
+set dbu [$block getDefUnits]
+set index 0
+foreach inst $macro_insts {
+  set box [[$inst findITerm rclk] getBBox]
+  set pin_x [$box xCenter]
+  set pin_y [$box yCenter]
+  set best ""
+  set reach $macro_tap_reach
+  while {$best eq ""} {
+    set best_cost 1e9
+    foreach tap $taps {
+      lassign $tap net arrival x y
+      set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
+      if {$distance > $reach} {
+        continue
+      }
+      set cost [expr {abs($arrival - $target)}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best $net
+      }
+    }
+    set reach [expr {$reach * 1.5}]
+  }
+  set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$index]
+  $buffer setLocation [expr {$pin_x - int($macro_buffer_offset * $dbu)}] $pin_y
+  $buffer setPlacementStatus PLACED
+  set macro_net [odb::dbNet_create $block macro_clock_$index]
+  $macro_net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $macro_net
+  foreach pin {wclk rclk} {
+    [$inst findITerm $pin] connect $macro_net
+  }
+  incr index
+}
+global_connect
+for {set i 0} {$i < $index} {incr i} {
+  set_dont_touch [get_cells macro_clock_buffer_$i]
 }
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -54,7 +261,6 @@ foreach sdc_file $::env(SDC_FILES) {
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
-repair_clock_nets
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -62,12 +268,38 @@ if {[catch {check_placement -verbose} message]} {
   fail "placement after the tree is not legal: $message"
 }
 
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
 estimate_parasitics -placement
-report_clock_skew > [file join $report_dir 7_clock.skew.rpt]
-report_clock_latency > [file join $report_dir 7_clock.latency.rpt]
+set clock_report [open [file join $report_dir 7_clock.clocks.rpt] w]
+foreach clock {core_clk tx_clk rx_clk0 rx_clk1 rx_clk2 ring_clk} {
+  set pins [register_clock_pins $clock]
+  set arrivals {}
+  foreach pin $pins {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  set arrivals [lsort -real $arrivals]
+  puts $clock_report [format "%-9s sinks %5d  arrival %6.1f to %6.1f ps  mean %6.1f ps" $clock \
+    [llength $pins] [lindex $arrivals 0] [lindex $arrivals end] [mean_arrival $pins]]
+}
+lassign [tx_offset] offset core_mean tx_mean
+puts $clock_report [format "tx sinks after the core mean %6.1f ps (%d delay cells)" $offset $delay_count]
+set macro_arrivals {}
+foreach inst $macro_insts {
+  lappend macro_arrivals [get_property [sta::find_pin "[$inst getName]/rclk"] arrival_max_rise]
+}
+set macro_arrivals [lsort -real $macro_arrivals]
+puts $clock_report [format "macro rclk arrival %6.1f to %6.1f ps" [lindex $macro_arrivals 0] [lindex $macro_arrivals end]]
+close $clock_report
+puts [exec cat [file join $report_dir 7_clock.clocks.rpt]]
+
 report_worst_slack -max > [file join $report_dir 7_clock.wns.rpt]
 report_worst_slack -min > [file join $report_dir 7_clock.hold.rpt]
+report_tns > [file join $report_dir 7_clock.tns.rpt]
 report_checks -path_delay max -group_path_count $report_path_count \
   > [file join $report_dir 7_clock.paths.rpt]
+report_checks -path_delay min -group_path_count $report_path_count \
+  > [file join $report_dir 7_clock.hold_paths.rpt]
 
 save_stage 7_clock

@@ -225,13 +225,19 @@ while {[chain_total] < $scan_chain_count} {
   incr chains($best)
 }
 
-# Each chain is a list of segments, one domain each, falling-edge flops first
+# Each chain is a list of segments, one domain each, falling-edge flops first.
+# Flops clocked from the trunk ahead of the balanced tree (the divider) go
+# last in their domain's last chain, because each would miss hold into any
+# flop behind it.
 set chain_list {}
 foreach root $large {
   set falling {}
   set rising {}
+  set trunk {}
   foreach flop $domain_flops($root) {
-    if {[lindex $flop 1]} {
+    if {[string match $scan_trunk_flops [[lindex $flop 0] getName]]} {
+      lappend trunk [lindex $flop 0]
+    } elseif {[lindex $flop 1]} {
       lappend falling $flop
     } else {
       lappend rising $flop
@@ -244,6 +250,9 @@ foreach root $large {
       lappend segment [lindex $flop 0]
     }
     lappend chain_list [list [list $root $segment]]
+  }
+  if {[llength $trunk]} {
+    lset chain_list end [list [list $root [concat $segment $trunk]]]
   }
 }
 foreach root $small {
