@@ -133,7 +133,12 @@ foreach inst $macros {
     set group_x [expr {$core_x1 - (4 - $copy) * $group_width}]
   }
   lassign [lindex $macro_offsets $index] offset orientation
-  place_macro -macro_name $name -location [list [expr {$group_x + $offset}] $core_y0] \
+  set macro_x [to_dbu [expr {$group_x + $offset}]]
+  set pin_edge [expr {$orientation eq "R0" ? $macro_x : $macro_x + [$macro_cell getWidth]}]
+  set phase [to_dbu [dict get $macro_pin_phase $orientation]]
+  set shift [expr {($pin_edge - $phase) % [to_dbu $macro_pin_period]}]
+  set macro_x [expr {$macro_x - $shift}]
+  place_macro -macro_name $name -location [list [expr {$macro_x / double($dbu)}] $core_y0] \
     -orientation $orientation
   $inst setPlacementStatus FIRM
   puts [format "  copy %d macro %d  %-4s %8.3f %8.3f  %s" $copy $index $orientation \

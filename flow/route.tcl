@@ -24,23 +24,29 @@ global_route -start_incremental
 global_route -end_incremental
 
 # ----------------------------------------------------------------------------
-# Detailed route
+# Fill and detailed route
 # ----------------------------------------------------------------------------
+# Fill and decap go in ahead of the router, so that no cell added later can
+# break spacing to a wire.
+filler_placement $fill_cells
+global_connect
+if {[catch {check_placement -verbose} message]} {
+  fail "placement before detailed routing is not legal: $message"
+}
+
 detailed_route \
   -output_drc [file join $report_dir 8_route.drc.rpt] \
   -droute_end_iter $route_iterations
 
-filler_placement $fill_cells
-global_connect
-if {[catch {check_placement -verbose} message]} {
-  fail "placement after routing is not legal: $message"
-}
+# The database and DEF are written ahead of extraction, which drops the
+# router's patches.
+save_stage 8_route
+write_def [file join $results_dir $::env(DESIGN_TOP).final.def]
+write_verilog [file join $results_dir $::env(DESIGN_TOP).final.v]
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 report_worst_slack -max > [file join $report_dir 8_route.wns.rpt]
 report_worst_slack -min > [file join $report_dir 8_route.hold.rpt]
+report_tns > [file join $report_dir 8_route.tns.rpt]
 report_checks -path_delay max -group_path_count 10 > [file join $report_dir 8_route.paths.rpt]
-
-save_stage 8_route
-write_def [file join $results_dir $::env(DESIGN_TOP).final.def]
-write_verilog [file join $results_dir $::env(DESIGN_TOP).final.v]
+report_checks -path_delay min -group_path_count 10 > [file join $report_dir 8_route.hold_paths.rpt]

@@ -20,6 +20,12 @@ set macro_center_gap_min  8.0
 set macro_row_top         36.0
 set macro_name_regexp     {^.*?(\d+)\D+?(\d+)\D*$}
 
+# Pin edges sit at one phase of the M4 and M5 track grids (144 nm repeat),
+# that of macros whose pins routed clean. At some other phases the router's
+# vias onto the pins overlap the macro's own supply shapes.
+set macro_pin_period      0.144
+set macro_pin_phase       {R0 0.126 MY 0.106}
+
 # Port islands
 # Island members by instance name, without escapes; %d is the port
 set island_patterns       {g_rx\\[%d\\].u_rx_* g_tx\\[%d\\].u_tx_port.*}
