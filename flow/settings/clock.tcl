@@ -3,8 +3,8 @@
 # ----------------------------------------------------------------------------
 
 # Tree cells, LVT, so that insertion stays under 350 ps without SLVT
-set cts_buffers           {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set cts_root_buffer       BUFx12f_ASAP7_75t_L
+set cts_buffers           {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set cts_root_buffer       BUFx12f_ASAP7_75t_SL
 set cts_wire_layer        M5
 set cts_max_skew          40
 
