@@ -145,3 +145,83 @@ reset-known:
 	fi
 	grep -q "tx0_valid is unknown" $(SIM_DIR)/reset_known_late_divider.log
 	echo "reset-known: outputs known after reset, late divider caught"
+
+# ----------------------------------------------------------------------------
+# Gate-level runs on the final netlist
+# ----------------------------------------------------------------------------
+
+SCAN_NETLIST  ?= build/pnr/$(DESIGN_TOP).final.v
+SCAN_CHAINS   ?= build/pnr/reports/scan_chains.rpt
+SCAN_DIR      ?= build/scan
+SCAN_RUN      ?= scan_shift
+SCAN_SEED     ?= 1
+SIM_TIME_OUT  ?= 900
+SIM_THREADS   ?= 4
+CELL_VTS      := R L SL
+CELL_FILES    := asap7sc7p5t_AO_RVT_TT_201020 asap7sc7p5t_INVBUF_RVT_TT_201020 \
+                 asap7sc7p5t_OA_RVT_TT_201020 asap7sc7p5t_SEQ_RVT_TT_220101 \
+                 asap7sc7p5t_SIMPLE_RVT_TT_201020 empty
+NETLIST_CELLS := $(foreach vt,$(CELL_VTS),$(foreach file,$(CELL_FILES),$(SCAN_DIR)/cells/$(vt)_$(file).v))
+NETLIST_SIM    = timeout $(SIM_TIME_OUT) $(SIM_EXE) sim -nospecify --threads $(SIM_THREADS) \
+                   $(addprefix -v ,$(NETLIST_CELLS)) $(MACRO_MODEL)
+
+.PHONY: netlist-checks scan-shift scan-shift-cases reset-known-netlist reset-known-netlist-cases
+
+# Both checks, each with the bad case it must catch
+netlist-checks: scan-shift-cases reset-known-netlist-cases
+
+# The kit models only the R flavour, so each copy is renamed to L or SL.
+# Flops and latches also get 20 ps from clock to output, so that no capture
+# races the zero-delay buffers and gates of the clock tree.
+$(SCAN_DIR)/cells/%.v: tools/tools.mk
+	mkdir -p $(@D)
+	sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$(firstword $(subst _, ,$*))/g' \
+	    -e 's/^\(\s*buf\) (\(QN\?\), /\1 #0.02 (\2, /' \
+	    $(KIT_VERILOG)/$(patsubst $(firstword $(subst _, ,$*))_%,%,$*).v > $@
+
+# Every chain shifts a random stream in four states, and scan_out must
+# return it after exactly the listed length, with no unknown bit.
+scan-shift: $(NETLIST_CELLS)
+	mkdir -p $(SCAN_DIR)
+	python3 tests/scan_chains.py $(SCAN_CHAINS) $(SCAN_NETLIST) > $(SCAN_DIR)/$(SCAN_RUN).f
+	$(NETLIST_SIM) $(SCAN_NETLIST) tests/scan_shift_tb.sv --top scan_shift_tb \
+	  -f $(SCAN_DIR)/$(SCAN_RUN).f --seed $(SCAN_SEED) > $(SCAN_DIR)/$(SCAN_RUN).log 2>&1 \
+	  || { grep -v warning $(SCAN_DIR)/$(SCAN_RUN).log | tail -n 24; exit 1; }
+	grep "^chain\|SCAN SHIFT" $(SCAN_DIR)/$(SCAN_RUN).log
+	grep -q "^SCAN SHIFT PASS" $(SCAN_DIR)/$(SCAN_RUN).log
+
+# Chain 7 skips one flop in a copy of the netlist, so it shifts one place
+# short of the report and must fail.
+scan-shift-cases: scan-shift
+	rm -f $(SCAN_DIR)/scan_skip_flop.log
+	python3 tests/cases/scan_skip_flop.py $(SCAN_NETLIST) 7 $(SCAN_DIR)/scan_skip_flop.v
+	if $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(SCAN_DIR)/scan_skip_flop.v \
+	     SCAN_RUN=scan_skip_flop > $(SCAN_DIR)/scan_skip_flop.make.log 2>&1; then \
+	  echo "scan-shift-cases: a chain that skips a flop passed"; exit 1; \
+	fi
+	grep "^chain  7 .* FAIL" $(SCAN_DIR)/scan_skip_flop.log
+	echo "scan-shift-cases: skipped flop caught"
+
+# The reset test of the RTL, run on the netlist with scan off
+RESET_RUN ?= reset_known_netlist
+
+reset-known-netlist: $(NETLIST_CELLS)
+	mkdir -p $(SCAN_DIR)
+	test -f $(SCAN_NETLIST) || { echo "reset-known-netlist: no netlist $(SCAN_NETLIST)"; exit 1; }
+	$(NETLIST_SIM) $(SCAN_NETLIST) tests/reset_known_tb.sv --top reset_known_tb +netlist \
+	  > $(SCAN_DIR)/$(RESET_RUN).log 2>&1 \
+	  || { grep -v warning $(SCAN_DIR)/$(RESET_RUN).log | tail -n 20; exit 1; }
+	grep -q "RESET KNOWN DONE" $(SCAN_DIR)/$(RESET_RUN).log
+	echo "reset-known-netlist: control outputs known after reset"
+
+# A copy of the netlist releases the divider with the rest of the core, so
+# the transmit flops see no clock edge in reset, and must fail.
+reset-known-netlist-cases: reset-known-netlist
+	rm -f $(SCAN_DIR)/netlist_late_divider.log
+	python3 tests/cases/netlist_late_divider.py $(SCAN_NETLIST) $(SCAN_DIR)/netlist_late_divider.v
+	if $(MAKE) --no-print-directory reset-known-netlist SCAN_NETLIST=$(SCAN_DIR)/netlist_late_divider.v \
+	     RESET_RUN=netlist_late_divider > $(SCAN_DIR)/netlist_late_divider.make.log 2>&1; then \
+	  echo "reset-known-netlist-cases: a divider released with the core passed"; exit 1; \
+	fi
+	grep -m 3 "tx0_valid is unknown" $(SCAN_DIR)/netlist_late_divider.log
+	echo "reset-known-netlist-cases: late divider caught"
