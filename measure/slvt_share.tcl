@@ -1,0 +1,76 @@
+# ----------------------------------------------------------------------------
+# slvt_share.tcl : share of SLVT cells among the placed cells
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] session.tcl]
+
+set name        slvt_share
+set share_limit 25.0
+
+# The kit's cell names end in the flavour: _L, _R or _SL.
+set flavors     {_ASAP7_75t_L LVT _ASAP7_75t_R RVT _ASAP7_75t_SL SLVT}
+
+read_layout
+
+# ----------------------------------------------------------------------------
+# Cells by class and flavour
+# ----------------------------------------------------------------------------
+# Every placed standard cell counts, tie cells and the tree's buffers
+# included. Fill and decap (class CORE SPACER), taps (CORE WELLTAP) and
+# macros (BLOCK) do not.
+set counted [dict create LVT 0 RVT 0 SLVT 0]
+set left_out [dict create fill 0 decap 0 tap 0 macro 0 unplaced 0]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set cell [$master getName]
+  set type [$master getType]
+  if {$type eq "CORE_SPACER"} {
+    dict incr left_out [expr {[string match DECAP* $cell] ? "decap" : "fill"}]
+    continue
+  } elseif {$type eq "CORE_WELLTAP"} {
+    dict incr left_out tap
+    continue
+  } elseif {![string match CORE* $type]} {
+    dict incr left_out macro
+    continue
+  } elseif {![$inst isPlaced]} {
+    dict incr left_out unplaced
+    continue
+  }
+  set flavor ""
+  foreach {suffix label} $flavors {
+    if {[string match *$suffix $cell]} {
+      set flavor $label
+    }
+  }
+  if {$flavor eq ""} {
+    cannot "the flavour of $cell ([$inst getName]) is not known"
+  }
+  dict incr counted $flavor
+}
+
+set total [tcl::mathop::+ {*}[dict values $counted]]
+if {!$total} {
+  cannot "$::env(MEASURE_DEF) holds no placed standard cell"
+}
+set share [expr {100.0 * [dict get $counted SLVT] / $total}]
+
+report "counted     placed standard cells, tie cells and clock buffers included"
+report "left out    %d fill, %d decap, %d taps, %d macros, %d unplaced" \
+  {*}[dict values $left_out]
+report ""
+report "%-8s %8s %8s" flavor cells share
+foreach flavor {LVT RVT SLVT} {
+  report "%-8s %8d %7.1f%%" $flavor [dict get $counted $flavor] \
+    [expr {100.0 * [dict get $counted $flavor] / $total}]
+}
+report "%-8s %8d" total $total
+if {[dict get $left_out unplaced]} {
+  miss "%d standard cells are not placed" [dict get $left_out unplaced]
+}
+if {$share > $share_limit} {
+  miss "SLVT share %.1f%%, limit %.0f%%" $share $share_limit
+}
+
+report ""
+verdict [format "SLVT share %.1f%%, limit %.0f%%" $share $share_limit]
