@@ -55,7 +55,10 @@ module egress_scheduler
   localparam logic [1:0] KIND_ERROR = 2'd1;
   localparam logic [1:0] KIND_BLOCK = 2'd2;
 
-  // Slot positions of a signed distance in calendars
+  // Slot positions of a signed distance in calendars. A head is never more
+  // than one calendar ahead of the write position, so only 14 and 15 read as
+  // ahead. A head eight or more calendars behind must still read as behind,
+  // or it would pass the overflow limit unseen.
   function automatic logic [9:0] calendar_slots(input logic [3:0] distance);
     case (distance)
       4'd0:    calendar_slots = 10'd0;
@@ -66,12 +69,12 @@ module egress_scheduler
       4'd5:    calendar_slots = 10'd100;
       4'd6:    calendar_slots = 10'd120;
       4'd7:    calendar_slots = 10'd140;
-      4'd8:    calendar_slots = -10'd160;
-      4'd9:    calendar_slots = -10'd140;
-      4'd10:   calendar_slots = -10'd120;
-      4'd11:   calendar_slots = -10'd100;
-      4'd12:   calendar_slots = -10'd80;
-      4'd13:   calendar_slots = -10'd60;
+      4'd8:    calendar_slots = 10'd160;
+      4'd9:    calendar_slots = 10'd180;
+      4'd10:   calendar_slots = 10'd200;
+      4'd11:   calendar_slots = 10'd220;
+      4'd12:   calendar_slots = 10'd240;
+      4'd13:   calendar_slots = 10'd260;
       4'd14:   calendar_slots = -10'd40;
       default: calendar_slots = -10'd20;
     endcase
