@@ -898,7 +898,7 @@ module panay_xc_tb;
     longint fill_low;
     plan = new();
 
-    watchdog_ns = 16000;
+    watchdog_ns = 20000;
     plan.add(2, 1, '{1, 6, 11, 16, 19}, 2, '{0, 5, 10, 15, 18});
     plan.add(3, 0, '{9}, 1, '{4});
     plan.add(4, 0, '{12}, 1, '{9});
@@ -1035,6 +1035,9 @@ module panay_xc_tb;
     wait_calendars(4);
     for (int c = 0; c < 32; c++)
       expect_traffic(c, 8, "marks");
+
+    saturate_underruns();
+    overflow_marks();
   endtask
 
   function automatic void expect_in_packet();
@@ -1092,6 +1095,84 @@ module panay_xc_tb;
         high = fill;
       if (fill < low)
         low = fill;
+    end
+  endtask
+
+  // ==========================================================================
+  // Counter limits
+  // ==========================================================================
+
+  // Client 5 counts three underruns in every service of a starve, so 100
+  // calendars take its counter past 255. CLIENT 37 lies above NUM_CLIENTS and
+  // must neither show nor clear client 5 through a dropped address bit.
+  task automatic saturate_underruns();
+    int sent_before;
+    clear_client(5);
+    starve_port(0, 100 * WORDS);
+    wait_calendars(4);
+    expect_reg(REG_CLIENT + 16'd5, 32'hFFFF, 32'h00FF, "client 5 after 100 starved calendars");
+    expect_reg(REG_CLIENT + 16'd37, 32'hFFFF_FFFF, 32'h0, "CLIENT 37 above NUM_CLIENTS");
+    reg_write(REG_CLIENT + 16'd37, 32'h0);
+    expect_reg(REG_CLIENT + 16'd5, 32'hFF, 32'hFF, "client 5 after a write to CLIENT 37");
+    clear_client(5);
+    expect_reg(REG_CLIENT + 16'd5, 32'hFFFF, 32'h0, "client 5 after its clear");
+    sent_before = model.streams[5].sent_stored;
+    wait_calendars(8);
+    expect_traffic(5, sent_before + 8, "after the long starve");
+  endtask
+
+  // MARKS takes a midpoint above the overflow limit, although no client can
+  // then reach it. Every client re-centred by the receive resets waits and
+  // sends generated idles only. The resets are held while MARKS changes, so
+  // that no client is served under new marks before its re-centre. Client 2
+  // is served in every word of a calendar, so some service sees its head 141
+  // to 160 positions behind, and it counts an overflow about once in eight
+  // calendars.
+  localparam int RESUMED_CLIENTS [4] = '{2, 5, 7, 30};
+
+  task automatic marks_in_reset(int low, int high);
+    for (int p = 0; p < PORTS; p++)
+      set_rx_reset(p, 0);
+    set_marks(low, high);
+    for (int p = 0; p < PORTS; p++)
+      set_rx_reset(p, 1);
+  endtask
+
+  task automatic overflow_marks();
+    realtime release_time;
+    longint stored_before;
+    int sent_before [4];
+    int underruns;
+    int overflows;
+    bit held;
+    real first;
+    real last;
+
+    clear_client(2);
+    marks_in_reset(150, 200);
+    release_time = $realtime;
+    stored_before = model.stored_total();
+    wait_calendars(30);
+
+    first = ($realtime - release_time) / (WORDS * 3 * core_period_ns);
+    read_client(2, underruns, overflows, held);
+    last = ($realtime - release_time) / (WORDS * 3 * core_period_ns);
+    bench_note($sformatf("client 2: %0d overflows within %0.1f calendars", overflows, last));
+    if (overflows < $floor((first - 4.0) / 10.0) || overflows > $ceil(last / 7.0) + 1)
+      bench_error($sformatf("CLIENT 2 counts %0d overflows within %0.1f to %0.1f calendars",
+                            overflows, first, last));
+    if (model.stored_total() != stored_before)
+      bench_error($sformatf("%0d stored blocks sent with the midpoint above the overflow limit",
+                            model.stored_total() - stored_before));
+
+    foreach (RESUMED_CLIENTS[i])
+      sent_before[i] = model.streams[RESUMED_CLIENTS[i]].sent_stored;
+    marks_in_reset(8, 28);
+    wait_calendars(12);
+    foreach (RESUMED_CLIENTS[i]) begin
+      expect_traffic(RESUMED_CLIENTS[i], sent_before[i] + 8, "after the marks return");
+      if (model.streams[RESUMED_CLIENTS[i]].resync)
+        bench_error($sformatf("client %0d never resumed after the marks return", RESUMED_CLIENTS[i]));
     end
   endtask
 

@@ -491,6 +491,40 @@ task automatic ring_map_banks();
   check_registers("map banks");
 endtask
 
+// Map addresses with port 3 or a slot of 20 to 31 read 0, and a write to one
+// must not reach a decoded entry that shares its low address bits
+typedef struct {
+  bit connection;
+  int bank;
+  int port;
+  int slot;
+} map_place_t;
+
+task automatic ring_map_undecoded();
+  map_place_t places [4];
+  places[0] = '{1'b0, 1, 3, 2};
+  places[1] = '{1'b0, 1, 0, 20};
+  places[2] = '{1'b1, 1, 2, 31};
+  places[3] = '{1'b1, 0, 3, 19};
+  foreach (places[i]) begin
+    logic [15:0] address;
+    if (places[i].connection)
+      address = connection_address(places[i].bank, places[i].port, places[i].slot);
+    else
+      address = ingress_address(places[i].bank, places[i].port, places[i].slot);
+    control_write(address, 32'h7F);
+    expect_value(address, 32'hFFFF_FFFF, 32'h0, "undecoded map address");
+    for (int p = 0; p < 3; p++) begin
+      int low_slot = places[i].slot % 16;
+      if (places[i].connection)
+        touched_connection[places[i].bank][p][low_slot] = 1'b1;
+      else
+        touched_ingress[places[i].bank][p][low_slot] = 1'b1;
+    end
+  end
+  check_registers("undecoded map addresses");
+endtask
+
 // Requests that meet an outstanding access
 task automatic ring_back_to_back();
   ring_burst_t words;
@@ -895,6 +929,7 @@ task automatic test_ring();
   forget_touched();
   ring_identity();
   ring_map_banks();
+  ring_map_undecoded();
   ring_back_to_back();
   ring_swap_status();
   ring_foreign();
@@ -1341,14 +1376,10 @@ task automatic check_tx_follow_scan(int cycles, string what);
     #1.0;
     if ({tx_clk2, tx_clk1, tx_clk0} !== 3'b111)
       wrong++;
-    if (scan_out !== 16'h0)
-      bench_error($sformatf("%s: scan_out %h", what, scan_out));
     @(negedge scan_clk);
     #1.0;
     if ({tx_clk2, tx_clk1, tx_clk0} !== 3'b000)
       wrong++;
-    if (scan_out !== 16'h0)
-      bench_error($sformatf("%s: scan_out %h", what, scan_out));
   end
   if (wrong > 0)
     bench_error($sformatf("%s: forwarded clocks missed scan_clk at %0d samples", what, wrong));
@@ -1366,7 +1397,9 @@ task automatic test_shift();
   ring_settle("start");
   control_write(ADDRESS_MARKS, 32'h1408);
 
-  // Enter shift with every reset pin asserted and the functional clocks stopped
+  // Enter test mode with every reset pin asserted and the functional clocks
+  // stopped. scan_en stays low: with it high a netlist shifts its chains,
+  // which the scan shift test checks, so here the logic runs on scan_clk.
   ring.check_enable = 1'b0;
   core_rst_n = 1'b0;
   ring_rst_n = 1'b0;
@@ -1374,7 +1407,6 @@ task automatic test_shift();
   rx_reset(1, 1'b0);
   rx_reset(2, 1'b0);
   test_mode = 1'b1;
-  scan_en = 1'b1;
   scan_in = 16'hA5C3;
   scan_clock_run = 1'b1;
   ring_clock_run = 1'b0;
@@ -1408,7 +1440,6 @@ task automatic test_shift();
   ring.check_enable = 1'b0;
   scan_clock_run = 1'b0;
   test_mode = 1'b0;
-  scan_en = 1'b0;
   scan_in = '0;
   core_clock_run = 1'b1;
   ring_clock_run = 1'b1;
