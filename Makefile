@@ -39,12 +39,9 @@ define pnr_stage
 	  || { tail -n 20 $(PNR_DIR)/logs/$(3).log; exit 1; }
 endef
 
-.PHONY: ci ci-function ci-sim ci-layout ci-equiv ci-early floorplan power scan_swap global_place scan_stitch place clock route eco \
+.PHONY: ci ci-function ci-sim ci-layout ci-equiv ci-early floorplan power scan_swap global_place scan_stitch place clock shift_hold route eco \
         picture check-layout check-layout-cases pnr-clean
 
-# ----------------------------------------------------------------------------
-# Continuous integration
-# ----------------------------------------------------------------------------
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
@@ -55,9 +52,10 @@ SIGNOFF_CONFIG := signoff/$(DESIGN_TOP).toml
 CI_DIR         := build/ci
 CI_STEPS       := ci-function ci-sim ci-layout ci-equiv ci-early
 
-ci:
+# $(call run_steps,NAME,STEPS)
+define run_steps
 	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+	for step in $(2); do \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then \
 	    passed=$$((passed + 1)); echo "=== $$step passed"; \
@@ -65,12 +63,16 @@ ci:
 	    failed=$$((failed + 1)); echo "=== $$step FAILED"; \
 	  fi; \
 	done; \
-	echo "ci: $$passed passed, $$failed failed"; \
+	echo "$(1): $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+endef
 
-# Bench and mutants on the RTL
+ci:
+	$(call run_steps,ci,$(CI_STEPS))
+
+# Bench, coverage and mutants on the RTL
 ci-function:
-	$(SIGNOFF_EXE) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_DIR)/function
+	$(SIGNOFF_EXE) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 
 # Macro collision and known outputs after reset, each with the bad case it must catch
 ci-sim: sim-checks
@@ -94,6 +96,7 @@ global_place: $(PNR_DIR)/4_global_place.odb
 scan_stitch:  $(PNR_DIR)/5_scan_stitch.odb
 place:        $(PNR_DIR)/6_detail_place.odb
 clock:        $(PNR_DIR)/7_clock.odb
+shift_hold:   $(PNR_DIR)/7_shift.odb
 route:        $(PNR_DIR)/8_route.odb
 eco:          $(PNR_DIR)/9_eco.odb
 picture:      $(FLOW_PICTURE)
@@ -128,7 +131,12 @@ $(PNR_DIR)/7_clock.odb: $(PNR_DIR)/6_detail_place.odb $(PNR_COMMON) flow/clock.t
                         flow/settings/clock.tcl
 	$(call pnr_stage,clock,$<,7_clock)
 
-$(PNR_DIR)/8_route.odb: $(PNR_DIR)/7_clock.odb $(PNR_COMMON) flow/route.tcl \
+# Hold in scan shift, with the shift SDC
+$(PNR_DIR)/7_shift.odb: $(PNR_DIR)/7_clock.odb $(PNR_COMMON) $(SHIFT_SDC) flow/shift_hold.tcl \
+                        flow/settings/clock.tcl
+	$(call pnr_stage,shift_hold,$<,7_shift,SDC_FILES="$(SHIFT_SDC)")
+
+$(PNR_DIR)/8_route.odb: $(PNR_DIR)/7_shift.odb $(PNR_COMMON) flow/route.tcl \
                         flow/settings/route.tcl
 	$(call pnr_stage,route,$<,8_route)
 
@@ -177,3 +185,25 @@ pnr-clean:
 path-reports: $(PNR_DIR)/6_detail_place.odb
 	$(call pnr_stage,report_paths,$<,path_reports)
 	grep -h "^path " $(PNR_DIR)/logs/path_reports.log
+
+# ----------------------------------------------------------------------------
+# Views, sign-off inputs and measurements
+# ----------------------------------------------------------------------------
+include flow/views.mk
+include flow/signoff.mk
+include measure/measure.mk
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# The block is rebuilt to GDS and its views, then the sign-off command and
+# the project's own checks run on it, each even when an earlier one failed.
+SIGNOFF_OUT   := build/signoff/$(DESIGN_TOP)
+SIGNOFF_STEPS := signoff-run netlist-checks measure
+
+.PHONY: signoff signoff-run
+signoff: $(FLOW_DEF) gds views signoff-inputs
+	$(call run_steps,signoff,$(SIGNOFF_STEPS))
+
+signoff-run:
+	$(SIGNOFF_EXE) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)

@@ -261,6 +261,7 @@ foreach sdc_file $::env(SDC_FILES) {
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
+repair_design_with_scan_enable
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

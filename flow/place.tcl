@@ -99,6 +99,9 @@ proc report_placement_timing {name} {
 if {$step eq "global"} {
   check_timing_setup 4_global_place */SI
 
+  # Every switching input gets a buffer of its own at the pin.
+  buffer_ports -inputs
+
   run_hook hook_before_global_place
   global_placement -timing_driven -routability_driven \
     -density $place_density -random_seed $place_seed
@@ -116,7 +119,7 @@ if {$step eq "detail"} {
   check_timing_setup 6_detail_place {}
 
   estimate_parasitics -placement
-  repair_design
+  repair_design_with_scan_enable
   run_hook hook_before_detail_place
   detailed_placement
   improve_placement

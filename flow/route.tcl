@@ -17,8 +17,9 @@ foreach {layer adjustment} $route_adjustments {
 global_route -congestion_report_file [file join $report_dir 8_route.congestion.rpt]
 
 estimate_parasitics -global_routing
-repair_timing -setup
-repair_timing -hold
+repair_design_with_scan_enable
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

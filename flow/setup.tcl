@@ -50,6 +50,16 @@ proc check_supply_pins {} {
   }
 }
 
+# The scan enable is held by case analysis in the functional SDC, so its
+# tree has no slew to repair. Design repair runs with the case lifted, and
+# the SDC's value is set again afterwards.
+proc repair_design_with_scan_enable {} {
+  set port [get_ports scan_en]
+  unset_case_analysis $port
+  repair_design
+  set_case_analysis 0 $port
+}
+
 # ----------------------------------------------------------------------------
 # Technology and cells
 # ----------------------------------------------------------------------------

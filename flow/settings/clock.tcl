@@ -31,5 +31,6 @@ set macro_clock_buffer    BUFx16f_ASAP7_75t_L
 set macro_buffer_delay    40
 set macro_buffer_offset   1.5
 
-set hold_margin           15
+# Hold is repaired at SS with room for the fast corner
+set hold_margin           30
 set setup_margin          10

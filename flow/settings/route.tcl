@@ -4,6 +4,11 @@
 
 set route_adjustments     {M2 0.5 M3 0.3 M4 0.25 M5 0.2 M6 0.15 M7 0.15}
 set route_iterations      64
+
+# Hold is repaired at SS with room for the fast corner, which sign-off
+# checks too
+set route_setup_margin    0
+set route_hold_margin     30
 # Fill and decap of every threshold flavour, so that each gap takes the
 # implant of its neighbours
 set fill_cells            {}
