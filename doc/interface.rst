@@ -328,8 +328,9 @@ Address                         Name        Access   Reset            Fields
 
 A slip is counted in both SLIPS N and REALIGNS N. A client's underrun counter
 counts one for each of its lanes in a word that underruns. CLIENT c exists for
-c below NUM_CLIENTS and reads 0 above it. The marks must satisfy low < high
-and high below 140, the overflow limit. An enabled map entry whose client is
+c below NUM_CLIENTS and reads 0 above it. The marks must satisfy low < high,
+high below 140 (the overflow limit) and (low + high) / 2 at most 100, the
+limit of the Panay-XC specification, section 3.5. An enabled map entry whose client is
 NUM_CLIENTS or more counts as disabled.
 
 A map address decodes only with bits [9] and [7] at 0, a port of 0 to 2 and a

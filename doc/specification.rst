@@ -253,7 +253,13 @@ Midpoint, default                18                11.52 ns     the fill from wh
 ===============================  ================  ===========  =============================================
 
 The marks are registers (MARKS). The high mark must stay below the overflow
-limit, so that a client drains by skipping idles before it overflows. It must
+limit, so that a client drains by skipping idles before it overflows. The
+midpoint, (low + high) / 2, must not exceed 100 positions. A re-centred
+client waits until its farthest block, up to 19 positions past its head,
+reaches the midpoint, and its fill grows by a calendar (20 positions) from
+one service to the next. With a higher midpoint the client can pass the
+overflow limit while it waits, and it is then re-centred at every service and
+never sends. It must
 also exceed the low mark by at least 20 positions, because a one-slot client's
 fill moves in steps of a calendar (20 positions). With a narrower band such a
 client can pass from above the high mark to below the low mark in one step at
@@ -314,7 +320,10 @@ only selects among them, and the client's last lane writes the new head back.
 ------------------
 
 Heads and write positions carry epoch[3:0], one bit more than the row
-address, so fill is a signed number. Fill is counted in slot positions of the
+address, so fill is a signed number. A head is never more than one calendar
+ahead of its port's write position, so an epoch distance of 14 or 15 reads as
+ahead and every other distance as behind. A head eight or more calendars
+behind therefore still meets the overflow test. Fill is counted in slot positions of the
 port's sequence (20 per calendar). The fill of a block is its port's write
 position minus the block's position. The low and high marks (register MARKS)
 are in the same unit.
@@ -572,6 +581,22 @@ from an early tap of the core trunk, outside the balanced levels, and the tx
 tree is balanced so that tx sinks arrive 0 to 40 ps after the mean core sink
 and at most 420 ps after core_clk. Core-to-tx paths are then ordinary
 single-cycle paths.
+
+In the layout the divider's three registers are clocked from the net at the
+output of the core root mux, ahead of the first tree buffer. Its output
+register, the inverter behind it and the tx root mux are fast cells
+(SDFHx4, INVx4 and AO22x2 of the LVT flavour), because that path sets how far
+the tx tree lags the core tree. The trees are built from SLVT buffers, which
+keep the core insertion under 350 ps with room for routing. The tree
+builder may not copy the root muxes, so that the divider's net is the root of
+the whole core tree.
+
+The macros are not sinks of the tree builder, which would give them a tree of
+their own. After the tree is built each macro gets a buffer of its own
+(BUFx16f) beside its clock pins, fed from the ungated core tree net within
+60 um whose arrival lies nearest 100 ps ahead of the mean core sink. The
+macros are therefore clocked early, which keeps hold at their inputs without
+padding and costs the read path, which has room, the same amount.
 
 Within each port, the receive capture flops hang on one local subtree with at
 most 50 ps of skew. The transmit launch flops and the forwarded-clock cell
@@ -895,7 +920,9 @@ small for a chain of its own is appended to the shortest chain through a
 lockup latch (DLLx1), unless it has falling-edge flops. Those start a chain of
 their own, and in every receive chain the falling-edge flops come first,
 because a rising-edge flop feeding a falling-edge one would shift two places
-in one cycle. No chain ends on a synchronizer's first stage. In shift every root mux selects scan_clk and every
+in one cycle. No chain ends on a synchronizer's first stage. The divider's registers,
+clocked ahead of the tree, come last in their chain, because each would miss
+hold into any flop behind it. In shift every root mux selects scan_clk and every
 synchronized reset is held inactive, so all flops shift together at 100 MHz.
 
 9 Floorplan and power plan
@@ -919,10 +946,24 @@ Core at 52%                                      28,050 um2
 2:1 core                                         237 x 118 um
 ===============================================  ==============
 
-A trial core of 240 x 120 um is used until the first synthesis. After it, the
-floorplan sizes the core from the netlist's cell area, counting each flop as
-its scan twin, and the macros at 52% and 2:1, with a 1.08 um margin to the
-die. The outline is fixed at RTL freeze.
+A trial core of 240 x 120 um was used until the first synthesis. After it,
+the floorplan sized the core from the netlist's cell area, counting each flop
+as its scan twin, and the macros at 52% and 2:1, with a 1.08 um margin to the
+die.
+
+The RTL is frozen, and the outline with it. From the freeze on, an RTL change
+needs a reason from a report, a review or a failing test. The frozen netlist
+holds 8,953 um2 of cells (scan twins counted) and 5,618 um2 of macros, which
+at 52% and 2:1 gives the outline of the following table.
+
+=====================  =====================  ==================
+Item                   Width x height         Note
+=====================  =====================  ==================
+Core                   236.628 x 118.800 um   long side north
+Die                    238.788 x 120.960 um   1.08 um margin
+Starting utilization   51.8%                  snapped to rows
+=====================  =====================  ==================
+
 
 9.2 Client count
 ----------------
@@ -981,8 +1022,9 @@ order is given in the Panay-XC interface, section 2.
 --------------
 
 The rails are on M1 and M2. The supply mesh is on M9 (vertical), a VDD and
-VSS pair of 1.0 um straps every 7.2 um, so every macro is crossed by both
-nets. Each M9 strap reaches the rails below it and the macros' M4 supply
+VSS pair of 2.0 um straps every 7.2 um, so every macro is crossed by both
+nets. The straps run to the die edge, so that the rail of the top row, which
+lies on the core edge, gets its stacks. Each M9 strap reaches the rails below it and the macros' M4 supply
 stripes through via stacks two cuts wide, which leave M3 to M7 free for
 signals under the straps. M8 (horizontal) carries two pairs of 1.6 um straps
 at a 16.2 um pitch, across the macro band only, because over the rows an M8

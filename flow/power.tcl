@@ -23,12 +23,14 @@ global_connect
 # the stack of every rail of the other net beneath them. The mesh is built
 # first and on its own, because pdngen takes a grid's lowest strap layer
 # as the rails' only way up and would report every rail away from M8 open.
+# The M9 straps run to the die edge: the top row's rail lies on the core
+# edge, and a strap that ends there leaves no room for its stacks.
 set_voltage_domain -name CORE -power $power_net -ground $ground_net
 define_pdn_grid -name mesh -voltage_domains CORE -pins $top_layer
 add_pdn_stripe -grid mesh -layer M8 -width $m8_width -spacing $m8_spacing \
   -pitch $m8_pitch -offset $m8_offset -number_of_straps $m8_pairs
 add_pdn_stripe -grid mesh -layer M9 -width $m9_width -spacing $m9_spacing \
-  -pitch $m9_pitch -offset $m9_offset
+  -pitch $m9_pitch -offset $m9_offset -extend_to_boundary
 add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch $cut_pitch_top
 pdngen -failed_via_report [file join $report_dir power_mesh_failed_vias.rpt]
 
@@ -44,7 +46,7 @@ define_pdn_grid -name rails -voltage_domains CORE -pins $top_layer
 add_pdn_stripe -grid rails -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid rails -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid rails -layer M9 -width $m9_width -spacing $m9_spacing \
-  -pitch $m9_pitch -offset $m9_offset
+  -pitch $m9_pitch -offset $m9_offset -extend_to_boundary
 add_pdn_connect -grid rails -layers {M1 M2}
 add_pdn_connect -grid rails -layers {M2 M9} -cut_pitch $cut_pitch_stack -max_columns $stack_columns
 

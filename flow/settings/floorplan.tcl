@@ -2,10 +2,9 @@
 # floorplan.tcl : outline, macro row, islands, pins and taps
 # ----------------------------------------------------------------------------
 
-# Outline
-# An empty core_size derives the outline from the netlist. It is written
-# in here as {width height} at RTL freeze.
-set core_size             {}
+# Outline, fixed at RTL freeze: 52% starting utilization of the frozen
+# netlist (51.8% once snapped to rows and sites), about 2:1
+set core_size             {236.628 118.800}
 set core_utilization      0.52
 set core_aspect           2.0
 set core_margin           1.08

@@ -13,8 +13,10 @@ set m8_pitch           16.2
 set m8_offset          2.7
 set m8_pairs           2
 
-# M9 vertical straps; a pair every 7.2 um crosses every macro with both nets
-set m9_width           1.0
+# M9 vertical straps; a pair every 7.2 um crosses every macro with both nets.
+# They carry the macro row's current north to the bumps, so they are as wide
+# as the pitch allows with room for signal-free spacing.
+set m9_width           2.0
 set m9_pitch           7.2
 set m9_offset          1.0
 
