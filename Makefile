@@ -25,7 +25,8 @@ PNR_COMMON  := flow/setup.tcl flow/settings/design.tcl $(PNR_SDC) $(PNR_HOOKS)
 EQUIV_NETLIST   := $(PNR_DIR)/$(DESIGN_TOP).place.v
 FLOW_PLACED_DEF := $(PNR_DIR)/$(DESIGN_TOP).place.def
 FLOW_DEF        := $(PNR_DIR)/$(DESIGN_TOP).final.def
-FLOW_PICTURE    := $(PNR_DIR)/$(DESIGN_TOP).place.png
+FLOW_NETLIST    := $(PNR_DIR)/$(DESIGN_TOP).final.v
+FLOW_PICTURE    := $(PNR_DIR)/$(DESIGN_TOP).place.png $(PNR_DIR)/$(DESIGN_TOP).final.png
 
 PNR_ENV = DESIGN_TOP=$(DESIGN_TOP) PLATFORM_DIR=$(PLATFORM_DIR) \
           RESULTS_DIR=$(PNR_DIR) PNR_THREADS=$(PNR_THREADS) \
@@ -98,7 +99,7 @@ place:        $(PNR_DIR)/6_detail_place.odb
 clock:        $(PNR_DIR)/7_clock.odb
 shift_hold:   $(PNR_DIR)/7_shift.odb
 route:        $(PNR_DIR)/8_route.odb
-eco:          $(PNR_DIR)/9_eco.odb
+eco:          $(PNR_DIR)/10_eco_shift.odb
 picture:      $(FLOW_PICTURE)
 
 $(PNR_DIR)/1_floorplan.odb: $(PNR_NETLIST) $(PNR_COMMON) flow/floorplan.tcl \
@@ -140,17 +141,26 @@ $(PNR_DIR)/8_route.odb: $(PNR_DIR)/7_shift.odb $(PNR_COMMON) flow/route.tcl \
                         flow/settings/route.tcl
 	$(call pnr_stage,route,$<,8_route)
 
-$(FLOW_DEF): $(PNR_DIR)/8_route.odb ;
+# Hold at the fast corner, on the routed database: first with the
+# functional SDC, then with the shift SDC. The second writes the final DEF.
+ECO_CORNERS := SS FF
 
-$(PNR_DIR)/9_eco.odb: $(PNR_DIR)/8_route.odb $(PNR_COMMON) flow/eco.tcl \
-                      flow/settings/route.tcl $(wildcard eco/*.tcl)
-	$(call pnr_stage,eco,$<,9_eco)
+$(PNR_DIR)/9_eco_func.odb: $(PNR_DIR)/8_route.odb $(PNR_COMMON) flow/eco.tcl \
+                           flow/settings/route.tcl $(wildcard eco/*.tcl)
+	$(call pnr_stage,eco,$<,9_eco_func,ECO_STAGE=9_eco_func ECO_SETUP=1 ECO_FINAL=0 PNR_CORNERS="$(ECO_CORNERS)")
 
-$(FLOW_PICTURE): $(FLOW_PLACED_DEF) flow/picture.tcl
+$(PNR_DIR)/10_eco_shift.odb: $(PNR_DIR)/9_eco_func.odb $(PNR_COMMON) $(SHIFT_SDC) flow/eco.tcl \
+                             flow/settings/route.tcl
+	$(call pnr_stage,eco,$<,10_eco_shift,ECO_STAGE=10_eco_shift ECO_SETUP=0 ECO_FINAL=1 PNR_CORNERS="$(ECO_CORNERS)" SDC_FILES="$(SHIFT_SDC)")
+
+$(FLOW_DEF) $(FLOW_NETLIST): $(PNR_DIR)/10_eco_shift.odb ;
+
+# Pictures of the placed and the routed layout, each with a small copy
+$(PNR_DIR)/%.png: $(PNR_DIR)/%.def flow/picture.tcl
 	mkdir -p $(PNR_DIR)/logs
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$< PICTURE=$@ \
-	  $(LAYOUT_TOOL) -no_init -exit flow/picture.tcl > $(PNR_DIR)/logs/picture.log 2>&1 \
-	  || { tail -n 20 $(PNR_DIR)/logs/picture.log; exit 1; }
+	  $(LAYOUT_TOOL) -no_init -exit flow/picture.tcl > $(PNR_DIR)/logs/$(notdir $*).picture.log 2>&1 \
+	  || { tail -n 20 $(PNR_DIR)/logs/$(notdir $*).picture.log; exit 1; }
 	convert $@ -colors 32 PNG8:$(basename $@).small.png
 
 # ----------------------------------------------------------------------------
@@ -202,8 +212,11 @@ SIGNOFF_OUT   := build/signoff/$(DESIGN_TOP)
 SIGNOFF_STEPS := signoff-run netlist-checks measure
 
 .PHONY: signoff signoff-run
-signoff: $(FLOW_DEF) gds views signoff-inputs
+signoff: $(FLOW_DEF) gds views picture signoff-inputs
 	$(call run_steps,signoff,$(SIGNOFF_STEPS))
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed.
+SIGNOFF_FLAGS ?=
+
 signoff-run:
-	$(SIGNOFF_EXE) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
+	$(SIGNOFF_EXE) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)

@@ -118,6 +118,12 @@ if {$step eq "global"} {
 if {$step eq "detail"} {
   check_timing_setup 6_detail_place {}
 
+  # The scan inputs were joined to their chains after the inputs got their
+  # buffers, so each gets one now.
+  foreach port [get_ports scan_in*] {
+    insert_buffer -buffer_cell $port_buffer_cell -net [get_nets -of_objects $port]
+  }
+
   estimate_parasitics -placement
   repair_design_with_scan_enable
   run_hook hook_before_detail_place

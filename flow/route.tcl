@@ -39,11 +39,9 @@ detailed_route \
   -output_drc [file join $report_dir 8_route.drc.rpt] \
   -droute_end_iter $route_iterations
 
-# The database and DEF are written ahead of extraction, which drops the
-# router's patches.
+# The database is written ahead of extraction, which drops the router's
+# patches.
 save_stage 8_route
-write_def [file join $results_dir $::env(DESIGN_TOP).final.def]
-write_verilog [file join $results_dir $::env(DESIGN_TOP).final.v]
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 report_worst_slack -max > [file join $report_dir 8_route.wns.rpt]

@@ -69,16 +69,30 @@ foreach vt $vt_flavors {
 }
 read_lef $platform_dir/lef/$macro_master.lef
 
+# One corner, or several for a repair that must hold at each of them
 set lib_dir $platform_dir/lib/NLDM
-foreach vt $vt_flavors {
-  set tag ${vt}VT
-  read_liberty $lib_dir/asap7sc7p5t_AO_${tag}_${lib_corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${tag}_${lib_corner}_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${tag}_${lib_corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${tag}_${lib_corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${tag}_${lib_corner}_nldm_220123.lib
+set lib_corners $lib_corner
+if {[info exists ::env(PNR_CORNERS)] && $::env(PNR_CORNERS) ne ""} {
+  set lib_corners $::env(PNR_CORNERS)
 }
-read_liberty $lib_dir/$macro_master.lib
+set corner_option {}
+if {[llength $lib_corners] > 1} {
+  define_corners {*}$lib_corners
+}
+foreach corner $lib_corners {
+  if {[llength $lib_corners] > 1} {
+    set corner_option [list -corner $corner]
+  }
+  foreach vt $vt_flavors {
+    set tag ${vt}VT
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_AO_${tag}_${corner}_nldm_211120.lib.gz
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_INVBUF_${tag}_${corner}_nldm_220122.lib.gz
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_OA_${tag}_${corner}_nldm_211120.lib.gz
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_SIMPLE_${tag}_${corner}_nldm_211120.lib.gz
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_SEQ_${tag}_${corner}_nldm_220123.lib
+  }
+  read_liberty {*}$corner_option $lib_dir/$macro_master.lib
+}
 
 # ----------------------------------------------------------------------------
 # Design

@@ -7,7 +7,8 @@ set ground_net         VSS
 set rail_width         0.018
 set rail_pitch         0.54
 
-# M8 horizontal straps, two pairs across the macro band
+# M8 horizontal straps, two pairs across the macro band. More or wider
+# pairs cut more of the macros' stacks to M9 than they add (run r10).
 set m8_width           1.6
 set m8_pitch           16.2
 set m8_offset          2.7
@@ -16,7 +17,7 @@ set m8_pairs           2
 # M9 vertical straps; a pair every 7.2 um crosses every macro with both nets.
 # They carry the macro row's current north to the bumps, so they are as wide
 # as the pitch allows with room for signal-free spacing.
-set m9_width           2.0
+set m9_width           2.6
 set m9_pitch           7.2
 set m9_offset          1.0
 

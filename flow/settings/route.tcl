@@ -9,6 +9,9 @@ set route_iterations      64
 # checks too
 set route_setup_margin    0
 set route_hold_margin     30
+
+# The repair on the routed database has both corners loaded
+set eco_hold_margin       10
 # Fill and decap of every threshold flavour, so that each gap takes the
 # implant of its neighbours
 set fill_cells            {}
