@@ -35,6 +35,19 @@ proc forwarded_clock_port {name} {
   return 0
 }
 
+# Timing repair takes out or reshapes buffers that it finds of no use, port
+# buffers too, so the buffers at the given ports are kept as they are.
+proc keep_port_buffers {ports} {
+  foreach port $ports {
+    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port]] {
+      set cell [get_cells -of_objects $pin]
+      if {[string match BUF* [get_property $cell ref_name]]} {
+        set_dont_touch $cell
+      }
+    }
+  }
+}
+
 # Open scan inputs are allowed only until the chains are stitched.
 proc check_timing_setup {name allowed} {
   global report_dir
@@ -101,6 +114,7 @@ if {$step eq "global"} {
 
   # Every switching input gets a buffer of its own at the pin.
   buffer_ports -inputs
+  keep_port_buffers [all_inputs]
 
   run_hook hook_before_global_place
   global_placement -timing_driven -routability_driven \
@@ -123,6 +137,13 @@ if {$step eq "detail"} {
   foreach port [get_ports scan_in*] {
     insert_buffer -buffer_cell $port_buffer_cell -net [get_nets -of_objects $port]
   }
+
+  # A chain's last flop may feed logic too, so each scan output gets a
+  # buffer of its own.
+  foreach port [get_ports scan_out*] {
+    insert_buffer -buffer_cell $port_buffer_cell -load_pins $port
+  }
+  keep_port_buffers [concat [get_ports scan_in*] [get_ports scan_out*]]
 
   estimate_parasitics -placement
   repair_design_with_scan_enable
