@@ -8,8 +8,9 @@ Panay-XC design review
 The plan was reviewed before design work, with only the requirements and the
 plan to hand. Each finding below is a case that failed on the plan as
 written, with the fix that the plan adopted and the run or report that shows
-it closed. Findings R9, R10 and R12 can only be closed on the
-layout, and are closed with the clock tree and routing.
+it closed. Findings R9, R10 and R12 could only be closed on the
+layout. R9 and R10 are closed on the routed block; R12's fix is in place, and
+the drop it feeds is still open on VSS (runs/r09_second_pass.rst).
 
 The findings are listed in the following table. Severity is serious (S) or
 minor (M), and sections refer to the Panay-XC specification.
@@ -54,25 +55,29 @@ R8     After a realignment the writer restarts   S    Every realignment re-centr
        at word 0 of a new epoch, and clients          of the port, which sends generated idles    after word 2 at minimum length; no
        with later slots read rows written over        until its first new block is due (sections  port-1 client sends a block received
        102 ns earlier.                                4.6 and 4.7).                               before the reset)
-R9     One divider delay after the core tree     S    The divider is clocked from an early tap    clock tree report at SS (latency to
-       puts tx sinks at 505 ps, over the 420 ps       of the core trunk, and tx sinks are         every tx sink and forwarded-clock
-       limit, and fails hold on every                 balanced to 0 to 40 ps after the core mean  cell) and hold reports at SS and FF,
-       holding-to-launch path.                        (section 6.1). Closed with the clock tree.  holding to launch registers (runs/)
-R10    An 80 ps tree skew uses up the receive    S    Each port's capture group, and its launch   sign-off transmit output items at SS
-       spread and the transmit window.                group with the forwarded-clock cell, hang   and FF, and the receive-spread
-                                                      on one local subtree of 50 ps and 40 ps     figure of each port on the routed
-                                                      (sections 6.1 and 6.5). Closed with the     database (runs/)
-                                                      clock tree and routing.
+R9     One divider delay after the core tree     S    The divider is clocked from the net at the  make measure on the routed block
+       puts tx sinks at 505 ps, over the 420 ps       core root mux, ahead of the tree, with      (runs r08, r09: tx sinks 10 to 37 ps
+       limit, and fails hold on every                 fast cells on its output, and tx sinks are  after the core mean, tx insertion
+       holding-to-launch path.                        balanced to 0 to 40 ps after the core mean  331 and 334 ps); sign-off hold at SS
+                                                      (section 6.1). Closed.                      and FF with no holding-to-launch
+                                                                                                  miss; 215 hold buffers at the clock
+                                                                                                  stage, against 8,232 in r07
+R10    An 80 ps tree skew uses up the receive    S    Each port's capture group, and its launch   make measure on the routed block
+       spread and the transmit window.                group with the forwarded-clock cell, hang   (run r09: receive spread at most 29.7
+                                                      on one local subtree of 50 ps and 40 ps     ps, transmit window at most 32.2 ps
+                                                      (sections 6.1 and 6.5). Closed.             at SS and 19.4 ps at FF); sign-off
+                                                                                                  output items at SS and FF
 R11    The macro read, slice select, parity and  S    The selected block is registered raw, and   make path-reports on the placed design
        its fan-out came to 842 ps of 853 ps           parity is checked on the lane-to-holding    (run r06: macro read +464.2 ps, lane
        before skew.                                   path (section 6.6).                         check +291.0 ps at SS)
-R12    The drop analysis would load each macro   S    A run-time copy of the macro view, with     sign-off power and IR checks on the
-       with the view's 6.3 mW of clock-pin            the pins' internal power removed, makes     first routed database (runs/)
-       energy on top of the specified 1.5 mW.         1.5 mW the whole load (section 9.4).
-                                                      Closed with routing.
-R13    A rising-edge flop feeding a              M    Falling-edge flops come first in every      scan shift simulation through every
-       falling-edge one in a chain shifts two         receive chain (section 8).                  chain of the stitched netlist
-       places in one cycle.                                                                       (runs/); bench run test=shift
+R12    The drop analysis would load each macro   S    A run-time copy of the macro view, with     sign-off power and IR checks (runs
+       with the view's 6.3 mW of clock-pin            the pins' internal power removed, makes     r08, r09: macro power 32.7 mW for
+       energy on top of the specified 1.5 mW.         1.5 mW the whole load (section 9.4). The    20 macros and leakage, total 46.4
+                                                      copy is closed; the drop on VSS is open     mW; drop VDD within 2%, VSS 4.24%)
+                                                      (signoff/pending).
+R13    A rising-edge flop feeding a              M    Falling-edge flops come first in every      make scan-shift on the routed
+       falling-edge one in a chain shifts two         receive chain (section 8).                  netlist (run r09: 16 chains, 14,424
+       places in one cycle.                                                                       flops, receive chains of 1,338 pass)
 R14    The receive margin was stated as 1.1 ns   M    The margins are derived with the insertion  sign-off receive setup and hold at
        each way, while the short side is 733 ps       at both duty extremes (section 6.4).        SS and FF (late falling edge,
        at the pins and about 0.37 ns after                                                        maximum delay extended for the early
