@@ -8,9 +8,11 @@ Runs
 Every run that decided something is listed below, failed ones too. Timing
 figures are setup slack at the slow corner (SS, 0.63 V, 100 C) with 5% derates
 early and late and the specification's uncertainty, with ideal clocks before
-the clock tree. Hold is not judged before the clock tree is built. Overflow is
-the global-route estimate made during placement. No run has reached detailed
-routing, so there is no DRC count yet.
+the clock tree. Hold is not judged before the clock tree is built. From r08
+on, the figures are the sign-off command's, on the routed block, with hold
+the worst over both modes and all corners. Overflow is the global-route
+estimate made during placement, and DRC counts the router's markers and the
+sign-off deck's.
 
 The following table gives one row a run. Each row's record is the file of the
 same name in this folder.
@@ -25,6 +27,10 @@ r04   detailed placement        32       +24.6            -57.5           -31.2 
 r05   detailed placement        32       +24.6            -57.5           -31.2       n/a       n/a   0          14,836
 r06   detailed placement        32       +37.9            -44.6           -21.7       n/a       n/a   0          14,999
 r07   clock tree (trial)        32       +12.8            +12.8           0           +10.2     n/a   n/a        not kept
+r08   sign-off                  32       +25.9            +25.9           0           -3.9      0     0          9,661
+r09   sign-off                  32       +27.4            +27.4           0           -16.8     0     0          9,742
+r10   sign-off                  32       +19.9            +19.9           0           +7.0      0     0          9,878
+r11   sign-off                  32       +24.7            +24.7           0           +6.1      0     0          9,821
 ====  ========================  =======  ===============  ==============  ==========  ========  ====  =========  ===========
 
 Cell counts by run (standard cells without taps, macros aside):
@@ -38,11 +44,20 @@ r03   54,561              60,876        2,102   16,081
 r04   47,236              52,720        1,972   14,541
 r05   47,236              52,720        1,972   14,541
 r06   48,961              54,591        1,998   14,424
+r08   48,941              56,432        1,998   14,424
+r09   49,244              57,333        1,998   14,424
+r10   49,244              58,847        1,998   14,424
+r11   49,244              58,139        1,998   14,424
 ====  ==================  ============  ======  =========
 
-Area is the standard-cell area that the placer reports, macros excluded.
+Area is the standard-cell area that the placer reports, macros excluded,
+up to r07. From r08 on it is the sign-off command's cell area, which also
+leaves out taps, fill and decap, so the two columns do not compare.
 The worst paths outside core_clk in r03 to r06 are the transmit outputs
 against their forwarded clocks. With ideal clocks the forwarded clock's own
 path through its driver cell is not counted, so these figures are not
 meaningful before the clock tree (see r05).
-r06 is the database that the CI flow builds.
+CI builds the flow through detailed placement of the current commit; r11 is
+the last whole build with ``make signoff``. The sign-off runs' main figures
+are also kept in signoff.csv, which the sign-off command compares with each
+run.
