@@ -1022,7 +1022,7 @@ order is given in the Panay-XC interface, section 2.
 --------------
 
 The rails are on M1 and M2. The supply mesh is on M9 (vertical), a VDD and
-VSS pair of 2.0 um straps every 7.2 um, so every macro is crossed by both
+VSS pair of 2.6 um straps every 7.2 um, so every macro is crossed by both
 nets. The straps run to the die edge, so that the rail of the top row, which
 lies on the core edge, gets its stacks. Each M9 strap reaches the rails below it and the macros' M4 supply
 stripes through via stacks two cuts wide, which leave M3 to M7 free for
