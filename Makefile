@@ -102,55 +102,76 @@ route:        $(PNR_DIR)/8_route.odb
 eco:          $(PNR_DIR)/10_eco_shift.odb
 picture:      $(FLOW_PICTURE)
 
-$(PNR_DIR)/1_floorplan.odb: $(PNR_NETLIST) $(PNR_COMMON) flow/floorplan.tcl \
-                            flow/settings/floorplan.tcl flow/settings/scan.tcl
+# A stage's source files count by content. Their checksums go to a stamp
+# whose date moves only when one of them changes, and the stage depends on
+# the stamp, so a checkout or a touch of an unchanged file redoes nothing.
+STAMP_DIR := $(PNR_DIR)/stamps
+
+# $(call content_stamp,STAGE,FILES)
+define content_stamp
+$(STAMP_DIR)/$(1).md5: $(2) FORCE
+	@mkdir -p $$(@D)
+	@md5sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+$(eval $(call content_stamp,1_floorplan,$(PNR_NETLIST) $(PNR_COMMON) flow/floorplan.tcl \
+  flow/settings/floorplan.tcl flow/settings/scan.tcl))
+$(eval $(call content_stamp,2_power,$(PNR_COMMON) flow/power.tcl flow/settings/power.tcl))
+$(eval $(call content_stamp,3_scan_swap,$(PNR_COMMON) flow/scan_swap.tcl flow/settings/scan.tcl))
+$(eval $(call content_stamp,4_global_place,$(PNR_COMMON) flow/place.tcl flow/settings/place.tcl))
+$(eval $(call content_stamp,5_scan_stitch,$(PNR_COMMON) flow/scan_stitch.tcl flow/settings/scan.tcl))
+$(eval $(call content_stamp,6_detail_place,$(PNR_COMMON) flow/place.tcl flow/settings/place.tcl \
+  flow/settings/power.tcl))
+$(eval $(call content_stamp,7_clock,$(PNR_COMMON) flow/clock.tcl flow/settings/clock.tcl))
+$(eval $(call content_stamp,7_shift,$(PNR_COMMON) $(SHIFT_SDC) flow/shift_hold.tcl \
+  flow/settings/clock.tcl))
+$(eval $(call content_stamp,8_route,$(PNR_COMMON) flow/route.tcl flow/settings/route.tcl))
+$(eval $(call content_stamp,9_eco_func,$(PNR_COMMON) flow/eco.tcl flow/settings/route.tcl \
+  $(wildcard eco/*.tcl)))
+$(eval $(call content_stamp,10_eco_shift,$(PNR_COMMON) $(SHIFT_SDC) flow/eco.tcl flow/settings/route.tcl))
+
+$(PNR_DIR)/1_floorplan.odb: $(STAMP_DIR)/1_floorplan.md5
 	$(call pnr_stage,floorplan,$(PNR_NETLIST),1_floorplan)
 
-$(PNR_DIR)/2_power.odb: $(PNR_DIR)/1_floorplan.odb $(PNR_COMMON) flow/power.tcl \
-                        flow/settings/power.tcl
+$(PNR_DIR)/2_power.odb: $(PNR_DIR)/1_floorplan.odb $(STAMP_DIR)/2_power.md5
 	$(call pnr_stage,power,$<,2_power)
 
-$(PNR_DIR)/3_scan_swap.odb: $(PNR_DIR)/2_power.odb $(PNR_COMMON) flow/scan_swap.tcl \
-                            flow/settings/scan.tcl
+$(PNR_DIR)/3_scan_swap.odb: $(PNR_DIR)/2_power.odb $(STAMP_DIR)/3_scan_swap.md5
 	$(call pnr_stage,scan_swap,$<,3_scan_swap)
 
-$(PNR_DIR)/4_global_place.odb: $(PNR_DIR)/3_scan_swap.odb $(PNR_COMMON) flow/place.tcl \
-                               flow/settings/place.tcl
+$(PNR_DIR)/4_global_place.odb: $(PNR_DIR)/3_scan_swap.odb $(STAMP_DIR)/4_global_place.md5
 	$(call pnr_stage,place,$<,4_global_place,PLACE_STEP=global)
 
-$(PNR_DIR)/5_scan_stitch.odb: $(PNR_DIR)/4_global_place.odb $(PNR_COMMON) \
-                              flow/scan_stitch.tcl flow/settings/scan.tcl
+$(PNR_DIR)/5_scan_stitch.odb: $(PNR_DIR)/4_global_place.odb $(STAMP_DIR)/5_scan_stitch.md5
 	$(call pnr_stage,scan_stitch,$<,5_scan_stitch)
 
-$(PNR_DIR)/6_detail_place.odb: $(PNR_DIR)/5_scan_stitch.odb $(PNR_COMMON) flow/place.tcl \
-                               flow/settings/place.tcl flow/settings/power.tcl
+$(PNR_DIR)/6_detail_place.odb: $(PNR_DIR)/5_scan_stitch.odb $(STAMP_DIR)/6_detail_place.md5
 	$(call pnr_stage,place,$<,6_detail_place,PLACE_STEP=detail)
 
 $(FLOW_PLACED_DEF) $(EQUIV_NETLIST): $(PNR_DIR)/6_detail_place.odb ;
 
-$(PNR_DIR)/7_clock.odb: $(PNR_DIR)/6_detail_place.odb $(PNR_COMMON) flow/clock.tcl \
-                        flow/settings/clock.tcl
+$(PNR_DIR)/7_clock.odb: $(PNR_DIR)/6_detail_place.odb $(STAMP_DIR)/7_clock.md5
 	$(call pnr_stage,clock,$<,7_clock)
 
 # Hold in scan shift, with the shift SDC
-$(PNR_DIR)/7_shift.odb: $(PNR_DIR)/7_clock.odb $(PNR_COMMON) $(SHIFT_SDC) flow/shift_hold.tcl \
-                        flow/settings/clock.tcl
+$(PNR_DIR)/7_shift.odb: $(PNR_DIR)/7_clock.odb $(STAMP_DIR)/7_shift.md5
 	$(call pnr_stage,shift_hold,$<,7_shift,SDC_FILES="$(SHIFT_SDC)")
 
-$(PNR_DIR)/8_route.odb: $(PNR_DIR)/7_shift.odb $(PNR_COMMON) flow/route.tcl \
-                        flow/settings/route.tcl
+$(PNR_DIR)/8_route.odb: $(PNR_DIR)/7_shift.odb $(STAMP_DIR)/8_route.md5
 	$(call pnr_stage,route,$<,8_route)
 
 # Hold at the fast corner, on the routed database: first with the
 # functional SDC, then with the shift SDC. The second writes the final DEF.
 ECO_CORNERS := SS FF
 
-$(PNR_DIR)/9_eco_func.odb: $(PNR_DIR)/8_route.odb $(PNR_COMMON) flow/eco.tcl \
-                           flow/settings/route.tcl $(wildcard eco/*.tcl)
+$(PNR_DIR)/9_eco_func.odb: $(PNR_DIR)/8_route.odb $(STAMP_DIR)/9_eco_func.md5
 	$(call pnr_stage,eco,$<,9_eco_func,ECO_STAGE=9_eco_func ECO_SETUP=1 ECO_FINAL=0 PNR_CORNERS="$(ECO_CORNERS)")
 
-$(PNR_DIR)/10_eco_shift.odb: $(PNR_DIR)/9_eco_func.odb $(PNR_COMMON) $(SHIFT_SDC) flow/eco.tcl \
-                             flow/settings/route.tcl
+$(PNR_DIR)/10_eco_shift.odb: $(PNR_DIR)/9_eco_func.odb $(STAMP_DIR)/10_eco_shift.md5
 	$(call pnr_stage,eco,$<,10_eco_shift,ECO_STAGE=10_eco_shift ECO_SETUP=0 ECO_FINAL=1 PNR_CORNERS="$(ECO_CORNERS)" SDC_FILES="$(SHIFT_SDC)")
 
 $(FLOW_DEF) $(FLOW_NETLIST): $(PNR_DIR)/10_eco_shift.odb ;
