@@ -80,3 +80,8 @@ min = 4.0
 [[goal]]
 figure = "bench_egress_blocks_per_cycle"
 min = 4.0
+
+# Outline fixed at RTL freeze: die 238.788 x 120.960 um
+[[goal]]
+figure = "die_area_um2"
+max = 28884
