@@ -90,6 +90,7 @@
       "model/panay_xc_model.sv",
       "tb/panay_tb_pkg.sv",
       "tb/ring_bfm.sv",
+      "tb/tx_launch_check.sv",
       "tb/panay_xc_tb.sv"
     ],
     "inc": [

@@ -491,6 +491,29 @@ module panay_xc_tb;
   always @(tx_clk1) tx_clock_edge(1, tx_clk1);
   always @(tx_clk2) tx_clock_edge(2, tx_clk2);
 
+  // Launch edge of every transmit bit
+  tx_launch_check #(.PORT(0)) u_tx0_launch (
+    .forwarded_clk (tx_clk0),
+    .data          (tx0_data),
+    .valid         (tx0_valid),
+    .cal           (tx0_cal)
+  );
+
+  tx_launch_check #(.PORT(1)) u_tx1_launch (
+    .forwarded_clk (tx_clk1),
+    .data          (tx1_data),
+    .valid         (tx1_valid),
+    .cal           (tx1_cal)
+  );
+
+  tx_launch_check #(.PORT(2)) u_tx2_launch (
+    .forwarded_clk (tx_clk2),
+    .data          (tx2_data),
+    .valid         (tx2_valid),
+    .cal           (tx2_cal)
+  );
+
+
   // ==========================================================================
   // Register access
   // ==========================================================================
