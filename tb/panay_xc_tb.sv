@@ -513,7 +513,6 @@ module panay_xc_tb;
     .cal           (tx2_cal)
   );
 
-
   // ==========================================================================
   // Register access
   // ==========================================================================
@@ -765,6 +764,13 @@ module panay_xc_tb;
     underruns = data[7:0];
     overflows = data[15:8];
     held = data[16];
+  endtask
+
+  task automatic clear_port_counts();
+    for (int p = 0; p < PORTS; p++) begin
+      reg_write(REG_SLIPS + 16'(p), 0);
+      reg_write(REG_REALIGNS + 16'(p), 0);
+    end
   endtask
 
   task automatic clear_client(int client);
@@ -1219,17 +1225,12 @@ module panay_xc_tb;
     plan.add(7, 2, '{3}, 1, '{19});
     bring_up(plan);
     wait_calendars(8);
-    for (int p = 0; p < PORTS; p++) begin
-      reg_write(REG_SLIPS + 16'(p), 0);
-      reg_write(REG_REALIGNS + 16'(p), 0);
-    end
+    clear_port_counts();
 
     // rx0 phase swept over one word in 160 ps steps. Twelve words a step keep
     // the run short, and the sweep still passes every phase of the read turn.
-    for (int step = 1; step <= 16; step++) begin
-      rx_phase_ps[0] = 100 + 160 * step;
-      repeat (12) @(posedge rx_clk0);
-    end
+    // The sweep run holds each step for 10,000 words.
+    sweep_rx0_phase(12, 0);
     wait_calendars(4);
     expect_reg(REG_SLIPS, 32'hFFFF, 0, "slips during the rx0 sweep");
     expect_reg(REG_REALIGNS, 32'hFFFF, 0, "realignments during the rx0 sweep");
@@ -1367,6 +1368,105 @@ module panay_xc_tb;
   endtask
 
   // ==========================================================================
+  // Test: sweep
+  // ==========================================================================
+
+  // rx0 stepped over one whole word of phase in 16 steps of 160 ps from its
+  // present phase, each step held for a number of rx0 words
+  task automatic sweep_rx0_phase(int words_per_step, bit report_steps);
+    int start_ps;
+    start_ps = rx_phase_ps[0];
+    for (int step = 1; step <= 16; step++) begin
+      rx_phase_ps[0] = start_ps + 160 * step;
+      repeat (words_per_step) @(posedge rx_clk0);
+      if (report_steps)
+        report_sweep_step();
+    end
+  endtask
+
+  // rx0 word count at the last step report
+  longint sweep_words_reported;
+
+  task automatic report_sweep_step();
+    logic [31:0] slips;
+    logic [31:0] realigns;
+    reg_read(REG_SLIPS, slips);
+    reg_read(REG_REALIGNS, realigns);
+    bench_note($sformatf("rx0 phase %0d ps: %0d words, %0d slips, %0d realignments, %0d model mismatches",
+                         rx_phase_ps[0], rx_words_valid[0] - sweep_words_reported, slips[15:0],
+                         realigns[15:0], model.mismatches));
+    sweep_words_reported = rx_words_valid[0];
+  endtask
+
+  // The receive phase sweep of the design review at full length, outside
+  // the regular runs: 10,000 words at each of the 17 phases from 0 to 2560
+  // ps, with every slot mapped so that the model checks every block of
+  // every word. +sweep_words=N shortens it for the bad cases.
+  task automatic test_sweep();
+    int sweep_words;
+    map_plan plan;
+    longint words_before;
+    longint words;
+    longint received_before [32];
+    longint consumed_before [32];
+    longint received;
+    longint consumed;
+    longint fill;
+    plan = new();
+
+    sweep_words = 10000;
+    void'($value$plusargs("sweep_words=%d", sweep_words));
+    watchdog_ns = 20000 + 17 * sweep_words * 3;
+    full_plan(plan);
+    for (int c = 0; c < 32; c++)
+      sources[c].set_packets(0, 3, 1, 12);
+    rx_phase_ps[0] = 0;
+    bring_up(plan);
+    wait_calendars(8);
+    clear_port_counts();
+    words_before = rx_words_valid[0];
+    sweep_words_reported = words_before;
+    for (int c = 0; c < 32; c++) begin
+      received_before[c] = model.streams[c].blocks.size();
+      consumed_before[c] = model.streams[c].head;
+    end
+
+    repeat (sweep_words) @(posedge rx_clk0);
+    report_sweep_step();
+    sweep_rx0_phase(sweep_words, 1);
+    wait_calendars(4);
+
+    for (int p = 0; p < PORTS; p++) begin
+      expect_reg(REG_SLIPS + 16'(p), 32'hFFFF, 0, $sformatf("slips on port %0d during the sweep", p));
+      expect_reg(REG_REALIGNS + 16'(p), 32'hFFFF, 0, $sformatf("realignments on port %0d during the sweep", p));
+    end
+
+    // The model takes every block of every rx0 word and checks that each is
+    // sent once and in order, or skipped as an idle. At the end every port 0
+    // client's fill must lie within the marks (8 and 28), with the bench's
+    // allowance for the receive latency as in the marks run.
+    received = 0;
+    consumed = 0;
+    for (int c = 0; c < 32; c++) begin
+      if (model.ingress_port_of(c) != 0)
+        continue;
+      received += model.streams[c].blocks.size() - received_before[c];
+      consumed += model.streams[c].head - consumed_before[c];
+      fill = model.fill(c);
+      if (fill < 0 || fill > 28 + 24)
+        bench_error($sformatf("client %0d fill %0d after the sweep", c, fill));
+    end
+    words = rx_words_valid[0] - words_before;
+    $display("FIGURE sweep_rx0_words %0d", words);
+    $display("FIGURE sweep_rx0_blocks_received %0d", received);
+    $display("FIGURE sweep_rx0_blocks_sent_or_skipped %0d", consumed);
+    if (words < 17 * sweep_words)
+      bench_error($sformatf("only %0d rx0 words in the sweep", words));
+    if (received != 4 * words)
+      bench_error($sformatf("the model took %0d blocks of port 0 for %0d words", received, words));
+  endtask
+
+  // ==========================================================================
   // Control-plane tests
   // ==========================================================================
 
@@ -1386,6 +1486,7 @@ module panay_xc_tb;
       "maps":     test_maps();
       "marks":    test_marks();
       "errors":   test_errors();
+      "sweep":    test_sweep();
       default: begin
         run_control_test(test_name, found);
         if (!found)
