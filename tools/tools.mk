@@ -147,6 +147,53 @@ reset-known:
 	echo "reset-known: outputs known after reset, late divider caught"
 
 # ----------------------------------------------------------------------------
+# Testbench runs outside the sign-off set
+# ----------------------------------------------------------------------------
+
+BENCH_DIR      ?= $(SIM_DIR)/bench
+BENCH_FILES    ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+BENCH_SIM       = $(SIM_EXE) sim --threads $(SIM_THREADS) --timescale 1ns/1ps -I tb \
+                    $(KIT_MODELS) $(MACRO_MODEL)
+
+.PHONY: sweep bench-cases
+
+# The receive phase sweep at full length, 17 phases of 10,000 words (about
+# a minute). A run passes only when its last line is BENCH PASS.
+sweep:
+	mkdir -p $(BENCH_DIR)
+	start=$$(date +%s); \
+	$(BENCH_SIM) $(DESIGN_FILES) $(BENCH_FILES) --top panay_xc_tb +test=sweep \
+	  > $(BENCH_DIR)/sweep.log 2>&1 || { grep -v warning $(BENCH_DIR)/sweep.log | tail -n 20; exit 1; }; \
+	echo "sweep: $$(( $$(date +%s) - start )) s"
+	grep "rx0 phase\|^FIGURE sweep\|^SUMMARY" $(BENCH_DIR)/sweep.log
+	test "$$(tail -n 1 $(BENCH_DIR)/sweep.log)" = "BENCH PASS"
+
+# Each case patches a copy of the RTL and names its run and the message that
+# must end it. The clean run comes first, so that a case cannot pass on a
+# broken build.
+BENCH_CASES := $(basename $(notdir $(wildcard tests/cases/bench_*.patch)))
+
+bench-cases:
+	mkdir -p $(BENCH_DIR)
+	$(BENCH_SIM) $(DESIGN_FILES) $(BENCH_FILES) --top panay_xc_tb +test=workload \
+	  > $(BENCH_DIR)/clean.log 2>&1 || { grep -v warning $(BENCH_DIR)/clean.log | tail -n 20; exit 1; }
+	test "$$(tail -n 1 $(BENCH_DIR)/clean.log)" = "BENCH PASS"
+	for case in $(BENCH_CASES); do \
+	  dir=$(BENCH_DIR)/cases/$$case; \
+	  rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/; \
+	  patch -s -p1 -d $$dir < tests/cases/$$case.patch || { echo "$$case: could not patch the RTL"; exit 1; }; \
+	  run=$$(sed -n 's/^run: //p' tests/cases/$$case.patch); \
+	  expected=$$(sed -n 's/^expected: //p' tests/cases/$$case.patch); \
+	  test -n "$$run" -a -n "$$expected" || { echo "$$case: names no run or no expected message"; exit 1; }; \
+	  if $(BENCH_SIM) $(addprefix $$dir/,$(DESIGN_FILES)) $(BENCH_FILES) --top panay_xc_tb $$run \
+	       > $$dir/run.log 2>&1 && test "$$(tail -n 1 $$dir/run.log)" = "BENCH PASS"; then \
+	    echo "$$case: the bench passed a bad design"; exit 1; \
+	  fi; \
+	  grep -m 1 -- "$$expected" $$dir/run.log || { echo "$$case: failed, but not on '$$expected'"; exit 1; }; \
+	  echo "$$case: failed as it must"; \
+	done
+
+# ----------------------------------------------------------------------------
 # Gate-level runs on the final netlist
 # ----------------------------------------------------------------------------
 
