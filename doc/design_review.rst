@@ -18,11 +18,14 @@ minor (M), and sections refer to the Panay-XC specification.
 =====  ========================================  ===  ==========================================  ====================================
 ID     Failing case                              Sev  Fix                                         Covered by
 =====  ========================================  ===  ==========================================  ====================================
-R1     With the clocks frequency-locked,         S    The read side waits after a reset or a      bench run test=errors (rx0 phase
-       reading whenever the synchronized              slip until two entries are shown, then      swept over one word in 160 ps steps:
-       pointer shows an entry keeps the               reads one word per turn. Only 0, or 4 and   no slip, no realignment);
-       synchronized occupancy at 1, which was         more, at a turn is a slip, and the          test=workload (three phases, 4.0
-       counted as a slip every 2.56 ns.               start-up wait is none (section 6.8).        blocks per cycle)
+R1     With the clocks frequency-locked,         S    The read side waits after a reset or a      bench run test=sweep (make sweep:
+       reading whenever the synchronized              slip until two entries are shown, then      rx0 phase from 0 to 2560 ps in 160
+       pointer shows an entry keeps the               reads one word per turn. Only 0, or 4 and   ps steps, 10,000 words each, no slip,
+       synchronized occupancy at 1, which was         more, at a turn is a slip, and the          no realignment, every block checked
+       counted as a slip every 2.56 ns.               start-up wait is none (section 6.8).        by the model); test=errors (the same
+                                                                                                  sweep, 12 words a step);
+                                                                                                  test=workload (three phases, 4.0
+                                                                                                  blocks per cycle)
 R2     A client with one ingress slot and four   S    map_derive checks that each client's        bench run test=maps (four egress
        egress lanes reads other clients' slots        ingress and egress slots each lie on one    lanes before the ingress map
        from lane 1 on, and its head drifts. A         port with equal counts. A failing client    follows: client held, no stored

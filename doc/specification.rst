@@ -634,8 +634,10 @@ ring_clk uncertainty       50 ps setup,         1% of the period for a free-runn
                            10 ps hold           source
 scan_clk uncertainty       100 ps setup,        shift hold keeps the core figure, and setup has ample room at
                            10 ps hold           100 MHz
-tx_clk0 to tx_clk2         none                 one tx_clk edge launches both the data and the forwarded
-uncertainty                                     clock
+tx_clk0 to tx_clk2         5 ps setup and       one tx_clk edge launches both the data and the forwarded
+uncertainty                hold                 clock, so jitter is common to them. What is left is noise
+                                                on the few buffers that they do not share, taken from the
+                                                15 ps left in the transmit window (section 6.5)
 Ports in shift             inputs 1.0 to 4.0    the tester drives inputs 1 to 4 ns after the scan_clk
                            ns after the edge,   edge and strobes outputs 3.5 to 4 ns before the next
                            outputs 3.5 to 4.0   one, so shift hold needs no buffers on the transmit
@@ -648,6 +650,49 @@ The receive clocks are created with the late falling edge (two thirds of the
 cycle), which is the case for port hold and for the capture-to-FIFO half
 cycle. The maximum input delay carries another 853.33 ps, so that port setup
 is checked as with the early falling edge (one third).
+
+The timing exceptions of both modes are given in the following table. There is
+no set_clock_groups and no path is cut for setup. Each crossing between
+asynchronous clocks is bounded by a set_max_delay without clock latency, and
+only its hold check is removed. The last column names the check that shows
+each exception to be safe.
+
+=======================  ====================  ========================================  ======================================
+Paths                    Exception             Reason                                    Proof or assertion
+=======================  ====================  ========================================  ======================================
+tx_clk to txN_data,      multicycle 0 for      Data and tx_clkN leave on the same        Testbench assertion tx_launch_check,
+txN_valid and txN_cal    setup and -1 for      tx_clk edge, so both are checked against  in every run on the RTL and the
+(func)                   hold                  that edge and not the next one.           netlists, that each bit changes only
+                                                                                         within 80 ps of a rising edge of its
+                                                                                         tx_clkN (bad cases
+                                                                                         bench_tx_falling_edge and
+                                                                                         bench_tx_core_edge)
+rx_clkN to core_clk      853.33 ps maximum,    The Gray write pointer enters the core    Crossings check, with write_gray
+(func)                   hold removed          through a synchronizer, and a FIFO word   through sync_2ff and the FIFO entries
+                                               is read only once the synchronized        qualified by the synchronized pointer
+                                               pointer shows it. One core period keeps
+                                               the pointer bits within one write cycle
+                                               and lets a word settle before its read.
+ring_clk to core_clk     800 ps maximum, hold  Toggles and levels cross through          Crossings check, with the request
+and core_clk to          removed               synchronizers, and the fields beside      toggle, node ready and link up into
+ring_clk (func)                                them are held until the toggle is seen.   the core and the acknowledge toggle,
+                                               The bound keeps signals launched two      core ready and Gray map state levels
+                                               core edges apart in order (section 6.9).  into the ring domain through sync_2ff,
+                                                                                         and the request and completion fields
+                                                                                         qualified by the toggles
+core_rst_n, rx_rst_n0    853.33 ps maximum,    Raw resets are asynchronous and reach     Crossings check, with each raw reset
+to rx_rst_n2 and         hold removed          only two-flop reset synchronizers. One    sampled by its own reset_sync
+ring_rst_n (func)                              core period brings every synchronizer of
+                                               one reset within a cycle of the others.
+scan_in and scan_out     853.33 ps maximum,    The chains carry nothing while scan_en    scan_en held at 0 by case analysis,
+(func)                   hold removed          is 0, so the scan ports have no clock in  the chains timed in shift, and the
+                                               func. The bound keeps their paths timed   scan shift test through every chain
+                                               rather than cut.
+Raw resets (shift)       10 ns maximum, hold   test_mode holds every synchronized reset  Bench run test=shift, which accesses
+                         removed               inactive, so the raw resets reach only    the registers on scan_clk with every
+                                               the first synchronizer stages. One scan   reset pin asserted
+                                               period bounds their wiring.
+=======================  ====================  ========================================  ======================================
 
 6.4 Receive capture margin
 --------------------------
@@ -787,6 +832,12 @@ A slip moves the read pointer to the synchronized write pointer, counts in
 SLIPS N and realigns the port (section 4.7). An occupancy of 4 or more seen
 while waiting is flushed in the same way without counting a slip, so the
 start-up wait is never a slip.
+
+The testbench's sweep run holds the phase of rx_clk0 for 10,000 words at each
+of 17 phases from 0 to 2560 ps in steps of 160 ps, a drift of one whole word
+from the phase at the start of reading. It must count no slip and no
+realignment, and the model checks that every block of every word is sent once
+and in order. The regular runs step the same sweep with twelve words a phase.
 
 6.9 Other crossings
 -------------------
