@@ -647,7 +647,8 @@ Other derates              5% early and late    on-chip variation
 The receive clocks are created with the late falling edge (two thirds of the
 cycle), which is the case for port hold and for the capture-to-FIFO half
 cycle. The maximum input delay carries another 853.33 ps, so that port setup
-is checked as with the early falling edge (one third).
+is checked as with the early falling edge (one third). The limit on clock-path
+slew is chosen in section 6.10.
 
 6.4 Receive capture margin
 --------------------------
@@ -806,6 +807,59 @@ spread of the flops' clock-to-output delays, which a datapath-only maximum
 delay of 0.8 ns secures. The held request and completion fields are stable for
 at least one ring cycle before they are used and need only a bound of 4 ns.
 The raw resets and the FIFO pointers are bounded at one core period.
+
+6.10 Clock-path slew
+--------------------
+
+Every pin of every clock tree must switch within 80 ps, rising and falling,
+at each corner and in both modes. A tree pin is any driver or load of a net
+that carries a clock: the clock ports, root buffers and muxes, tree buffers,
+clock gates, the divider's output to the tx root mux, the register and macro
+clock pins, and the forwarded-clock cells with their ports. The SDC of each
+mode sets the limit on every clock with set_max_transition -clock_path. It
+binds at SS, where the trees must meet it.
+
+The kit characterises the cells of the trees at the input slews of the
+following table.
+
+=========================================  ================================  ===============================
+Cells                                      Use in the trees                  Characterised input slew
+=========================================  ================================  ===============================
+SDFHx1 to SDFHx4, SDFLx1                   registers, divider                5, 10, 20, 40, 80, 160, 320 ps
+ICGx1                                      clock gates                       the same seven points
+BUFx4, BUFx8, BUFx12f, BUFx16f             tree and macro clock buffers      the same seven points
+AO22x1, AO22x2, INVx4                      root muxes, divider output        the same seven points
+HB3xp67                                    forwarded-clock driver            the same seven points
+fakeregfile_128x64 (rclk, wclk)            macro clock pins                  9 and 227 ps
+=========================================  ================================  ===============================
+
+80 ps is one of the characterised points, so the clock-to-output, setup and
+hold of every register at the limit are read from the tables rather than
+interpolated across the wide step to 160 ps. It is also the clock slew at
+which the capture flop's setup and hold are taken in section 6.4.
+
+The routed trees of run r11, measured on every tree pin with extracted
+parasitics, give the worst slews of the following table.
+
+======  =====  ==================  ================  ===============  ===============
+Corner  Mode   Register and macro  Forwarded clocks  Other tree pins  Pins over 80 ps
+               clock pins
+======  =====  ==================  ================  ===============  ===============
+SS      func   52.8 ps             104.4 ps          83.3 ps          8
+SS      shift  52.8 ps             104.4 ps          143.2 ps         13
+TT      func   45.9 ps             65.1 ps           66.8 ps          0
+TT      shift  45.9 ps             65.1 ps           110.2 ps         4
+FF      func   43.9 ps             44.8 ps           64.7 ps          0
+FF      shift  43.9 ps             44.8 ps           95.3 ps          2
+======  =====  ==================  ================  ===============  ===============
+
+The sinks keep about 27 ps of the limit at SS, and the limit binds on weak
+drivers and long upper-level nets. In run r11 two nets miss it at SS in
+func. The forwarded-clock drivers reach 104.4 ps at their ports, and the
+clock gate of entry 2 of the rx2 FIFO (an ICGx1) reaches 83.3 ps at the first
+buffer of its subtree, 13 um away. In shift the scan_clk net that one BUFx5
+drives into four root muxes, 116 um apart, reaches 143.2 ps at SS and stays
+over the limit at TT and FF.
 
 7 Resets
 ========

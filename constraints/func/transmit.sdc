@@ -8,6 +8,10 @@ foreach port {0 1 2} {
         -divide_by 1 [get_ports tx_clk$port]
 }
 
+# The forwarded clocks are created after clocks.sdc sets the clock-path slew
+# limit, so they take it here.
+set_max_transition 80 -clock_path [get_clocks {tx_clk0 tx_clk1 tx_clk2}]
+
 # One edge launches both the data and the forwarded clock, so jitter is common
 # to them. What is left is noise on the few buffers that they do not share.
 set_clock_uncertainty 5 [get_clocks {tx_clk0 tx_clk1 tx_clk2}]
