@@ -75,8 +75,9 @@ ci:
 ci-function:
 	$(SIGNOFF_EXE) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 
-# Macro collision and known outputs after reset, each with the bad case it must catch
-ci-sim: sim-checks
+# Macro collision, known outputs after reset and the transmit launch check,
+# each with the bad case it must catch
+ci-sim: sim-checks bench-cases
 
 # Flow through detailed placement, then the floorplan and scan check and its bad inputs
 ci-layout: place
@@ -230,7 +231,7 @@ include measure/measure.mk
 # The block is rebuilt to GDS and its views, then the sign-off command and
 # the project's own checks run on it, each even when an earlier one failed.
 SIGNOFF_OUT   := build/signoff/$(DESIGN_TOP)
-SIGNOFF_STEPS := signoff-run netlist-checks measure
+SIGNOFF_STEPS := signoff-run netlist-checks measure sweep
 
 .PHONY: signoff signoff-run
 signoff: $(FLOW_DEF) gds views picture signoff-inputs

@@ -912,6 +912,27 @@ buffer of its subtree, 13 um away. In shift the scan_clk net that one BUFx5
 drives into four root muxes, 116 um apart, reaches 143.2 ps at SS and stays
 over the limit at TT and FF.
 
+The flow builds the trees to the limit with the following measures. The tree
+builder aims at 33 ps at the register clock pins, the pace of the libraries,
+rather than at the limit, which as an aim cost about 100 ps of core
+insertion. Each forwarded-clock driver becomes a BUFx2, and an HB1xp67 ahead
+of it restores the HB3xp67's delay (within 2 ps on the layout of run r11),
+so the transmit window keeps its balance. scan_clk reaches the six root
+muxes through a BUFx12f hub and three BUFx8 leaves, one for each pair of
+nearby muxes. A clock gate whose net passes 60 ps on placement estimates is
+sized up one step, because extraction reads up to 20 ps more on long nets.
+
+6.11 Hold margin for integration
+--------------------------------
+
+The block leaves at least 10 ps of hold slack at FF, in both modes, on every
+path that sign-off times. Flat timing of a chip reads hold inside a block a
+few picoseconds worse than the block alone, because the chip's own wiring
+and derates reach the block's clock ports (4 to 6 ps has been seen with this
+kit), and a block at 0 ps would leave the chip to pad it. The flow repairs
+hold on the routed database at SS and FF with a 16 ps margin, since its own
+extraction read up to 4 ps kinder than sign-off's in run r11.
+
 7 Resets
 ========
 
@@ -1129,11 +1150,45 @@ order is given in the Panay-XC interface, section 2.
 The rails are on M1 and M2. The supply mesh is on M9 (vertical), a VDD and
 VSS pair of 2.6 um straps every 7.2 um, so every macro is crossed by both
 nets. The straps run to the die edge, so that the rail of the top row, which
-lies on the core edge, gets its stacks. Each M9 strap reaches the rails below it and the macros' M4 supply
-stripes through via stacks two cuts wide, which leave M3 to M7 free for
-signals under the straps. M8 (horizontal) carries two pairs of 1.6 um straps
-at a 16.2 um pitch, across the macro band only, because over the rows an M8
-strap would cut the stacks of the other net's rails.
+lies on the core edge, gets its stacks. Each M9 strap reaches the rails below
+it and the macros' M4 supply stripes through via stacks two cuts wide, which
+leave M3 to M7 free for signals under the straps. Over the macro band M8
+(horizontal) carries two pairs of 1.6 um straps at a 16.2 um pitch.
+
+Over the cell rows M8 carries 0.36 um straps, each centred on a rail of its
+own net, on every third rail of that net, with the nets alternating (a strap
+every 0.81 um, 1.62 um apart within one net). A strap rests on its own net's
+rail stacks, whose V8 cuts join it to every M9 strap of that net that it
+crosses, so it adds no stack through M3 to M7. The other net's stacks stand
+0.27 um from the strap's centre with 0.04 um pads, so a strap may be 0.42 um
+wide at most before it meets them at the 0.04 um M8 spacing. At 0.36 um it
+clears them by 0.07 um.
+
+Most M9 straps pass no bump (see below), and the row straps carry their
+current east and west to the straps that do. The pitch is sized for the
+strip west of the first VSS bump column (x below 45 um), which holds four
+macros and a fifth of the logic, about 8.7 mW or 12.4 mA. That current runs
+up to 45 um east through the row straps of 82 um of rows. With the sheet
+resistance that the drop analysis uses for M8 (0.401 ohm a square) and the
+current drawn evenly along the strip, the lateral drop is
+
+   V = I x 0.401 x (45 / 82) x (p / w) / 2
+
+for straps of width w at pitch p within one net. A share of 6 mV of the
+14 mV budget (the rest for the M9 run from the macro row and the spreading
+at the bumps) gives p / w at most 4.4. The straps are 0.36 um every 1.62 um
+(p / w = 4.5, 6.1 mV by this estimate), the densest alternating pattern at
+that width. Every fifth rail (p / w = 7.5) would spend 10 mV here. The drop
+of both patterns as analysed (run r12, the routed layout of run r11 with the
+straps added) is given in the following table, with the grid without them.
+
+==============================  ==========  ==========
+Grid                            VDD drop    VSS drop
+==============================  ==========  ==========
+No row straps (run r11)         1.60%       3.94%
+Row straps, every fifth rail    1.16%       2.09%
+Row straps, every third rail    1.08%       1.82%
+==============================  ==========  ==========
 
 The static IR drop is at most 2% of each rail at the typical corner (14 mV at
 0.7 V). The buffer macros are taken at 1.5 mW each (30 mW in all, in the

@@ -100,6 +100,7 @@ clock_tree_synthesis \
   -buf_list      $cts_buffers \
   -root_buf      $cts_root_buffer \
   -max_skew      $cts_max_skew \
+  -max_slew      $cts_max_slew \
   -no_gate_clones
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -207,6 +208,7 @@ foreach iterm $macro_clock_pins {
 }
 set buffer_master [$db findMaster $macro_clock_buffer]
 set dbu [$block getDefUnits]
+set tap_use [dict create]
 set index 0
 foreach inst $macro_insts {
   set box [[$inst findITerm rclk] getBBox]
@@ -222,6 +224,9 @@ foreach inst $macro_insts {
       if {$distance > $reach} {
         continue
       }
+      if {[dict exists $tap_use $net] && [dict get $tap_use $net] >= $macro_taps_per_net} {
+        continue
+      }
       set cost [expr {abs($arrival - $target)}]
       if {$cost < $best_cost} {
         set best_cost $cost
@@ -230,6 +235,7 @@ foreach inst $macro_insts {
     }
     set reach [expr {$reach * 1.5}]
   }
+  dict incr tap_use $best
   set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$index]
   $buffer setLocation [expr {$pin_x - int($macro_buffer_offset * $dbu)}] $pin_y
   $buffer setPlacementStatus PLACED
@@ -250,6 +256,108 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Clock-path slew
+# ----------------------------------------------------------------------------
+# The forwarded-clock driver from the RTL is matched to the launch flops'
+# clock-to-output delay, but its slew at the port passes 100 ps. It becomes
+# a buffer strong enough for the port, and a hold cell ahead of it restores
+# the delay. The hold cell may sit away from the crowded top row.
+foreach port {0 1 2} {
+  set driver [$block findInst [string map [list PORT $port] $forward_driver_instance]]
+  if {$driver eq "NULL"} {
+    fail "no forwarded-clock driver for port $port"
+  }
+  $driver swapMaster [$db findMaster $forward_driver]
+  lassign [$driver getLocation] x y
+  set delay [insert_buffer -buffer_cell $forward_delay \
+               -load_pins [get_pins -of_objects [get_cells [$driver getName]] -filter "direction == input"] \
+               -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+               -buffer_name forward_delay_$port -net_name forward_delay_$port]
+  set_dont_touch $delay
+}
+
+# scan_clk reaches the root muxes through a small tree of its own: a leaf
+# buffer for each group of nearby muxes and a hub that feeds the leaves.
+# Design repair left a chain on this net that is removed first.
+set scan_port_net [[$block findBTerm scan_clk] getNet]
+set scan_net [[[lindex [$scan_port_net getITerms] 0] getInst] findITerm Y]
+set scan_net [$scan_net getNet]
+set repair_buffers {}
+set frontier [list $scan_net]
+while {[llength $frontier]} {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend repair_buffers [$inst getName]
+        lappend next [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  set frontier $next
+}
+if {[llength $repair_buffers]} {
+  remove_buffers {*}$repair_buffers
+}
+
+proc centroid {pins} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $pins {
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x / 1000.0}]
+    set sum_y [expr {$sum_y + $y / 1000.0}]
+  }
+  return [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
+}
+
+set leaf_pins {}
+set scan_clock_cells {}
+set index 0
+foreach group $scan_clock_groups {
+  set pins {}
+  foreach mux $group {
+    lappend pins [get_pins $mux/$scan_clock_mux_pin]
+  }
+  set leaf [insert_buffer -buffer_cell $scan_clock_leaf -load_pins $pins -location [centroid $pins] \
+              -buffer_name scan_clock_leaf_$index -net_name scan_clock_leaf_$index]
+  lappend scan_clock_cells $leaf
+  lappend leaf_pins [get_pins -of_objects [get_cells $leaf] -filter "direction == input"]
+  incr index
+}
+lappend scan_clock_cells [insert_buffer -buffer_cell $scan_clock_hub -load_pins $leaf_pins \
+                           -location [centroid $leaf_pins] -buffer_name scan_clock_hub -net_name scan_clock_hub]
+
+# scan_clk is no clock in func, so timing repair would take these buffers
+# out again.
+foreach cell $scan_clock_cells {
+  set_dont_touch $cell
+}
+estimate_parasitics -placement
+
+# A clock gate whose own net passes the slew target is sized up, one step at
+# a time. The target leaves room for the extracted wires.
+set resized 0
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+  set inst [sta::sta_to_db_inst $gate]
+  set net [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]]
+  set worst 0.0
+  foreach pin [get_pins -of_objects $net] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  set master [[$inst getMaster] getName]
+  set step [lsearch -exact $clock_gate_sizes [regsub {_ASAP7.*} $master {}]]
+  if {$worst > $clock_slew_target && $step >= 0 && $step < [llength $clock_gate_sizes] - 1} {
+    set bigger [lindex $clock_gate_sizes [expr {$step + 1}]][regsub {^[^_]*} $master {}]
+    $inst swapMaster [$db findMaster $bigger]
+    puts [format "clock gate %s: %.1f ps, now %s" [$inst getName] $worst $bigger]
+    incr resized
+  }
+}
+puts "clock gates sized up: $resized"
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 # The SDC is read again behind the tree, so that port budgets that count
@@ -263,7 +371,19 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design_with_scan_enable
 repair_timing -setup -setup_margin $setup_margin
+
+# The early side of the transmit window is repaired to the window itself.
+# The hold margin stands for the fast corner on register paths, and there
+# the data and the forwarded clock both speed up. The SDC is read again after.
+foreach port {0 1 2} {
+  set outputs [get_ports [list tx${port}_data* tx${port}_valid tx${port}_cal]]
+  set_output_delay -clock tx_clk$port -min [expr {$transmit_window + $hold_margin}] $outputs
+}
 repair_timing -hold -hold_margin $hold_margin
+foreach sdc_file $::env(SDC_FILES) {
+  read_sdc $sdc_file
+}
+set_propagated_clock [all_clocks]
 detailed_placement
 if {[catch {check_placement -verbose} message]} {
   fail "placement after the tree is not legal: $message"

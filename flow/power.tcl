@@ -19,8 +19,8 @@ global_connect
 # ----------------------------------------------------------------------------
 # Strap mesh
 # ----------------------------------------------------------------------------
-# The M8 straps run only over the macro band. Over the rows they would cut
-# the stack of every rail of the other net beneath them. The mesh is built
+# The wide M8 straps run only over the macro band. Over the rows they would
+# cut the stack of every rail of the other net beneath them. The mesh is built
 # first and on its own, because pdngen takes a grid's lowest strap layer
 # as the rails' only way up and would report every rail away from M8 open.
 # The M9 straps run to the die edge: the top row's rail lies on the core
@@ -53,6 +53,44 @@ add_pdn_connect -grid rails -layers {M2 M9} -cut_pitch $cut_pitch_stack -max_col
 define_pdn_grid -name macros -macro -cells $macro_master -grid_over_boundary
 add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch $cut_pitch_stack -max_columns $stack_columns
 pdngen -failed_via_report [file join $report_dir power_rails_failed_vias.rpt]
+
+# ----------------------------------------------------------------------------
+# Row straps on M8
+# ----------------------------------------------------------------------------
+# Over the cell rows M8 carries current east and west between the M9 straps,
+# most of which pass no bump. A strap is centred on every third rail of its
+# own net, the nets alternating, and is narrow enough that the other net's
+# rail stacks pass beside it. It rests on its own net's rail stacks, whose
+# V8 cuts join it to every M9 strap of that net that it crosses, so it adds
+# no stack through M3 to M7. pdngen cannot draw a strap that follows chosen
+# rails, so the straps are drawn on the database.
+set block [ord::get_db_block]
+set m8 [[ord::get_db_tech] findLayer M8]
+set half_width [expr {round($row_strap_width * [$block getDefUnits]) / 2}]
+foreach net_name [list $ground_net $power_net] first [list 0 [expr {($row_strap_every - 1) / 2}]] {
+  set net [$block findNet $net_name]
+  set rails {}
+  set strap_edges {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      switch [[$box getTechLayer] getName] {
+        M2 { lappend rails [expr {([$box yMin] + [$box yMax]) / 2}] }
+        M9 { lappend strap_edges [$box xMin] [$box xMax] }
+      }
+    }
+  }
+  set rails [lsort -integer -unique $rails]
+  set west [tcl::mathfunc::min {*}$strap_edges]
+  set east [tcl::mathfunc::max {*}$strap_edges]
+  set swire [odb::dbSWire_create $net ROUTED]
+  for {set index $first} {$index < [llength $rails]} {incr index $row_strap_every} {
+    set y [lindex $rails $index]
+    odb::dbSBox_create $swire $m8 $west [expr {$y - $half_width}] $east [expr {$y + $half_width}] STRIPE
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -8,6 +8,10 @@ set cts_root_buffer       BUFx12f_ASAP7_75t_SL
 set cts_wire_layer        M5
 set cts_max_skew          40
 
+# Slew aimed at the register clock pins. The SDC's 80 ps is a limit; aimed
+# at, it cost about 100 ps of core insertion.
+set cts_max_slew          33
+
 # Root muxes and the divider, by instance name
 set core_mux_pin          u_core_clock_mux.u_mux/Y
 set divider_pattern       u_clock_divider.*
@@ -24,13 +28,35 @@ set delay_cells_max       16
 
 # Each macro's clock buffer hangs on the core tree net within reach whose
 # arrival lies nearest this lead ahead of the mean core sink. The reach grows
-# by half until a net is found; long wires would slow the trunk.
+# by half until a net is found; long wires would slow the trunk. A net
+# takes a few macro buffers at most.
 set macro_clock_lead      100
 set macro_tap_reach       60
+
+# Seven macro buffers on one upper-level net took its slew to 96 ps.
+set macro_taps_per_net    2
 set macro_clock_buffer    BUFx16f_ASAP7_75t_L
 set macro_buffer_delay    40
 set macro_buffer_offset   1.5
 
-# Hold is repaired at SS with room for the fast corner
+# Hold is repaired at SS with room for the fast corner. The transmit
+# window (+/-80 ps, specification section 6.5) gets no margin on its early side.
 set hold_margin           30
+set transmit_window       80
 set setup_margin          10
+
+# Clock-path slew, limited to 80 ps in the SDC. Placement estimates read about
+# 20 ps under extraction on the long nets, hence the lower target.
+set clock_slew_target     60
+set clock_gate_sizes      {ICGx1 ICGx2 ICGx3 ICGx4}
+set forward_driver_instance {g_tx\[PORT\].u_tx_port.u_clock_forward.u_driver}
+set forward_driver        BUFx2_ASAP7_75t_R
+set forward_delay         HB1xp67_ASAP7_75t_R
+set scan_clock_leaf       BUFx8_ASAP7_75t_SL
+set scan_clock_hub        BUFx12f_ASAP7_75t_SL
+set scan_clock_mux_pin    B1
+set scan_clock_groups {
+  {g_rx_clock?0?.u_rx_clock_mux.u_mux g_rx_clock?1?.u_rx_clock_mux.u_mux}
+  {u_core_clock_mux.u_mux u_tx_clock_mux.u_mux}
+  {g_rx_clock?2?.u_rx_clock_mux.u_mux u_ring_clock_mux.u_mux}
+}

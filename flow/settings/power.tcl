@@ -14,6 +14,11 @@ set m8_pitch           16.2
 set m8_offset          2.7
 set m8_pairs           2
 
+# M8 row straps, on every third rail of their own net. 0.36 um leaves
+# 0.07 um to the other net's stack pads, which stand 0.27 um from the rail.
+set row_strap_width    0.36
+set row_strap_every    3
+
 # M9 vertical straps; a pair every 7.2 um crosses every macro with both nets.
 # They carry the macro row's current north to the bumps, so they are as wide
 # as the pitch allows with room for signal-free spacing.

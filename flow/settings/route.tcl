@@ -10,8 +10,10 @@ set route_iterations      64
 set route_setup_margin    0
 set route_hold_margin     30
 
-# The repair on the routed database has both corners loaded
-set eco_hold_margin       10
+# The repair on the routed database has both corners loaded. It aims 6 ps
+# above the 10 ps of hold that the block leaves for integration at FF,
+# because the flow's extraction read up to 4 ps kinder than sign-off's (r11).
+set eco_hold_margin       16
 # Fill and decap of every threshold flavour, so that each gap takes the
 # implant of its neighbours
 set fill_cells            {}
