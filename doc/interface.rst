@@ -136,7 +136,8 @@ The ring pins are centred at 55% of the core height, on the ring node's strip,
 0.432 um apart and alternately on M4 and M6, starting with M4 at the south.
 The order from south to north is given in the following table. The east pins
 of a bit stand at the same height as its west pins, so the ring runs straight
-through.
+through, and the two east positions level with ring_clk and ring_rst_n stay
+empty.
 
 =====  =============================================================================
 Edge   Ports, south to north

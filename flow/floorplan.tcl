@@ -219,14 +219,19 @@ for {set bit 16} {$bit < 32} {incr bit} {
   lappend west_order "ring_in_data\[$bit\]"
   lappend east_order "ring_out_data\[$bit\]"
 }
-foreach {order x} [list $west_order 0 $east_order $die_width] {
-  set y [expr {$ring_y - $side_pin_pitch * ([llength $order] - 1) / 2.0}]
-  set index 0
-  foreach name $order {
-    place_edge_pin $name [lindex $side_layers [expr {$index % 2}]] $x $y
-    set y [expr {$y + $side_pin_pitch}]
-    incr index
+# Each east pin stands level with its west twin, on the same layer, so that
+# the ring runs straight through the block.
+set y [expr {$ring_y - $side_pin_pitch * ([llength $west_order] - 1) / 2.0}]
+set index 0
+foreach name $west_order {
+  set layer [lindex $side_layers [expr {$index % 2}]]
+  place_edge_pin $name $layer 0 $y
+  set twin [string map {ring_in ring_out} $name]
+  if {[lsearch -exact $east_order $twin] >= 0} {
+    place_edge_pin $twin $layer $die_width $y
   }
+  set y [expr {$y + $side_pin_pitch}]
+  incr index
 }
 
 # South: core_clk in the middle of the macro row's centre gap, core and test

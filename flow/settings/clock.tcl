@@ -51,7 +51,7 @@ set clock_slew_target     60
 set clock_gate_sizes      {ICGx1 ICGx2 ICGx3 ICGx4}
 set forward_driver_instance {g_tx\[PORT\].u_tx_port.u_clock_forward.u_driver}
 set forward_driver        BUFx2_ASAP7_75t_R
-set forward_delay         HB1xp67_ASAP7_75t_R
+set forward_delay         HB3xp67_ASAP7_75t_R
 set scan_clock_leaf       BUFx8_ASAP7_75t_SL
 set scan_clock_hub        BUFx12f_ASAP7_75t_SL
 set scan_clock_mux_pin    B1
