@@ -64,6 +64,7 @@ gds-cases: $(GDS_DEF) flow/gds.py
 HANDOFF_DIR   ?= $(VIEWS_DIR)/handoff
 VIEWS_DEF     ?= $(FLOW_DEF)
 VIEWS_CORNERS := SS TT FF
+VIEWS_MODES   := func shift
 
 # The kit's extraction rules hold one model, which serves every corner.
 RC_MODEL_SS := 0
@@ -78,19 +79,31 @@ HANDOFF_LEF     := $(HANDOFF_DIR)/$(DESIGN_TOP).lef
 HANDOFF_NETLIST := $(HANDOFF_DIR)/$(DESIGN_TOP).v
 HANDOFF_SPEF    := $(foreach corner,$(VIEWS_CORNERS),$(HANDOFF_DIR)/$(DESIGN_TOP)_$(corner).spef)
 HANDOFF_LIB     := $(foreach corner,$(VIEWS_CORNERS),$(HANDOFF_DIR)/$(DESIGN_TOP)_$(corner).lib)
-HANDOFF_SDC     := $(HANDOFF_DIR)/$(DESIGN_TOP)_func.sdc $(HANDOFF_DIR)/$(DESIGN_TOP)_shift.sdc
-MODEL_SDC       := $(VIEWS_DIR)/model/$(DESIGN_TOP)_func.sdc
+HANDOFF_SDC     := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS), \
+                     $(HANDOFF_DIR)/$(DESIGN_TOP)_$(mode)_$(corner).sdc))
 
-views: $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_LIB) $(HANDOFF_SPEF) $(HANDOFF_SDC)
+VIEWS_CHECKS := views-timing views-cases
 
-VIEWS_SESSION := flow/views_setup.tcl flow/settings/design.tcl
+.PHONY: views-files views-checks $(VIEWS_CHECKS)
+
+# The files build without the sign-off run. The checks need its timing
+# reports, and each runs even when another has missed.
+views: views-files
+	$(MAKE) --no-print-directory views-checks
+
+views-files: $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_LIB) $(HANDOFF_SPEF) $(HANDOFF_SDC)
+
+views-checks:
+	$(MAKE) --no-print-directory -k $(VIEWS_CHECKS)
+
+VIEWS_SESSION := flow/views_setup.tcl flow/views_liberty.tcl flow/settings/design.tcl
 VIEWS_THREADS := 4
 
-# $(call views_session,SCRIPT,LOG[,VARIABLES])
+# $(call views_session,SCRIPT,LOG[,VARIABLES[,TOOL]])
 define views_session
 	mkdir -p $(@D) $(VIEWS_LOG_DIR)
 	PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_TOP=$(DESIGN_TOP) VIEWS_DEF=$(VIEWS_DEF) \
-	  VIEWS_THREADS=$(VIEWS_THREADS) VIEW_FILE=$@ $(3) $(OPENROAD_EXE) -exit flow/views_$(1).tcl \
+	  VIEWS_THREADS=$(VIEWS_THREADS) VIEW_FILE=$@ $(3) $(or $(4),$(OPENROAD_EXE)) -exit flow/views_$(1).tcl \
 	  > $(VIEWS_LOG_DIR)/$(2).log 2>&1 \
 	  || { tail -n 20 $(VIEWS_LOG_DIR)/$(2).log; exit 1; }
 endef
@@ -101,9 +114,92 @@ $(HANDOFF_LEF): $(VIEWS_DEF) $(VIEWS_SESSION) flow/views_abstract.tcl
 $(HANDOFF_NETLIST): $(VIEWS_DEF) $(VIEWS_SESSION) flow/views_netlist.tcl
 	$(call views_session,netlist,netlist)
 
+# Sign-off extracts with the open layout tool. The router's own extraction
+# of the same layout and rules gave slacks up to 9 ps away from sign-off's,
+# so the hand-off parasitics come from the same tool.
 $(HANDOFF_SPEF): $(HANDOFF_DIR)/$(DESIGN_TOP)_%.spef: $(VIEWS_DEF) $(VIEWS_SESSION) \
                  flow/views_parasitics.tcl $(PLATFORM_DIR)/rcx_patterns.rules
-	$(call views_session,parasitics,parasitics_$*,VIEWS_CORNER=$* RC_MODEL=$(RC_MODEL_$*))
+	$(call views_session,parasitics,parasitics_$*,VIEWS_CORNER=$* RC_MODEL=$(RC_MODEL_$*),$(LAYOUT_TOOL) -no_init -no_splash)
+
+# ----------------------------------------------------------------------------
+# Timing sessions on the hand-off files
+# ----------------------------------------------------------------------------
+# The open timer reads only the hand-off netlist and SPEF with the kit's
+# Liberty, as a chip team would.
+TIMER_EXE            ?= sta
+VIEWS_SEQUENTIAL_DIR := $(VIEWS_DIR)/liberty
+VIEWS_SEQUENTIAL     := $(foreach corner,$(VIEWS_CORNERS),$(foreach vt,L R SL, \
+                          $(VIEWS_SEQUENTIAL_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(corner)_nldm_220123.lib))
+VIEWS_TIMER          := flow/views_timer.tcl flow/views_liberty.tcl flow/settings/design.tcl \
+                        $(HANDOFF_NETLIST) $(VIEWS_SEQUENTIAL)
+
+# The kit's clock gates carry the CLK to GCLK falling arc only while
+# "(ENA) + (!ENA * SE)" holds. OpenSTA then passes no rising edge through a
+# gate whose SE is held at 1, so the copy drops that condition and nothing
+# else, one line a gate.
+$(VIEWS_SEQUENTIAL_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	mkdir -p $(@D)
+	awk '/timing_type : combinational_fall;/ { fall = 1; print; next } \
+	     fall && /when : "\(ENA\) \+ \(!ENA \* SE\)";/ { fall = 0; dropped++; next } \
+	     { fall = 0; print } /^ *cell \(ICG/ { gates++ } \
+	     END { if (!gates || dropped != gates) { print "dropped " dropped " conditions of " gates " gates" > "/dev/stderr"; exit 1 } }' \
+	  $< > $@
+
+# $(call timer_session,SCRIPT,LOG,VARIABLES)
+define timer_session
+	mkdir -p $(@D) $(VIEWS_LOG_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_TOP=$(DESIGN_TOP) VIEWS_NETLIST=$(HANDOFF_NETLIST) \
+	  VIEWS_SEQUENTIAL_DIR=$(VIEWS_SEQUENTIAL_DIR) VIEW_FILE=$@ $(3) \
+	  $(TIMER_EXE) -no_init -no_splash -threads $(VIEWS_THREADS) -exit flow/views_$(1).tcl \
+	  > $(VIEWS_LOG_DIR)/$(2).log 2>&1 \
+	  || { grep -v '^Warning' $(VIEWS_LOG_DIR)/$(2).log | tail -n 20; exit 1; }
+endef
+
+# ----------------------------------------------------------------------------
+# Constraints by mode and corner
+# ----------------------------------------------------------------------------
+# The committed SDCs place the ring and scan budgets with the sign-off
+# command's helper, at the mean clock arrival of the built tree. The hand-off
+# SDCs name instead the register clock pin nearest that mean, one SDC a
+# corner, because no register of scan_clk lies within 4 ps of the mean at all
+# three corners. The arrivals come from a draft that counts the budgets from
+# the clock edge.
+SDC_FILES_func  = $(FUNC_SDC)
+SDC_FILES_shift = $(SHIFT_SDC)
+CONSTRAINTS_DIR := $(VIEWS_DIR)/constraints
+
+define mode_constraints
+$(CONSTRAINTS_DIR)/draft_$(1).sdc: $(SDC_FILES_$(1)) flow/views_sdc.py
+	mkdir -p $$(@D)
+	python3 flow/views_sdc.py --mode $(1) --output $$@ $(SDC_FILES_$(1))
+
+$(CONSTRAINTS_DIR)/arrivals_$(1)_%.tsv: $(CONSTRAINTS_DIR)/draft_$(1).sdc $(HANDOFF_DIR)/$(DESIGN_TOP)_%.spef \
+                                        $(VIEWS_TIMER) flow/views_arrivals.tcl
+	$$(call timer_session,arrivals,arrivals_$(1)_$$*,VIEWS_CORNER=$$* VIEWS_SDC=$$< \
+	  VIEWS_SPEF=$(HANDOFF_DIR)/$(DESIGN_TOP)_$$*.spef)
+
+$(HANDOFF_DIR)/$(DESIGN_TOP)_$(1)_%.sdc: $(CONSTRAINTS_DIR)/arrivals_$(1)_%.tsv $(SDC_FILES_$(1)) flow/views_sdc.py
+	mkdir -p $$(@D)
+	python3 flow/views_sdc.py --mode $(1) --corner $$* --arrivals $$< --output $$@ $(SDC_FILES_$(1))
+
+$(VIEWS_DIR)/timing/$(1)_%.tsv: $(HANDOFF_DIR)/$(DESIGN_TOP)_$(1)_%.sdc $(HANDOFF_DIR)/$(DESIGN_TOP)_%.spef \
+                                $(VIEWS_TIMER) flow/views_timing.tcl
+	$$(call timer_session,timing,timing_$(1)_$$*,VIEWS_MODE=$(1) VIEWS_CORNER=$$* VIEWS_SDC=$$< \
+	  VIEWS_SPEF=$(HANDOFF_DIR)/$(DESIGN_TOP)_$$*.spef)
+endef
+$(foreach mode,$(VIEWS_MODES),$(eval $(call mode_constraints,$(mode))))
+
+# The drafts and arrivals are kept for a look after the run.
+.SECONDARY: $(foreach mode,$(VIEWS_MODES),$(CONSTRAINTS_DIR)/draft_$(mode).sdc \
+              $(foreach corner,$(VIEWS_CORNERS),$(CONSTRAINTS_DIR)/arrivals_$(mode)_$(corner).tsv))
+
+# A fresh timer with only the hand-off files must give every path group's
+# worst setup and hold within 1 ps of the sign-off run's.
+SIGNOFF_TIMING ?= $(SIGNOFF_OUT)/timing
+VIEWS_TIMING   := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/timing/$(mode)_$(corner).tsv))
+
+views-timing: $(VIEWS_TIMING) flow/views_compare.py
+	python3 flow/views_compare.py --signoff $(SIGNOFF_TIMING) --log $(VIEWS_LOG_DIR)/standalone_timing.log $(VIEWS_TIMING)
 
 # ----------------------------------------------------------------------------
 # Timing models
@@ -112,7 +208,9 @@ $(HANDOFF_SPEF): $(HANDOFF_DIR)/$(DESIGN_TOP)_%.spef: $(VIEWS_DEF) $(VIEWS_SESSI
 # loaded the fast model takes the slow clock-to-output. The driving cells are
 # left out of the SDC, or the clock port's driver would count into every arc
 # and flatter hold at the top.
-$(MODEL_SDC): $(FUNC_SDC)
+MODEL_DIR := $(VIEWS_DIR)/model
+
+$(MODEL_DIR)/$(DESIGN_TOP)_func_%.sdc: $(HANDOFF_DIR)/$(DESIGN_TOP)_func_%.sdc
 	mkdir -p $(@D)
 	awk '/^[ \t]*set_driving_cell/ { skip = 1 } !skip { print } skip && !/\\$$/ { skip = 0 }' $^ > $@
 
@@ -122,20 +220,39 @@ MODEL_SPEF = $(HANDOFF_DIR)/$(DESIGN_TOP)_$*.spef
 endif
 
 $(HANDOFF_LIB): $(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib: $(VIEWS_DEF) $(VIEWS_SESSION) \
-                flow/views_model.tcl $(MODEL_SDC)
-	$(call views_session,model,model_$*,VIEWS_CORNER=$* MODEL_SDC=$(MODEL_SDC) MODEL_SPEF=$(MODEL_SPEF))
+                flow/views_model.tcl $(MODEL_DIR)/$(DESIGN_TOP)_func_%.sdc
+	$(call views_session,model,model_$*,VIEWS_CORNER=$* MODEL_SDC=$(MODEL_DIR)/$(DESIGN_TOP)_func_$*.sdc MODEL_SPEF=$(MODEL_SPEF))
 
 # ----------------------------------------------------------------------------
-# Constraints by mode
+# Bad inputs
 # ----------------------------------------------------------------------------
-# The committed files are joined in the order that every tool reads them.
-define join_sdc
-	mkdir -p $(@D)
-	{ echo "# $(notdir $@): $^"; cat $^; } > $@
+# Each case damages a copy of one hand-off file or measurement, and the check
+# must fail on it with every miss that the case prints.
+VIEWS_CASES_DIR := $(VIEWS_DIR)/cases
+
+.PHONY: views-case-timing
+views-cases: views-case-timing
+
+# $(call expect_misses,CASE_OUTPUT,CHECK_LOG)
+define expect_misses
+	sed -n 's/^expected miss: //p' $(1) | { count=0; while read -r miss; do count=$$((count + 1)); \
+	  grep -E -- "$$miss" $(2) || { echo "$(notdir $(1)): the check failed, but not on '$$miss'"; exit 1; }; \
+	  done; test $$count -gt 0 || { echo "$(notdir $(1)) names no expected miss"; exit 1; }; }
 endef
 
-$(HANDOFF_DIR)/$(DESIGN_TOP)_func.sdc: $(FUNC_SDC)
-	$(join_sdc)
+$(VIEWS_CASES_DIR)/shift_SS.sdc: $(HANDOFF_DIR)/$(DESIGN_TOP)_shift_SS.sdc tests/cases/views_sdc_reference_far.py
+	mkdir -p $(@D)
+	python3 tests/cases/views_sdc_reference_far.py $< $@ > $(VIEWS_CASES_DIR)/sdc_reference_far.case
 
-$(HANDOFF_DIR)/$(DESIGN_TOP)_shift.sdc: $(SHIFT_SDC)
-	$(join_sdc)
+$(VIEWS_CASES_DIR)/timing_shift_SS.tsv: $(VIEWS_CASES_DIR)/shift_SS.sdc $(HANDOFF_DIR)/$(DESIGN_TOP)_SS.spef \
+                                        $(VIEWS_TIMER) flow/views_timing.tcl
+	$(call timer_session,timing,case_timing_shift_SS,VIEWS_MODE=shift VIEWS_CORNER=SS VIEWS_SDC=$< \
+	  VIEWS_SPEF=$(HANDOFF_DIR)/$(DESIGN_TOP)_SS.spef)
+
+views-case-timing: $(VIEWS_CASES_DIR)/timing_shift_SS.tsv flow/views_compare.py
+	if python3 flow/views_compare.py --signoff $(SIGNOFF_TIMING) --log $(VIEWS_CASES_DIR)/sdc_reference_far.log $< \
+	     > /dev/null; then \
+	  echo "views_sdc_reference_far: the comparison passed a bad SDC"; exit 1; \
+	fi
+	$(call expect_misses,$(VIEWS_CASES_DIR)/sdc_reference_far.case,$(VIEWS_CASES_DIR)/sdc_reference_far.log)
+	echo "views_sdc_reference_far: failed as it must"

@@ -7,8 +7,8 @@ source [file join [file dirname [info script]] views_setup.tcl]
 # ----------------------------------------------------------------------------
 # Parasitics and constraints
 # ----------------------------------------------------------------------------
-# Port budgets in the SDC follow the built tree. A load that the SDC sets
-# after the parasitics are read is timed only once they are read again.
+# A load that the SDC sets after the parasitics are read is timed only once
+# they are read again.
 set spef_file $::env(MODEL_SPEF)
 if {$spef_file ne ""} {
   read_spef $spef_file
@@ -17,7 +17,6 @@ if {$spef_file ne ""} {
   estimate_parasitics -placement
 }
 
-set ::clock_tree_built 1
 set sdc_log ""
 if {[catch {with_output_to_variable sdc_log {read_sdc $::env(MODEL_SDC)}} message]} {
   puts $sdc_log

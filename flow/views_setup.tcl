@@ -20,17 +20,10 @@ foreach vt $vt_flavors {
 }
 read_lef $platform_dir/lef/$macro_master.lef
 
-# The register file has a typical view only, which serves every corner.
 if {[info exists ::env(VIEWS_CORNER)]} {
   set corner $::env(VIEWS_CORNER)
-  set lib_dir $platform_dir/lib/NLDM
-  set releases {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib}
-  foreach vt $vt_flavors {
-    foreach {group release} $releases {
-      read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_$release
-    }
-  }
-  read_liberty $lib_dir/$macro_master.lib
+  source [file join [file dirname [info script]] views_liberty.tcl]
+  read_corner_liberty $corner
 }
 
 # ----------------------------------------------------------------------------
