@@ -82,7 +82,7 @@ HANDOFF_LIB     := $(foreach corner,$(VIEWS_CORNERS),$(HANDOFF_DIR)/$(DESIGN_TOP
 HANDOFF_SDC     := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS), \
                      $(HANDOFF_DIR)/$(DESIGN_TOP)_$(mode)_$(corner).sdc))
 
-VIEWS_CHECKS := views-timing views-cases
+VIEWS_CHECKS := views-timing views-model views-cases
 
 .PHONY: views-files views-checks $(VIEWS_CHECKS)
 
@@ -223,6 +223,29 @@ $(HANDOFF_LIB): $(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib: $(VIEWS_DEF) $(VIEWS_SESSION
                 flow/views_model.tcl $(MODEL_DIR)/$(DESIGN_TOP)_func_%.sdc
 	$(call views_session,model,model_$*,VIEWS_CORNER=$* MODEL_SDC=$(MODEL_DIR)/$(DESIGN_TOP)_func_$*.sdc MODEL_SPEF=$(MODEL_SPEF))
 
+# The model and the netlist are timed from the same SDC, each in a fresh
+# session, over the ports that carry a budget.
+$(MODEL_DIR)/ports_%.tsv: $(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib flow/views_model_table.py
+	python3 flow/views_model_table.py map --output $@ $<
+
+$(MODEL_DIR)/netlist_%.tsv: $(MODEL_DIR)/ports_%.tsv $(MODEL_DIR)/$(DESIGN_TOP)_func_%.sdc \
+                            $(HANDOFF_DIR)/$(DESIGN_TOP)_%.spef $(VIEWS_TIMER) flow/views_model_check.tcl
+	$(call timer_session,model_check,model_check_netlist_$*,VIEWS_SIDE=netlist VIEWS_CORNER=$* \
+	  VIEWS_SDC=$(MODEL_DIR)/$(DESIGN_TOP)_func_$*.sdc VIEWS_SPEF=$(HANDOFF_DIR)/$(DESIGN_TOP)_$*.spef \
+	  VIEWS_MAP=$< VIEWS_PORTS=$(MODEL_DIR)/budgets_$*.txt)
+
+$(MODEL_DIR)/model_%.tsv: $(MODEL_DIR)/netlist_%.tsv $(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib
+	$(call timer_session,model_check,model_check_model_$*,VIEWS_SIDE=model VIEWS_CORNER=$* \
+	  VIEWS_SDC=$(MODEL_DIR)/$(DESIGN_TOP)_func_$*.sdc VIEWS_MODEL=$(HANDOFF_DIR)/$(DESIGN_TOP)_$*.lib \
+	  VIEWS_MAP=$(MODEL_DIR)/ports_$*.tsv VIEWS_PORTS=$(MODEL_DIR)/budgets_$*.txt)
+
+MODEL_CHECKS := $(foreach side,netlist model,$(foreach corner,$(VIEWS_CORNERS),$(MODEL_DIR)/$(side)_$(corner).tsv))
+.SECONDARY: $(foreach corner,$(VIEWS_CORNERS),$(MODEL_DIR)/ports_$(corner).tsv $(MODEL_DIR)/$(DESIGN_TOP)_func_$(corner).sdc)
+
+views-model: $(MODEL_CHECKS) flow/views_model_table.py
+	python3 flow/views_model_table.py table --output $(VIEWS_LOG_DIR)/model_check.rst \
+	  --models $(foreach corner,$(VIEWS_CORNERS),$(corner)=$(HANDOFF_DIR)/$(DESIGN_TOP)_$(corner).lib) -- $(MODEL_CHECKS)
+
 # ----------------------------------------------------------------------------
 # Bad inputs
 # ----------------------------------------------------------------------------
@@ -230,8 +253,8 @@ $(HANDOFF_LIB): $(HANDOFF_DIR)/$(DESIGN_TOP)_%.lib: $(VIEWS_DEF) $(VIEWS_SESSION
 # must fail on it with every miss that the case prints.
 VIEWS_CASES_DIR := $(VIEWS_DIR)/cases
 
-.PHONY: views-case-timing
-views-cases: views-case-timing
+.PHONY: views-case-timing views-case-model
+views-cases: views-case-timing views-case-model
 
 # $(call expect_misses,CASE_OUTPUT,CHECK_LOG)
 define expect_misses
@@ -256,3 +279,22 @@ views-case-timing: $(VIEWS_CASES_DIR)/timing_shift_SS.tsv flow/views_compare.py
 	fi
 	$(call expect_misses,$(VIEWS_CASES_DIR)/sdc_reference_far.case,$(VIEWS_CASES_DIR)/sdc_reference_far.log)
 	echo "views_sdc_reference_far: failed as it must"
+
+$(VIEWS_CASES_DIR)/ports_SS.tsv: $(MODEL_DIR)/ports_SS.tsv tests/cases/views_model_ring_dropped.py
+	mkdir -p $(@D)
+	python3 tests/cases/views_model_ring_dropped.py $< $@ > $(VIEWS_CASES_DIR)/model_ring_dropped.case
+
+$(VIEWS_CASES_DIR)/netlist_SS.tsv: $(VIEWS_CASES_DIR)/ports_SS.tsv $(MODEL_DIR)/$(DESIGN_TOP)_func_SS.sdc \
+                                   $(HANDOFF_DIR)/$(DESIGN_TOP)_SS.spef $(VIEWS_TIMER) flow/views_model_check.tcl
+	$(call timer_session,model_check,case_model_check_netlist_SS,VIEWS_SIDE=netlist VIEWS_CORNER=SS \
+	  VIEWS_SDC=$(MODEL_DIR)/$(DESIGN_TOP)_func_SS.sdc VIEWS_SPEF=$(HANDOFF_DIR)/$(DESIGN_TOP)_SS.spef \
+	  VIEWS_MAP=$< VIEWS_PORTS=$(VIEWS_CASES_DIR)/budgets_SS.txt)
+
+views-case-model: $(VIEWS_CASES_DIR)/netlist_SS.tsv $(MODEL_DIR)/model_SS.tsv flow/views_model_table.py
+	if python3 flow/views_model_table.py table --output $(VIEWS_CASES_DIR)/model_ring_dropped.log \
+	     --models SS=$(HANDOFF_DIR)/$(DESIGN_TOP)_SS.lib -- $(VIEWS_CASES_DIR)/netlist_SS.tsv $(MODEL_DIR)/model_SS.tsv \
+	     > /dev/null; then \
+	  echo "views_model_ring_dropped: the table passed a model without ring arcs"; exit 1; \
+	fi
+	$(call expect_misses,$(VIEWS_CASES_DIR)/model_ring_dropped.case,$(VIEWS_CASES_DIR)/model_ring_dropped.log)
+	echo "views_model_ring_dropped: failed as it must"
