@@ -82,7 +82,7 @@ HANDOFF_LIB     := $(foreach corner,$(VIEWS_CORNERS),$(HANDOFF_DIR)/$(DESIGN_TOP
 HANDOFF_SDC     := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS), \
                      $(HANDOFF_DIR)/$(DESIGN_TOP)_$(mode)_$(corner).sdc))
 
-VIEWS_CHECKS := views-timing views-model views-cases
+VIEWS_CHECKS := views-timing views-model views-skew views-cases
 
 .PHONY: views-files views-checks $(VIEWS_CHECKS)
 
@@ -247,14 +247,54 @@ views-model: $(MODEL_CHECKS) flow/views_model_table.py
 	  --models $(foreach corner,$(VIEWS_CORNERS),$(corner)=$(HANDOFF_DIR)/$(DESIGN_TOP)_$(corner).lib) -- $(MODEL_CHECKS)
 
 # ----------------------------------------------------------------------------
+# Skew reports
+# ----------------------------------------------------------------------------
+# The receive spread and transmit window measurements run on the routed
+# layout with parasitics extracted afresh and the corner's hand-off SDC. Each
+# port's bits then go to a report of their own, and a port over its limit
+# fails.
+SKEW_DIR     := $(VIEWS_DIR)/skew
+SKEW_CORNERS := SS FF
+SKEW_PORTS_rx := rx0 rx1 rx2
+SKEW_PORTS_tx := tx0 tx1 tx2
+SKEW_REPORTS := $(foreach corner,$(SKEW_CORNERS),$(foreach port,$(SKEW_PORTS_rx) $(SKEW_PORTS_tx), \
+                  $(HANDOFF_DIR)/skew/$(DESIGN_TOP)_$(port)_$(corner).rpt))
+
+# A measurement that misses still leaves its report, and so does a port over
+# its limit (exit 3). One that cannot measure leaves none and stops here.
+# $(call skew_corner,KIND,CORNER,SIDE)
+define skew_corner
+$(SKEW_DIR)/$(1)_$(2).rpt: $(VIEWS_DEF) measure/session.tcl measure/$(1).tcl $(HANDOFF_DIR)/$(DESIGN_TOP)_func_$(2).sdc
+	mkdir -p $$(@D)
+	rm -f $$@
+	PLATFORM_DIR=$(PLATFORM_DIR) MEASURE_DEF=$(VIEWS_DEF) MEASURE_SDC=$(HANDOFF_DIR)/$(DESIGN_TOP)_func_$(2).sdc \
+	  MEASURE_PARASITICS=extracted MEASURE_FLOORPLAN=flow/settings/floorplan.tcl MEASURE_THREADS=$(VIEWS_THREADS) \
+	  MEASURE_CORNER=$(2) MEASURE_REPORT=$$@ $(OPENROAD_EXE) -exit measure/$(1).tcl > $(SKEW_DIR)/$(1)_$(2).log 2>&1; \
+	grep -q '^PASS\|^FAIL .*misses' $$@ 2>/dev/null || { tail -n 20 $(SKEW_DIR)/$(1)_$(2).log; rm -f $$@; exit 1; }
+
+$(foreach port,$(SKEW_PORTS_$(3)),$(HANDOFF_DIR)/skew/$(DESIGN_TOP)_$(port)_$(2).rpt) &: $(SKEW_DIR)/$(1)_$(2).rpt flow/views_skew.py
+	python3 flow/views_skew.py --report $$< --output-dir $(HANDOFF_DIR)/skew --prefix $(DESIGN_TOP) \
+	  --sdc $(HANDOFF_DIR)/$(DESIGN_TOP)_func_$(2).sdc > $(SKEW_DIR)/$(3)_$(2).summary; status=$$$$?; cat $(SKEW_DIR)/$(3)_$(2).summary; \
+	  test $$$$status -eq 0 -o $$$$status -eq 3
+endef
+$(foreach corner,$(SKEW_CORNERS),$(eval $(call skew_corner,receive_spread,$(corner),rx)))
+$(foreach corner,$(SKEW_CORNERS),$(eval $(call skew_corner,transmit_window,$(corner),tx)))
+
+SKEW_SUMMARIES := $(foreach corner,$(SKEW_CORNERS),$(SKEW_DIR)/rx_$(corner).summary $(SKEW_DIR)/tx_$(corner).summary)
+
+views-skew: $(SKEW_REPORTS)
+	cat $(SKEW_SUMMARIES)
+	! grep -h '^FAIL' $(SKEW_SUMMARIES) > /dev/null
+
+# ----------------------------------------------------------------------------
 # Bad inputs
 # ----------------------------------------------------------------------------
 # Each case damages a copy of one hand-off file or measurement, and the check
 # must fail on it with every miss that the case prints.
 VIEWS_CASES_DIR := $(VIEWS_DIR)/cases
 
-.PHONY: views-case-timing views-case-model
-views-cases: views-case-timing views-case-model
+.PHONY: views-case-skew views-case-timing views-case-model
+views-cases: views-case-skew views-case-timing views-case-model
 
 # $(call expect_misses,CASE_OUTPUT,CHECK_LOG)
 define expect_misses
@@ -262,6 +302,15 @@ define expect_misses
 	  grep -E -- "$$miss" $(2) || { echo "$(notdir $(1)): the check failed, but not on '$$miss'"; exit 1; }; \
 	  done; test $$count -gt 0 || { echo "$(notdir $(1)) names no expected miss"; exit 1; }; }
 endef
+
+views-case-skew: $(SKEW_DIR)/receive_spread_SS.rpt tests/cases/views_skew_bit_late.py flow/views_skew.py
+	mkdir -p $(VIEWS_CASES_DIR)
+	python3 tests/cases/views_skew_bit_late.py $< $(VIEWS_CASES_DIR)/receive_spread_SS.rpt > $(VIEWS_CASES_DIR)/skew_bit_late.case
+	python3 flow/views_skew.py --report $(VIEWS_CASES_DIR)/receive_spread_SS.rpt --output-dir $(VIEWS_CASES_DIR)/skew \
+	  --prefix $(DESIGN_TOP) --sdc $(HANDOFF_DIR)/$(DESIGN_TOP)_func_SS.sdc > $(VIEWS_CASES_DIR)/skew_bit_late.log 2>&1; \
+	  test $$? -eq 3 || { echo "views_skew_bit_late: the reports did not fail on the limit"; exit 1; }
+	$(call expect_misses,$(VIEWS_CASES_DIR)/skew_bit_late.case,$(VIEWS_CASES_DIR)/skew_bit_late.log)
+	echo "views_skew_bit_late: failed as it must"
 
 $(VIEWS_CASES_DIR)/shift_SS.sdc: $(HANDOFF_DIR)/$(DESIGN_TOP)_shift_SS.sdc tests/cases/views_sdc_reference_far.py
 	mkdir -p $(@D)
