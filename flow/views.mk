@@ -82,7 +82,7 @@ HANDOFF_LIB     := $(foreach corner,$(VIEWS_CORNERS),$(HANDOFF_DIR)/$(DESIGN_TOP
 HANDOFF_SDC     := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS), \
                      $(HANDOFF_DIR)/$(DESIGN_TOP)_$(mode)_$(corner).sdc))
 
-VIEWS_CHECKS := views-timing views-model views-skew views-cases
+VIEWS_CHECKS := views-abstract views-timing views-model views-skew views-cases
 
 .PHONY: views-files views-checks $(VIEWS_CHECKS)
 
@@ -247,6 +247,18 @@ views-model: $(MODEL_CHECKS) flow/views_model_table.py
 	  --models $(foreach corner,$(VIEWS_CORNERS),$(corner)=$(HANDOFF_DIR)/$(DESIGN_TOP)_$(corner).lib) -- $(MODEL_CHECKS)
 
 # ----------------------------------------------------------------------------
+# Abstract
+# ----------------------------------------------------------------------------
+# Pins on the layers, edges and order of the interface, obstructions over
+# M1 to M9
+views-abstract: $(HANDOFF_LEF)
+	mkdir -p $(VIEWS_LOG_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_TOP=$(DESIGN_TOP) VIEWS_LEF=$< \
+	  $(LAYOUT_TOOL) -no_init -no_splash -exit flow/views_check_abstract.tcl > $(VIEWS_LOG_DIR)/abstract_check.log 2>&1 \
+	  || { grep "CHECK" $(VIEWS_LOG_DIR)/abstract_check.log; exit 1; }
+	grep "CHECK\|^pins" $(VIEWS_LOG_DIR)/abstract_check.log
+
+# ----------------------------------------------------------------------------
 # Skew reports
 # ----------------------------------------------------------------------------
 # The receive spread and transmit window measurements run on the routed
@@ -293,8 +305,8 @@ views-skew: $(SKEW_REPORTS)
 # must fail on it with every miss that the case prints.
 VIEWS_CASES_DIR := $(VIEWS_DIR)/cases
 
-.PHONY: views-case-skew views-case-timing views-case-model
-views-cases: views-case-skew views-case-timing views-case-model
+.PHONY: views-case-abstract views-case-skew views-case-timing views-case-model
+views-cases: views-case-abstract views-case-skew views-case-timing views-case-model
 
 # $(call expect_misses,CASE_OUTPUT,CHECK_LOG)
 define expect_misses
@@ -302,6 +314,16 @@ define expect_misses
 	  grep -E -- "$$miss" $(2) || { echo "$(notdir $(1)): the check failed, but not on '$$miss'"; exit 1; }; \
 	  done; test $$count -gt 0 || { echo "$(notdir $(1)) names no expected miss"; exit 1; }; }
 endef
+
+views-case-abstract: $(HANDOFF_LEF) tests/cases/views_lef_damaged.py flow/views_check_abstract.tcl
+	mkdir -p $(VIEWS_CASES_DIR)
+	python3 tests/cases/views_lef_damaged.py $< $(VIEWS_CASES_DIR)/lef_damaged.lef > $(VIEWS_CASES_DIR)/lef_damaged.case
+	if PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_TOP=$(DESIGN_TOP) VIEWS_LEF=$(VIEWS_CASES_DIR)/lef_damaged.lef \
+	     $(LAYOUT_TOOL) -no_init -no_splash -exit flow/views_check_abstract.tcl > $(VIEWS_CASES_DIR)/lef_damaged.log 2>&1; then \
+	  echo "views_lef_damaged: the check passed a bad abstract"; exit 1; \
+	fi
+	$(call expect_misses,$(VIEWS_CASES_DIR)/lef_damaged.case,$(VIEWS_CASES_DIR)/lef_damaged.log)
+	echo "views_lef_damaged: failed as it must"
 
 views-case-skew: $(SKEW_DIR)/receive_spread_SS.rpt tests/cases/views_skew_bit_late.py flow/views_skew.py
 	mkdir -p $(VIEWS_CASES_DIR)
