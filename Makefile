@@ -230,10 +230,10 @@ include measure/measure.mk
 # The block is rebuilt to GDS and its views, then the sign-off command and
 # the project's own checks run on it, each even when an earlier one failed.
 SIGNOFF_OUT   := build/signoff/$(DESIGN_TOP)
-SIGNOFF_STEPS := signoff-run netlist-checks measure
+SIGNOFF_STEPS := signoff-run netlist-checks measure views-checks
 
 .PHONY: signoff signoff-run
-signoff: $(FLOW_DEF) gds views picture signoff-inputs
+signoff: $(FLOW_DEF) gds views-files picture signoff-inputs
 	$(call run_steps,signoff,$(SIGNOFF_STEPS))
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed.
