@@ -32,7 +32,7 @@ skew/panay_xc_rx0_SS.rpt to _tx2_FF.rpt     receive spread and transmit window o
                                             each port at SS and FF
 ==========================================  ==========================================  ===========
 
-All figures in this section are from run r12, the views of the r11 layout.
+All figures in this section are from run r13, the views of the r11 layout.
 
 1.1 Constraints
 ---------------
@@ -146,7 +146,7 @@ east edges, in order from the south. The south pins must stand outward from
 core_clk on their layers and VDD and VSS on M9, and obstructions must cover
 the whole outline on every layer from M1 to M9. The check was seen to fail on
 a copy of the LEF with one north pin moved to M6 and the M3 obstruction
-removed. In r12 it failed on one item of the real LEF. Each east ring pin stands
+removed. In r13 it failed on one item of the real LEF. Each east ring pin stands
 0.432 um (one pin pitch) north of its west twin, because the floorplan
 centres each edge's list on the ring node's strip and the west edge carries
 two more pins (ring_clk and ring_rst_n). The interface asks for the two pins

@@ -31,7 +31,7 @@ r08   sign-off                  32       +25.9            +25.9           0     
 r09   sign-off                  32       +27.4            +27.4           0           -16.8     0     0          9,742
 r10   sign-off                  32       +19.9            +19.9           0           +7.0      0     0          9,878
 r11   sign-off                  32       +24.7            +24.7           0           +6.1      0     0          9,821
-r12   hand-off views of r11     32       +24.7            +24.7           0           +6.1      0     0          9,821
+r13   hand-off views of r11     32       +24.7            +24.7           0           +6.1      0     0          9,821
 ====  ========================  =======  ===============  ==============  ==========  ========  ====  =========  ===========
 
 Cell counts by run (standard cells without taps, macros aside):
@@ -58,7 +58,7 @@ The worst paths outside core_clk in r03 to r06 are the transmit outputs
 against their forwarded clocks. With ideal clocks the forwarded clock's own
 path through its driver cell is not counted, so these figures are not
 meaningful before the clock tree (see r05).
-Run r12 built the hand-off views of the r11 layout and changed nothing in
+Run r13 built the hand-off views of the r11 layout and changed nothing in
 it, so its figures are those of r11.
 CI builds the flow through detailed placement of the current commit; r11 is
 the last whole build with ``make signoff``. The sign-off runs' main figures

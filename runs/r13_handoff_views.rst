@@ -1,11 +1,11 @@
 .. ----------------------------------------------------------------------------
-.. r12_handoff_views.rst : hand-off views of the r11 layout and their checks
+.. r13_handoff_views.rst : hand-off views of the r11 layout and their checks
 .. ----------------------------------------------------------------------------
 
-r12 hand-off views, checks open on the abstract
+r13 hand-off views, checks open on the abstract
 ===============================================
 
-Run r12 is ``make views`` on the routed layout of r11 (the same final DEF),
+Run r13 is ``make views`` on the routed layout of r11 (the same final DEF),
 with ``SIGNOFF_TIMING`` set to the timing folder of the r11 sign-off run. It
 rebuilt no layout stage. It wrote the views, the SDCs of both modes at SS, TT
 and FF, and the twelve skew reports, and ran the four checks with their bad
@@ -35,7 +35,7 @@ untimed. The check reads SEQ copies whose gate arc has no condition. The
 worst slacks at SS before and after are given in the following table, in ps.
 
 ====================  ========  ================  ==================  ========
-Path group            Sign-off  Router SPEF,      OpenROAD SPEF,      r12
+Path group            Sign-off  Router SPEF,      OpenROAD SPEF,      r13
                       r11       kit SEQ           kit SEQ
 ====================  ========  ================  ==================  ========
 func setup core_clk   30.5      25.2              30.5                30.5
@@ -46,7 +46,7 @@ shift setup scan_clk  700.8     not run           713.4               700.8
 shift hold scan_clk   28.4      not run           29.7                28.4
 ====================  ========  ================  ==================  ========
 
-The log's verdict in r12::
+The log's verdict in r13::
 
     shift  FF      setup  scan_clk       796.3     796.3  +0.00  ok
     PASS standalone timing: 66 figures, 0 missing or over 1 ps
