@@ -62,7 +62,22 @@ for {set port 0} {$port < 3} {incr port} {
   if {[llength $pin] != 1} {
     cannot "found [llength $pin] inputs of the forwarded-clock cell of port $port"
   }
-  dict set tx [get_full_name $pin] [expr {[time_at $pin arrival_max_rise] - $core_rise}]
+
+  # A delay cell that the flow puts ahead of the forwarded-clock cell is part
+  # of it, so the sink is where the chain leaves the tree. It keeps the
+  # cell's name, which places it in its port's launch group.
+  set sink_name [get_full_name $pin]
+  while {1} {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    set cell [get_cells -of_objects $driver]
+    set inputs [get_pins -of_objects $cell -filter "direction==input"]
+    if {[llength $inputs] != 1 || [llength [get_pins -of_objects [get_nets -of_objects $pin]]] != 2
+        || [string match clkbuf* [get_full_name $cell]]} {
+      break
+    }
+    set pin $inputs
+  }
+  dict set tx $sink_name [expr {[time_at $pin arrival_max_rise] - $core_rise}]
 }
 dict set trees tx_clk $tx
 
