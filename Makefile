@@ -119,7 +119,7 @@ endef
 .PHONY: FORCE
 FORCE:
 
-$(eval $(call content_stamp,1_floorplan,$(PNR_NETLIST) $(PNR_COMMON) flow/floorplan.tcl \
+$(eval $(call content_stamp,1_floorplan,$(PNR_NETLIST) $(PNR_COMMON) flow/floorplan.tcl flow/pin_order.tcl \
   flow/settings/floorplan.tcl flow/settings/scan.tcl))
 $(eval $(call content_stamp,2_power,$(PNR_COMMON) flow/power.tcl flow/settings/power.tcl))
 $(eval $(call content_stamp,3_scan_swap,$(PNR_COMMON) flow/scan_swap.tcl flow/settings/scan.tcl))

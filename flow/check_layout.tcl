@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/pin_order.tcl
 foreach stage {design floorplan power scan place} {
   source $flow_dir/settings/$stage.tcl
 }
@@ -219,14 +220,7 @@ proc edge_of {x y} {
 
 set north_count 0
 for {set port 0} {$port < 3} {incr port} {
-  set order {}
-  for {set bit 0} {$bit < 132} {incr bit} {
-    lappend order "rx${port}_data\[$bit\]" "tx${port}_data\[$bit\]"
-  }
-  lappend order rx${port}_valid rx${port}_cal rx_clk${port} tx_clk${port} tx${port}_valid tx${port}_cal
-  for {set bit 132} {$bit < 264} {incr bit} {
-    lappend order "rx${port}_data\[$bit\]" "tx${port}_data\[$bit\]"
-  }
+  set order [north_pin_order $port]
   set last_x -1
   set misplaced 0
   foreach name $order {

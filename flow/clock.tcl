@@ -30,6 +30,13 @@ proc register_clock_pins {clock} {
   return $pins
 }
 
+proc read_constraints {} {
+  foreach sdc_file $::env(SDC_FILES) {
+    read_sdc $sdc_file
+  }
+  set_propagated_clock [all_clocks]
+}
+
 proc tx_offset {} {
   set core [mean_arrival [register_clock_pins core_clk]]
   set tx   [mean_arrival [register_clock_pins tx_clk]]
@@ -363,10 +370,7 @@ puts "clock gates sized up: $resized"
 # The SDC is read again behind the tree, so that port budgets that count
 # from the mean clock arrival see the built tree.
 set ::clock_tree_built 1
-foreach sdc_file $::env(SDC_FILES) {
-  read_sdc $sdc_file
-}
-set_propagated_clock [all_clocks]
+read_constraints
 
 estimate_parasitics -placement
 repair_design_with_scan_enable
@@ -380,10 +384,7 @@ foreach port {0 1 2} {
   set_output_delay -clock tx_clk$port -min [expr {$transmit_window + $hold_margin}] $outputs
 }
 repair_timing -hold -hold_margin $hold_margin
-foreach sdc_file $::env(SDC_FILES) {
-  read_sdc $sdc_file
-}
-set_propagated_clock [all_clocks]
+read_constraints
 detailed_placement
 if {[catch {check_placement -verbose} message]} {
   fail "placement after the tree is not legal: $message"

@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/settings/floorplan.tcl
 source $flow_dir/settings/scan.tcl
+source $flow_dir/pin_order.tcl
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
@@ -187,14 +188,7 @@ proc place_edge_pin {name layer x y} {
 # valid, cal and both clocks in the middle of each port's span.
 set port_span [expr {$core_width / 3.0}]
 for {set port 0} {$port < 3} {incr port} {
-  set order {}
-  for {set bit 0} {$bit < 132} {incr bit} {
-    lappend order "rx${port}_data\[$bit\]" "tx${port}_data\[$bit\]"
-  }
-  lappend order rx${port}_valid rx${port}_cal rx_clk${port} tx_clk${port} tx${port}_valid tx${port}_cal
-  for {set bit 132} {$bit < 264} {incr bit} {
-    lappend order "rx${port}_data\[$bit\]" "tx${port}_data\[$bit\]"
-  }
+  set order [north_pin_order $port]
   set step [expr {$port_span / [llength $order]}]
   set x [expr {$core_x0 + $port * $port_span + $step / 2.0}]
   set index 0
@@ -207,18 +201,8 @@ for {set port 0} {$port < 3} {incr port} {
 
 # West and east: the ring, centred on the ring node's strip
 set ring_y [expr {$core_y0 + $ring_pin_y_fraction * $core_height}]
-set west_order {}
-set east_order {}
-for {set bit 0} {$bit < 16} {incr bit} {
-  lappend west_order "ring_in_data\[$bit\]"
-  lappend east_order "ring_out_data\[$bit\]"
-}
-lappend west_order ring_in_valid ring_in_sop ring_clk ring_rst_n
-lappend east_order ring_out_valid ring_out_sop
-for {set bit 16} {$bit < 32} {incr bit} {
-  lappend west_order "ring_in_data\[$bit\]"
-  lappend east_order "ring_out_data\[$bit\]"
-}
+set west_order [ring_pin_order west]
+set east_order [ring_pin_order east]
 # Each east pin stands level with its west twin, on the same layer, so that
 # the ring runs straight through the block.
 set y [expr {$ring_y - $side_pin_pitch * ([llength $west_order] - 1) / 2.0}]

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/pin_order.tcl
 foreach stage {design floorplan} {
   source $flow_dir/settings/$stage.tcl
 }
@@ -98,31 +99,14 @@ set core_x0 $core_margin
 set port_span [expr {($width - 2 * $core_margin) / 3.0}]
 set checked 0
 for {set port 0} {$port < 3} {incr port} {
-  set order {}
-  for {set bit 0} {$bit < 132} {incr bit} {
-    lappend order "rx${port}_data\[$bit\]" "tx${port}_data\[$bit\]"
-  }
-  lappend order rx${port}_valid rx${port}_cal rx_clk${port} tx_clk${port} tx${port}_valid tx${port}_cal
-  for {set bit 132} {$bit < 264} {incr bit} {
-    lappend order "rx${port}_data\[$bit\]" "tx${port}_data\[$bit\]"
-  }
+  set order [north_pin_order $port]
   set low [expr {$core_x0 + $port * $port_span}]
   incr checked [check_order north $order x $north_layers 1 "" $low [expr {$low + $port_span}]]
 }
 
 # West and east: the ring from south to north, each bit level with its twin
-set west_order {}
-set east_order {}
-for {set bit 0} {$bit < 16} {incr bit} {
-  lappend west_order "ring_in_data\[$bit\]"
-  lappend east_order "ring_out_data\[$bit\]"
-}
-lappend west_order ring_in_valid ring_in_sop ring_clk ring_rst_n
-lappend east_order ring_out_valid ring_out_sop
-for {set bit 16} {$bit < 32} {incr bit} {
-  lappend west_order "ring_in_data\[$bit\]"
-  lappend east_order "ring_out_data\[$bit\]"
-}
+set west_order [ring_pin_order west]
+set east_order [ring_pin_order east]
 incr checked [check_order west $west_order y $side_layers]
 incr checked [check_order east $east_order y $side_layers]
 set off_level {}
