@@ -930,8 +930,10 @@ path that sign-off times. Flat timing of a chip reads hold inside a block a
 few picoseconds worse than the block alone, because the chip's own wiring
 and derates reach the block's clock ports (4 to 6 ps has been seen with this
 kit), and a block at 0 ps would leave the chip to pad it. The flow repairs
-hold on the routed database at SS and FF with a 16 ps margin, since its own
-extraction read up to 4 ps kinder than sign-off's in run r11.
+hold on the routed database at SS and FF with an 18 ps margin, since its own
+extraction read up to 6 ps kinder than sign-off's in run r15. The divided
+tx_clk needs 10 ps more on the holding-to-launch paths, because with both
+corners in one session the flow reads its latency at FF about 10 ps early.
 
 7 Resets
 ========

@@ -29,6 +29,15 @@ foreach inst [$block getInsts] {
   }
 }
 
+# With SS and FF in one session the divided tx_clk reaches the launch flops
+# at FF about 10 ps earlier than when FF is timed alone, as sign-off does
+# (run r15). The holding-to-launch paths get that much more hold uncertainty
+# while they are repaired.
+if {[llength [get_clocks -quiet tx_clk]]} {
+  set_clock_uncertainty -hold [expr {$core_hold_uncertainty + $divided_clock_hold_extra}] \
+    -from [get_clocks core_clk] -to [get_clocks tx_clk]
+}
+
 set changes [lsort [glob -nocomplain eco/*.tcl]]
 foreach change $changes {
   puts "eco: $change"

@@ -31,7 +31,9 @@ r08   sign-off                  32       +25.9            +25.9           0     
 r09   sign-off                  32       +27.4            +27.4           0           -16.8     0     0          9,742
 r10   sign-off                  32       +19.9            +19.9           0           +7.0      0     0          9,878
 r11   sign-off                  32       +24.7            +24.7           0           +6.1      0     0          9,821
+r12   drop trials on r11        32       +24.7            +24.7           0           +6.1      0     0          9,821
 r13   hand-off views of r11     32       +24.7            +24.7           0           +6.1      0     0          9,821
+r14   sign-off                  32       +31.7            +2.8            0           +10.8     0     0          10,109
 ====  ========================  =======  ===============  ==============  ==========  ========  ====  =========  ===========
 
 Cell counts by run (standard cells without taps, macros aside):
@@ -49,6 +51,7 @@ r08   48,941              56,432        1,998   14,424
 r09   49,244              57,333        1,998   14,424
 r10   49,244              58,847        1,998   14,424
 r11   49,244              58,139        1,998   14,424
+r14   49,244              62,022        1,998   14,424
 ====  ==================  ============  ======  =========
 
 Area is the standard-cell area that the placer reports, macros excluded,
@@ -58,8 +61,9 @@ The worst paths outside core_clk in r03 to r06 are the transmit outputs
 against their forwarded clocks. With ideal clocks the forwarded clock's own
 path through its driver cell is not counted, so these figures are not
 meaningful before the clock tree (see r05).
-Run r13 built the hand-off views of the r11 layout and changed nothing in
-it, so its figures are those of r11.
+Runs r12 and r13 worked on the r11 layout (r12 added M8 straps to copies of
+it for the drop analysis alone, r13 built its hand-off views), so their
+figures are those of r11.
 CI builds the flow through detailed placement of the current commit; r11 is
 the last whole build with ``make signoff``. The sign-off runs' main figures
 are also kept in signoff.csv, which the sign-off command compares with each

@@ -10,10 +10,10 @@ set route_iterations      64
 set route_setup_margin    0
 set route_hold_margin     30
 
-# The repair on the routed database has both corners loaded. It aims 6 ps
+# The repair on the routed database has both corners loaded. It aims 8 ps
 # above the 10 ps of hold that the block leaves for integration at FF,
-# because the flow's extraction read up to 4 ps kinder than sign-off's (r11).
-set eco_hold_margin       16
+# because the flow's extraction read up to 6 ps kinder than sign-off's (r15).
+set eco_hold_margin       18
 # Fill and decap of every threshold flavour, so that each gap takes the
 # implant of its neighbours
 set fill_cells            {}
@@ -22,3 +22,8 @@ foreach vt $vt_flavors {
     lappend fill_cells ${cell}_ASAP7_75t_$vt
   }
 }
+
+# Hold uncertainty of core_clk in the SDC, and the extra that the routed
+# repair adds on core_clk to tx_clk paths
+set core_hold_uncertainty    10
+set divided_clock_hold_extra 10
