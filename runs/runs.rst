@@ -34,6 +34,7 @@ r11   sign-off                  32       +24.7            +24.7           0     
 r12   drop trials on r11        32       +24.7            +24.7           0           +6.1      0     0          9,821
 r13   hand-off views of r11     32       +24.7            +24.7           0           +6.1      0     0          9,821
 r14   sign-off                  32       +31.7            +2.8            0           +10.8     0     0          10,109
+r15   sign-off (PASS)           32       +27.3            +13.3           0           +5.9      0     0          9,982
 ====  ========================  =======  ===============  ==============  ==========  ========  ====  =========  ===========
 
 Cell counts by run (standard cells without taps, macros aside):
@@ -52,6 +53,7 @@ r09   49,244              57,333        1,998   14,424
 r10   49,244              58,847        1,998   14,424
 r11   49,244              58,139        1,998   14,424
 r14   49,244              62,022        1,998   14,424
+r15   49,244              60,347        1,998   14,424
 ====  ==================  ============  ======  =========
 
 Area is the standard-cell area that the placer reports, macros excluded,
