@@ -4,35 +4,39 @@ Panay-XC integration notes
 
 Panay-XC is handed to chip integration as one hard block, ``panay_xc``, with
 the ports and pin order of the Panay-XC interface and the clocks and modes of
-the Panay-XC specification, section 6. The views below are rebuilt from this
-repository by ``make views`` and ``make gds``. The block is not signed off
-while signoff/pending lists an item; the README gives the state.
+the Panay-XC specification, section 6. Every figure below comes from run r15,
+``make signoff`` on a clean checkout of commit ``a22c4f9``, unless another run
+is named. In r15 the sign-off command gave SIGNOFF PASS (28 checks passed,
+six not applicable), and the views' checks, the netlist checks, the
+measurements and the receive sweep passed. signoff/pending is empty. The
+limits that the sign-off command does not judge, and what it leaves out, are
+listed in section 7.
 
 1 Views
 =======
 
-The views are written by the targets in the following table, from the final
-routed layout. ``make views-files`` writes them, and ``make views`` also runs
-the checks of this section, which need the sign-off run's timing reports
-(``SIGNOFF_TIMING``, by default those of the last ``make signoff``).
+The views are built from the final routed layout by the targets in the
+following table. ``make views-files`` writes the hand-off files, and ``make
+views`` writes them and runs the checks of this section, which also need the
+sign-off run's timing reports (``SIGNOFF_TIMING``, by default those of the
+last ``make signoff``).
 
 ==========================================  ==========================================  ===========
 File                                        Content                                     Target
 ==========================================  ==========================================  ===========
-build/pnr/panay_xc.gds                      layout; the register files are black        gds
+build/pnr/panay_xc.gds                      layout, with the register files as black    gds
                                             boxes at their LEF pins
-build/views/handoff/panay_xc.lef            abstract with pins on M4 to M7 and          views
-                                            obstructions over M1 to M9
-panay_xc_SS.lib, _TT.lib, _FF.lib           timing model of the functional mode, one    views
+build/views/handoff/panay_xc.lef            abstract with signal pins on M4 to M7,      views-files
+                                            supply pins on M9 and obstructions over
+                                            M1 to M9
+panay_xc_SS.lib, _TT.lib, _FF.lib           timing model of the functional mode, one    views-files
                                             corner a file
-panay_xc.v                                  netlist with the sixteen scan chains        views
-panay_xc_SS.spef, _TT, _FF                  parasitics from the kit's one rule set      views
-panay_xc_func_SS.sdc to panay_xc_shift_FF   constraints of each mode at each corner     views
+panay_xc.v                                  netlist with the sixteen scan chains        views-files
+panay_xc_SS.spef, _TT, _FF                  parasitics from the kit's one rule set      views-files
+panay_xc_func_SS.sdc to panay_xc_shift_FF   constraints of each mode at each corner     views-files
 skew/panay_xc_rx0_SS.rpt to _tx2_FF.rpt     receive spread and transmit window of       views
                                             each port at SS and FF
 ==========================================  ==========================================  ===========
-
-All figures in this section are from run r13, the views of the r11 layout.
 
 1.1 Constraints
 ---------------
@@ -42,46 +46,52 @@ block's ports and leaf pins, with plain SDC commands, and ends by propagating
 every clock. The ring budgets of the functional mode and every port budget of
 shift count from the mean clock arrival at the registers of the built tree.
 The SDC gives them as ``set_input_delay`` and ``set_output_delay`` with
-``-reference_pin`` on the rising-edge register clock pin nearest that mean
-at its corner, which is within 0.8 ps of it. One SDC a corner is needed
-because the mean moves against every single register from corner to corner.
-No register of scan_clk lies within 4 ps of the mean at SS, TT and FF at once.
+``-reference_pin`` on the rising-edge register clock pin nearest that mean at
+its corner. In r15 the chosen ring_clk pins lie within 0.01 ps of the mean and
+the scan_clk pins within 1.3 ps. One SDC a corner is needed because the
+register nearest the mean changes with the corner (three different ring
+registers at SS, TT and FF in r15).
 
 The SDCs were checked alone. OpenSTA, given only the hand-off netlist, the
 corner's SPEF, the kit's Liberty and the register file's view, reads each SDC
 without an unmatched name and gives the worst setup and hold slack of every
 path group. Each of the 66 figures (19 path groups of func and 3 of shift at
-each of the three corners) lies within 0.1 ps of the sign-off run r11 on the
-same layout, against a limit of 1 ps. A few of them are given in the
-following table, and build/views/logs/standalone_timing.log holds all.
+each of the three corners) lies within 0.05 ps of the sign-off run, against a
+limit of 1 ps. Some of them are given in the following table, and
+build/views/logs/standalone_timing.log holds all.
 
-=====  ======  =========  ===============  ===============  ===============
-Mode   Corner  Group      Setup hand-off   Setup sign-off   Hold hand-off
-                          (ps)             (ps)             (ps)
-=====  ======  =========  ===============  ===============  ===============
-func   SS      core_clk   30.5             30.5             28.4
-func   SS      tx_clk1    24.7             24.7             31.3
-func   FF      core_clk   387.3            387.3            7.1
-func   FF      rx_clk2    681.7            681.7            6.1
-shift  SS      scan_clk   700.8            700.8            28.4
-shift  FF      scan_clk   796.3            796.3            6.1
-=====  ======  =========  ===============  ===============  ===============
+=====  ======  =====  ==========  ===========  ===========
+Mode   Corner  Check  Group       Hand-off     Sign-off
+                                  (ps)         (ps)
+=====  ======  =====  ==========  ===========  ===========
+func   SS      setup  tx_clk0     13.3         13.3
+func   SS      setup  core_clk    27.3         27.3
+func   SS      hold   core_clk    34.0         34.0
+func   FF      hold   tx_clk      5.9          5.9
+func   FF      hold   core_clk    10.0         10.0
+shift  SS      setup  scan_clk    659.3        659.3
+shift  FF      hold   scan_clk    10.0         10.0
+=====  ======  =====  ==========  ===========  ===========
 
-Two points matter to a chip team that times the block with OpenSTA. The
-SPEF files come from OpenROAD's extraction, as the sign-off run's do. The
+A copy of the shift SDC at SS whose scan budgets count from the clock
+divider's register failed the comparison as it must (scan_clk setup 618.1 ps
+against 659.3 ps).
+
+Two points matter to a chip team that times the block with OpenSTA. The SPEF
+files come from OpenROAD's extraction, as the sign-off run's do, because the
 router's own extraction of the same layout and rules gave slacks up to 9 ps
-away. OpenSTA also passes no rising edge through a kit clock gate whose SE is
-held at 1, so in shift the gated registers go untimed with the kit's SEQ
-Liberty as it is (scan_clk setup read 713.4 ps at SS, against 700.8 ps). The
-check therefore reads run-time copies of the SEQ files in which the falling
-CLK to GCLK arc of each ICG cell has no ``when`` condition, and nothing else
-changes.
+away (run r13). OpenSTA also passes no rising edge through a kit clock gate
+whose SE is held at 1, so in shift the gated registers go untimed with the
+kit's SEQ Liberty as it is (in run r13, scan_clk setup read 713.4 ps at SS
+against 700.8 ps). The check therefore reads run-time copies of the SEQ files
+in which the falling CLK to GCLK arc of each ICG cell has no ``when``
+condition, and nothing else changes.
 
 1.2 Timing model
 ----------------
 
-Each Liberty view models the functional mode at one corner. It was written
-in a session with that corner alone, from the corner's functional SDC without
+Each Liberty view models the functional mode at one corner. It is written in
+a session with that corner alone, from the corner's functional SDC without
 the drivers of the ports, so that its arcs do not count a driving cell that
 the chip will provide. The clock pins core_clk, ring_clk and rx_clk0 to
 rx_clk2 each carry their clock tree latency, minimum period and minimum pulse
@@ -103,38 +113,43 @@ core_clk   setup at core_rst_n, rx_rst_n0 to           txN_data, txN_valid and t
 =========  ==========================================  ==========================================
 
 The resets and scan ports carry setup arcs only, from the one-period
-``set_max_delay`` bounds of the functional SDC. The views leave out the
-transmit ports' multicycle exceptions, which time each data bit against its
-forwarded clock at the pins, and tx_clk0 to tx_clk2 are clock pins without an
-arc. The transmit window is therefore checked on the block, with the SDC
-(section 1.4), and not with the model. The shift mode has no model.
+``set_max_delay`` bounds of the functional SDC. tx_clk0 to tx_clk2 are clock
+pins without an arc, and the transmit data arcs count from core_clk, so the
+model cannot hold the transmit multicycle exceptions that time each data bit
+against its forwarded clock. The transmit window is therefore checked on the
+block with the SDC (section 1.4), and not with the model. The shift mode has
+no model.
 
 The model was compared with the netlist by timing both from the same SDC,
 each in a fresh OpenSTA session. The netlist is read with its SPEF, and the
 model stands as one instance under a top with the block's ports, where the
-commands that name inner pins are left out. Inputs are timed from the edge of their
-clock at the port, so that their slack shows the setup or hold arc alone, and
-outputs give their arrival from the launching edge at the clock port. The
-worst figure of each clock is given in the following table, in ps, from
-build/views/logs/model_check.rst. The model lies within 0.9 ps of the
-netlist everywhere.
+commands that name inner pins are left out. Inputs are timed from the edge of
+their clock at the port, so that their slack shows the setup or hold arc
+alone, and outputs give their arrival from the launching edge at the clock
+port. The worst figure of each clock is given in the following table, in ps,
+from build/views/logs/model_check.rst.
 
 ========  ============  ==========  ========  ==========  ========  ==========  ========
 Clock     Figure        SS netlist  SS model  TT netlist  TT model  FF netlist  FF model
 ========  ============  ==========  ========  ==========  ========  ==========  ========
-core_clk  output late        429.8     429.3       311.7     311.3       245.5     245.5
-core_clk  output early       317.0     316.9       235.8     235.7       189.9     189.8
-ring_clk  input setup       4735.7    4735.7      4806.7    4806.7      4845.5    4845.5
-ring_clk  input hold          50.8      51.6        30.1      30.5        11.8      12.1
-ring_clk  output late        405.3     404.6       279.2     278.7       210.0     209.6
-ring_clk  output early       314.7     314.5       219.4     219.1       166.2     166.0
-rx_clk0   input setup       1807.7    1807.7      1774.7    1774.7      1758.4    1758.4
-rx_clk0   input hold         598.2     598.8       666.1     666.4       704.5     704.7
-rx_clk1   input setup       1820.7    1820.7      1783.4    1783.3      1764.7    1764.7
-rx_clk1   input hold         594.4     595.0       662.6     663.0       701.2     701.5
-rx_clk2   input setup       1802.5    1802.5      1773.8    1773.7      1759.4    1759.3
-rx_clk2   input hold         614.7     615.6       672.1     672.5       705.9     706.3
+core_clk  output late        442.1     441.0       324.8     324.5       260.0     259.9
+core_clk  output early       321.4     321.4       239.3     239.3       193.0     193.0
+ring_clk  input setup       4735.0    4735.2      4807.0    4807.1      4849.1    4849.1
+ring_clk  input hold          47.1      47.8        27.5      27.8        10.5      10.7
+ring_clk  output late        406.9     406.6       278.9     278.8       208.8     208.7
+ring_clk  output early       282.1     282.2       199.9     199.8       153.1     152.9
+rx_clk0   input setup       1818.4    1818.5      1783.8    1783.9      1765.6    1765.6
+rx_clk0   input hold         596.2     597.2       661.6     662.0       700.1     700.4
+rx_clk1   input setup       1808.5    1808.6      1774.5    1774.5      1757.6    1757.6
+rx_clk1   input hold         613.9     614.5       674.6     675.0       710.1     710.4
+rx_clk2   input setup       1812.7    1812.8      1781.5    1781.5      1764.8    1764.8
+rx_clk2   input hold         604.9     606.1       665.7     666.3       702.0     702.5
 ========  ============  ==========  ========  ==========  ========  ==========  ========
+
+The model lies within 1.2 ps of the netlist everywhere (rx_clk2 input hold at
+SS), and within 0.9 ps in run r13. The check fails on a missing row or arc and
+reports the largest difference without a limit of its own. A port map without
+the ring inputs' checks failed as it must on all 34 of them.
 
 1.3 Abstract
 ------------
@@ -142,76 +157,298 @@ rx_clk2   input hold         614.7     615.6       672.1     672.5       705.9  
 The check of the LEF follows the Panay-XC interface, section 2. It expects
 the 1,602 north pins on M5 and M7 in the cluster's order, each port within
 its third of the core width, and the ring pins on M4 and M6 on the west and
-east edges, in order from the south. The south pins must stand outward from
-core_clk on their layers and VDD and VSS on M9, and obstructions must cover
-the whole outline on every layer from M1 to M9. The check was seen to fail on
-a copy of the LEF with one north pin moved to M6 and the M3 obstruction
-removed. In r13 it failed on one item of the real LEF. Each east ring pin stands
-0.432 um (one pin pitch) north of its west twin, because the floorplan
-centres each edge's list on the ring node's strip and the west edge carries
-two more pins (ring_clk and ring_rst_n). The interface asks for the two pins
-of a bit at the same height. Either the floorplan or the interface must
-change, and the item stays open until then.
+east edges, in order from the south, with each east pin at the height of its
+west twin. The south pins must stand outward from core_clk on their layers,
+VDD and VSS must be on M9, and obstructions must cover the whole outline on
+every layer from M1 to M9.
+
+In r15 the check passed on the real LEF, with 1,712 signal pins and the two
+supplies checked on a die of 238.788 x 120.960 um. In run r13 it had failed
+because each east ring pin stood one pin pitch (0.432 um) north of its west
+twin. The floorplan now places the east pins at the heights of their west
+twins and leaves the two positions level with ring_clk and ring_rst_n empty,
+so ring_in_data[0] and ring_out_data[0] both stand at 58.848 um on M4 in r15.
+A copy of the LEF with tx1_data[9] out of its place and without the M3
+obstruction failed the check as it must, on both items.
 
 1.4 Skew reports
 ----------------
 
-The receive spread and the transmit window are measured on the routed layout,
-with parasitics extracted afresh and the corner's functional SDC, at SS and
-FF. One report a port and corner lists every bit. For a receive port it gives
-the data delay from the pin to D less the falling edge's delay from rx_clkN
-to the capture flop's CLK, and for a transmit port the data arrival at the
-pin less that of the rising edge at tx_clkN, each taken late and then early.
-The last line gives the port's minimum, maximum and spread against the
+The receive spread and the transmit window are measured on the routed
+layout, with parasitics extracted afresh and the corner's functional SDC, at
+SS and FF. One report a port and corner lists every bit. For a receive port
+it gives the data delay from the pin to D less the falling edge's delay from
+rx_clkN to the capture flop's CLK, and for a transmit port the data arrival
+at the pin less that of the rising edge at tx_clkN, each taken late and then
+early. The last line gives the port's minimum, maximum and spread against the
 specification's limits, 80 ps of spread and +/-80 ps of window. The ports'
-figures are given in the following table.
+figures are given in the following table, in ps.
 
 ====  ==========  ==========  =========  ==========  ==========  =========  ============
 Port  SS minimum  SS maximum  SS spread  FF minimum  FF maximum  FF spread  Limit
 ====  ==========  ==========  =========  ==========  ==========  =========  ============
-rx0   -223.7      -163.3      24.5       -128.4      -96.0       13.0       spread 80
-rx1   -230.9      -175.4      18.3       -135.0      -104.3      10.7       spread 80
-rx2   -214.4      -161.2      21.9       -133.1      -100.4      14.3       spread 80
-tx0   -24.8       24.5        48.0       -6.5        11.4        17.8       window +/-80
-tx1   -20.2       33.2        48.6       -7.8        19.8        27.5       window +/-80
-tx2   -17.8       32.1        46.8       -1.6        20.7        21.0       window +/-80
+rx0   -230.2      -172.9      22.3       -137.7      -104.1      14.2       spread 80
+rx1   -211.2      -159.3      19.9       -126.1      -95.7       13.0       spread 80
+rx2   -223.7      -170.6      20.2       -136.9      -105.0      12.9       spread 80
+tx0   -21.0       38.9        59.9       -6.3        22.3        28.6       window +/-80
+tx1   -11.0       33.4        42.3       -8.6        20.4        29.0       window +/-80
+tx2   -19.0       32.0        51.0       -8.1        17.6        25.7       window +/-80
 ====  ==========  ==========  =========  ==========  ==========  =========  ============
 
-Every figure is in ps. The receive offsets are negative because the capture
-clock reaches CLK later than the data reaches D. The reports are generated
-into build/views/handoff/skew/ and are not committed.
+The receive offsets are negative because the capture clock reaches CLK later
+than the data reach D. A copy of the SS receive report with one bit of rx1
+made 100 ps late failed as it must, with a spread of 109.8 ps. The reports
+rest on the measurement's own extraction, which can differ from the sign-off
+run's parasitics by a few ps. They are generated into
+build/views/handoff/skew/ and are not committed.
 
 2 Clocks at the boundary
 ========================
 
-The trees are built inside the block. Insertion at SS from the source port to
-the register clock pins is about 300 ps for core_clk, 235 to 257 ps for
-rx_clk0 to rx_clk2, and 336 ps for tx_clk from core_clk (run r10). The
-forwarded clocks tx_clk0 to tx_clk2 leave with their data, and the receive
-clocks arrive with theirs, so only core_clk, ring_clk and scan_clk need
-balancing at the chip. In shift, scan_clk reaches every register through the
-root muxes.
+The trees are built inside the block, so the chip sees each clock port as a
+sink with the insertion of the following table. The mean arrival is the
+sign-off run's mean clock arrival at the clock's registers, from the clock
+port. The range and skew are the project's tree measurement at SS
+(build/measure/clock_trees_SS.rpt), which takes late arrivals with the 5%
+derate, so it reads above the sign-off mean. Every figure is in ps.
 
-3 Power
+==========  =====  ============  ============  ===============  ========
+Clock       Mode   Mean arrival  Mean arrival  Sinks at SS      Skew at
+                   at SS         at FF         (min to max)     SS
+==========  =====  ============  ============  ===============  ========
+core_clk    func   266.8         165.4         278.0 to 308.3   30.3
+ring_clk    func   127.8         81.5          not measured     1.2
+scan_clk    shift  307.8         188.3         not measured     187.5
+rx_clk0     func   216.5         129.9         229.3 to 251.1   21.8
+rx_clk1     func   212.0         127.6         225.1 to 244.1   19.0
+rx_clk2     func   220.3         133.7         237.6 to 252.8   15.2
+tx_clk      func   287.8         175.6         308.3 to 325.4   17.1
+==========  =====  ============  ============  ===============  ========
+
+core_clk, ring_clk and scan_clk are the clocks that the chip must balance
+against its own registers. The skew of ring_clk and scan_clk is the sign-off
+run's spread at the registers behind the ports. For scan_clk it is set by
+the clock divider's registers, which are clocked ahead of the tree
+(120.3 ps at SS against a mean of 307.8 ps), and the shift SDC counts the scan
+port budgets from the mean (section 1.1). In shift, scan_clk reaches every
+register through the root muxes.
+
+The receive and transmit clocks travel with their data and need no balancing
+at the chip. They are given for reference. tx_clk is the divided core clock,
+and its tree insertion counts from core_clk. The tx sinks arrive 14.7 to
+31.8 ps after the mean core sink at SS. The forwarded clocks leave at tx_clk0,
+tx_clk1 and tx_clk2 430.7, 433.6 and 422.7 ps after core_clk at SS (late) and
+255.0, 255.8 and 246.6 ps at FF.
+
+3 Timing at the ports
+=====================
+
+The neighbouring blocks must meet the rules of the Panay-XC interface,
+sections 1.1 to 1.3, at the pins. The margins inside the block that rest on
+them are derived in the Panay-XC specification, sections 6.3 to 6.5. Every
+input is taken as driven by a BUFx4 cell (LVT) and every output as loaded
+with 4 fF.
+
+3.1 Receive
+-----------
+
+A receive port is edge-aligned. Every bit of rxN_data, rxN_valid and rxN_cal
+must change within +/-120 ps of the rising edge of rx_clkN at the pins, and
+rx_clkN must run at 390.625 MHz with a duty cycle from one third to two
+thirds. The block captures on the falling edge, so the short side at the
+pins is 733 ps at either duty extreme. rx_clkN must keep running while
+rx_rst_nN is held low, for at least 10.24 ns.
+
+The sign-off run timed the receive inputs against those budgets at both duty
+extremes and passed at SS, TT and FF. No receive input is among the five
+worst paths of its clock at any corner, so each keeps more than the worst
+figures of its clock (setup 514.2 ps at SS and hold 10.9 ps at FF, both on
+paths inside the port). The block's share of the skew, data arrival less
+clock arrival at the capture flops, spreads 22.3 ps at most against the
+80 ps limit (section 1.4).
+
+3.2 Transmit
+------------
+
+Every bit of txN_data, txN_valid and txN_cal is launched on the same rising
+tx_clk edge as its forwarded clock, and lies within +/-80 ps of the rising
+edge of tx_clkN at the pins. The receiving block must capture with the
+forwarded clock and allow that window. The measured window of each port is
+given in the following table, in ps, with the data arrival less that of the
+clock edge taken on the same derate side.
+
+====  ===============  ===============  ============
+Port  SS               FF               Limit
+====  ===============  ===============  ============
+tx0   -21.0 to +38.9   -6.3 to +22.3    +/-80
+tx1   -11.0 to +33.4   -8.6 to +20.4    +/-80
+tx2   -19.0 to +32.0   -8.1 to +17.6    +/-80
+====  ===============  ===============  ============
+
+The sign-off run checks the same window with the data late against the clock
+early, 5 ps of uncertainty and the 5% derates. It leaves 13.3 ps on the late
+side at SS (tx0_data[200]) and 32.1 ps on the early side at SS, and 40.2 ps
+and 50.3 ps at FF. tx_clkN stops low while the core is in reset and restarts
+one core cycle before the core leaves it.
+
+3.3 Register ring
+-----------------
+
+The ring ports are timed against ring_clk (200 MHz), counted from the mean
+arrival of ring_clk at the ring registers (127.8 ps at SS and 81.5 ps at FF).
+The budgets in the following table are those of the Panay-XC interface,
+section 1.3.
+
+===================================  ======  ====================  ===================
+Ports                                Dir     Budget                Worst slack
+===================================  ======  ====================  ===================
+ring_in_data, ring_in_valid,         in      input delay 0 to      setup 2385.4 ps at
+ring_in_sop                                  2.2 ns                SS (ring_in_data[26])
+ring_out_data, ring_out_valid,       out     output delay 0 to     above the worst five
+ring_out_sop                                 2.0 ns                ring_clk paths
+===================================  ======  ====================  ===================
+
+ring_rst_n must be held low for at least 15 ns with ring_clk running.
+
+4 Power
 =======
 
-The supplies are VDD and VSS on M9 straps, 2.6 um wide, a pair every 7.2 um,
-which run to the die edge. The drop analysis of the block takes one VDD and
-one VSS bump every 50 um, VDD at (25 + 50i, 25 + 50j) um and VSS at (50 +
-50i, 50 + 50j) um of the die, each feeding the straps of its net under a
-16 um pad. With that plan VSS drops 3.93% at the westmost register file
-against 2% (run r10, open). A bump plan with a VSS bump over the macro row or
-within 25 um of the west edge shortens the worst path. The workload of the
-testbench draws 46.7 mW at the typical corner, 32.7 mW of it in the twenty
-register files at the specification's 1.5 mW each.
+The supplies are VDD and VSS, pins on M9 only. Each net has 33 straps of
+2.6 um that run the whole die height, a VDD and VSS pair every 7.2 um, and the
+abstract gives each strap as a pin from the south edge to the north edge. The
+rails are on M1 and M2. M8 carries two strap pairs over the macro row and
+0.36 um straps over the cell rows on every third rail of each net, as the
+Panay-XC specification, section 9.4, lays them out.
 
-4 Test
+The drop analysis assumed the bump plan of the Panay-XC specification,
+section 9.4. One VDD bump and one VSS bump stand every 50 um, VDD centred at
+(25 + 50i, 25 + 50j) um of the die and VSS at (50 + 50i, 50 + 50j) um. Each
+bump feeds only the M9 straps of its net under its 16 um pad, and bumps whose
+pads cross the die edge are left out. That gives 100 feed points on VDD and
+80 on VSS. A chip bump plan with fewer bumps over the block, or one that
+moves them west or north, must be analysed again.
+
+The static drop of each rail at the typical corner is given in the following
+table, from build/signoff/panay_xc/ir/VDD.log and VSS.log.
+
+====  =========  ================  ===============================================
+Rail  Drop       Limit             Worst point
+====  =========  ================  ===============================================
+VDD   1.08%      2% (14 mV)        7.54 mV under register file g_copy[1] macro 3,
+      (7.54 mV)                    at (98.31, 18.05) um
+VSS   1.82%      2% (14 mV)        12.7 mV under register file g_copy[0] macro 0,
+      (12.7 mV)                    at (10.07, 17.66) um
+====  =========  ================  ===============================================
+
+The block is one flat level and spends the whole 2% itself. The chip's drop
+down to the bumps adds to these figures.
+
+The workload run of the testbench draws 46.9 mW at the typical corner. Of
+that, 32.7 mW is in the twenty register files, which the analysis takes at
+the specification's 1.5 mW each, 6.0 mW in the clock trees and 2.7 mW in
+leakage. The power and the drop are estimates, because they rest
+on the register file's typical view and the specification's 1.5 mW a macro.
+
+5 Hold margin at the fast corner
+================================
+
+The Panay-XC specification, section 6.11, asks the block to leave at least
+10 ps of hold slack at FF in both modes, so that flat timing of the chip does
+not need to pad paths inside it. The worst hold slack of each mode and corner
+is given in the following table, in ps.
+
+=====  ======  ======  ======
+Mode   SS      TT      FF
+=====  ======  ======  ======
+func   32.1    22.9    5.9
+shift  34.0    23.1    10.0
+=====  ======  ======  ======
+
+Shift keeps the margin, by 0.02 ps. The functional mode misses it by 4.1 ps.
+The worst paths run from port 0's and port 1's holding registers (core_clk)
+to their launch flops (tx_clk), from 5.9 ps (g_tx[0], bit 249) to 7.2 ps, and
+the five listed in the sign-off report for that group are all below 10 ps.
+The flow repairs hold on the routed database with a 16 ps margin, and its
+own timing read 16.0 ps at the end of the repair
+(build/pnr/reports/9_eco_func.hold.rpt), so its timing of these paths is at
+least 10 ps kinder than the sign-off run's. A chip team that times the block flat
+must check these paths, and pad them if its own wiring and derates take more
+than 5.9 ps.
+
+6 Test
 ======
 
+In shift, test_mode and scan_en are 1 and scan_clk runs at up to 100 MHz. The
+tester drives scan_in 1.0 to 4.0 ns after the scan_clk edge and strobes
+scan_out 3.5 to 4.0 ns before the next one (the Panay-XC interface, section
+1.4). In func, test_mode and scan_en must be 0.
+
 The block has sixteen scan chains from scan_in[15:0] to scan_out[15:0], of
-179 to 1,338 flops (the stitch report build/pnr/reports/scan_chains.rpt). In
-shift, test_mode and scan_en are 1 and scan_clk runs at up to 100 MHz. The
-chains invert at every flop, so a chain of odd length returns the complement
-of its input. The register files are written and read at random while the
-chains shift. After a test the core must be reset, and the block then reads
-only rows written after that reset (the specification, section 3.3).
+179 to 1,338 flops and 14,424 in all, without lockup latches. They are listed
+in the following table, from build/pnr/reports/scan_chains.rpt. Each flop
+passes its QN to the next, so a chain of odd length returns the complement of
+what was shifted in.
+
+=========  =========  ============  ==========
+Chains     Flops      Domain        scan_out
+=========  =========  ============  ==========
+0 to 8     943 each   core_clk      inverted
+9          946        core_clk      true
+10, 11     669 each   rx_clk1       inverted
+12         1,338      rx_clk2       true
+13         1,338      rx_clk0       true
+14         798        tx_clk        true
+15         179        ring_clk      inverted
+=========  =========  ============  ==========
+
+Chain 9 ends on the three clock divider registers. In the receive chains the
+falling-edge capture flops come first. The scan shift test on the final
+netlist shifted all sixteen chains through in 1,538 cycles and passed, and a
+chain that skips a flop failed it as it must.
+
+The register files are written and read at random while the chains shift.
+After a test the core must be reset, and the block then reads only rows
+written after that reset (the Panay-XC specification, section 3.3).
+
+7 Known limitations
+===================
+
+signoff/pending lists no open item. The limits and gaps that a chip team
+should know are given in the following table, each with its figure.
+
+=============================================  ==============================================
+Item                                           Figure
+=============================================  ==============================================
+Hold margin at FF, func (specification,        5.9 ps against 10 ps, section 5
+section 6.11)
+Surviving mutant: the reset term of port 2's   19 of 20 control mutants caught (30 of 30 in
+holding-register clock-gate enable             all)
+Placed cells above the planned 50,000          60,347 at 32 clients, the lowest count that
+                                               the specification accepts
+rtl check: compare points resting on random    55 of 47,027 (the 55 registers of the swap
+simulation rather than proof                   derivation's client counts and place index,
+                                               in 64 random runs of 20,000 cycles)
+drc on a sample of the die                     63 of the die's 312 windows. 43,578 markers
+                                               lie in 16 rules that stock blocks break too
+                                               and are not judged
+equiv and rtl with scan_en = 0 only            the scan path and scan_out[15:0] are left to
+                                               the scan shift test
+lvs without device extraction                  metal and vias traced to the cells' pins, the
+                                               register files taken as black boxes at their
+                                               LEF pins
+Power and drop on the macro's typical view     46.9 mW, 1.08% and 1.82%, estimates
+Timing model                                   functional mode only, without the transmit
+                                               multicycles, so no transmit check from it
+=============================================  ==============================================
+
+The surviving mutant holds the enable of port 2's holding-register clock gate
+open during a core reset. The scheduler's port count stays at port 2 through
+the reset, so that gate opens anyway, and no test at the ports can tell the
+difference.
+
+The block holds 60,347 placed cells because the placed count stays above
+50,000 even at 32 clients (the Panay-XC specification, section 9.2). Nothing
+was cut or added to reach the figure.
+
+Paths that touch the register files are timed on the macro's typical view
+with a 10% derate, so their slacks are estimates as well.
