@@ -9,8 +9,7 @@ The plan was reviewed before design work, with only the requirements and the
 plan to hand. Each finding below is a case that failed on the plan as
 written, with the fix that the plan adopted and the run or report that shows
 it closed. Findings R9, R10 and R12 could only be closed on the
-layout. R9 and R10 are closed on the routed block; R12's fix is in place, and
-the drop it feeds is still open on VSS (runs/r11_make_signoff.rst).
+layout. R9, R10 and R12 are closed on the routed block (run r16).
 
 The findings are listed in the following table. Severity is serious (S) or
 minor (M), and sections refer to the Panay-XC specification.
@@ -74,10 +73,9 @@ R11    The macro read, slice select, parity and  S    The selected block is regi
        its fan-out came to 842 ps of 853 ps           parity is checked on the lane-to-holding    (run r06: macro read +464.2 ps, lane
        before skew.                                   path (section 6.6).                         check +291.0 ps at SS)
 R12    The drop analysis would load each macro   S    A run-time copy of the macro view, with     sign-off power and IR checks (run
-       with the view's 6.3 mW of clock-pin            the pins' internal power removed, makes     r11: macro power 32.7 mW for 20
-       energy on top of the specified 1.5 mW.         1.5 mW the whole load (section 9.4). The    macros and leakage, total 46.8 mW;
-                                                      copy is closed; the drop on VSS is open     drop VDD within 2%, VSS 3.94%)
-                                                      (signoff/pending).
+       with the view's 6.3 mW of clock-pin            the pins' internal power removed, makes     r16: macro power 32.7 mW for 20
+       energy on top of the specified 1.5 mW.         1.5 mW the whole load (section 9.4).        macros and leakage, total 46.9 mW;
+                                                      Closed.                                     drop VDD 1.08%, VSS 1.82%)
 R13    A rising-edge flop feeding a              M    Falling-edge flops come first in every      make scan-shift on the routed
        falling-edge one in a chain shifts two         receive chain (section 8).                  netlist (run r09: 16 chains, 14,424
        places in one cycle.                                                                       flops, receive chains of 1,338 pass)

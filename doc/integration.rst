@@ -6,7 +6,9 @@ Panay-XC is handed to chip integration as one hard block, ``panay_xc``, with
 the ports and pin order of the Panay-XC interface and the clocks and modes of
 the Panay-XC specification, section 6. Every figure below comes from run r15,
 ``make signoff`` on a clean checkout of commit ``a22c4f9``, unless another run
-is named. In r15 the sign-off command gave SIGNOFF PASS (28 checks passed,
+is named. Run r16 (commit ``f42f621``) repeated it with a larger hold repair
+on the routed database. It also gave SIGNOFF PASS, and section 5 gives its
+hold figures. In r15 the sign-off command gave SIGNOFF PASS (28 checks passed,
 six not applicable), and the views' checks, the netlist checks, the
 measurements and the receive sweep passed. signoff/pending is empty. The
 limits that the sign-off command does not judge, and what it leaves out, are
@@ -355,25 +357,23 @@ on the register file's typical view and the specification's 1.5 mW a macro.
 The Panay-XC specification, section 6.11, asks the block to leave at least
 10 ps of hold slack at FF in both modes, so that flat timing of the chip does
 not need to pad paths inside it. The worst hold slack of each mode and corner
-is given in the following table, in ps.
+is given in the following table, in ps, from run r16.
 
 =====  ======  ======  ======
 Mode   SS      TT      FF
 =====  ======  ======  ======
-func   32.1    22.9    5.9
-shift  34.0    23.1    10.0
+func   32.8    23.5    11.2
+shift  34.1    23.5    11.2
 =====  ======  ======  ======
 
-Shift keeps the margin, by 0.02 ps. The functional mode misses it by 4.1 ps.
-The worst paths run from port 0's and port 1's holding registers (core_clk)
-to their launch flops (tx_clk), from 5.9 ps (g_tx[0], bit 249) to 7.2 ps, and
-the five listed in the sign-off report for that group are all below 10 ps.
-The flow repairs hold on the routed database with a 16 ps margin, and its
-own timing read 16.0 ps at the end of the repair
-(build/pnr/reports/9_eco_func.hold.rpt), so its timing of these paths is at
-least 10 ps kinder than the sign-off run's. A chip team that times the block flat
-must check these paths, and pad them if its own wiring and derates take more
-than 5.9 ps.
+Both modes keep the margin at FF. In r15 the functional mode read 5.9 ps on
+the paths from the holding registers (core_clk) to the launch flops
+(tx_clk), because the flow, with SS and FF in one session, read the divided
+tx_clk at FF about 10 ps earlier than sign-off. The routed repair now adds
+10 ps of hold uncertainty on those paths and repairs everything with an
+18 ps margin (runs/r15_make_signoff.rst). A chip team that times the block
+flat must still pad paths inside it if its own wiring and derates take more
+than 11.2 ps.
 
 6 Test
 ======
@@ -419,11 +419,9 @@ should know are given in the following table, each with its figure.
 =============================================  ==============================================
 Item                                           Figure
 =============================================  ==============================================
-Hold margin at FF, func (specification,        5.9 ps against 10 ps, section 5
-section 6.11)
 Surviving mutant: the reset term of port 2's   19 of 20 control mutants caught (30 of 30 in
 holding-register clock-gate enable             all)
-Placed cells above the planned 50,000          60,347 at 32 clients, the lowest count that
+Placed cells above the planned 50,000          62,248 at 32 clients (r16), the lowest count that
                                                the specification accepts
 rtl check: compare points resting on random    55 of 47,027 (the 55 registers of the swap
 simulation rather than proof                   derivation's client counts and place index,
@@ -446,7 +444,7 @@ open during a core reset. The scheduler's port count stays at port 2 through
 the reset, so that gate opens anyway, and no test at the ports can tell the
 difference.
 
-The block holds 60,347 placed cells because the placed count stays above
+The block holds 62,248 placed cells (r16) because the placed count stays above
 50,000 even at 32 clients (the Panay-XC specification, section 9.2). Nothing
 was cut or added to reach the figure.
 

@@ -35,6 +35,7 @@ r12   drop trials on r11        32       +24.7            +24.7           0     
 r13   hand-off views of r11     32       +24.7            +24.7           0           +6.1      0     0          9,821
 r14   sign-off                  32       +31.7            +2.8            0           +10.8     0     0          10,109
 r15   sign-off (PASS)           32       +27.3            +13.3           0           +5.9      0     0          9,982
+r16   sign-off (PASS)           32       +27.3            +12.5           0           +11.2     0     0          10,123
 ====  ========================  =======  ===============  ==============  ==========  ========  ====  =========  ===========
 
 Cell counts by run (standard cells without taps, macros aside):
@@ -54,6 +55,7 @@ r10   49,244              58,847        1,998   14,424
 r11   49,244              58,139        1,998   14,424
 r14   49,244              62,022        1,998   14,424
 r15   49,244              60,347        1,998   14,424
+r16   49,244              62,248        1,998   14,424
 ====  ==================  ============  ======  =========
 
 Area is the standard-cell area that the placer reports, macros excluded,
@@ -66,7 +68,7 @@ meaningful before the clock tree (see r05).
 Runs r12 and r13 worked on the r11 layout (r12 added M8 straps to copies of
 it for the drop analysis alone, r13 built its hand-off views), so their
 figures are those of r11.
-CI builds the flow through detailed placement of the current commit; r11 is
+CI builds the flow through detailed placement of the current commit; r16 is
 the last whole build with ``make signoff``. The sign-off runs' main figures
 are also kept in signoff.csv, which the sign-off command compares with each
 run.
