@@ -178,7 +178,7 @@ $(PNR_DIR)/10_eco_shift.odb: $(PNR_DIR)/9_eco_func.odb $(STAMP_DIR)/10_eco_shift
 $(FLOW_DEF) $(FLOW_NETLIST): $(PNR_DIR)/10_eco_shift.odb ;
 
 # Pictures of the placed and the routed layout, each with a small copy
-$(PNR_DIR)/%.png: $(PNR_DIR)/%.def flow/picture.tcl
+$(PNR_DIR)/%.png: $(PNR_DIR)/%.def flow/picture.tcl flow/read_layout.tcl
 	mkdir -p $(PNR_DIR)/logs
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$< PICTURE=$@ \
 	  $(LAYOUT_TOOL) -no_init -exit flow/picture.tcl > $(PNR_DIR)/logs/$(notdir $*).picture.log 2>&1 \

@@ -17,15 +17,7 @@ read_def $::env(LAYOUT_DEF)
 
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
-set faults 0
-
-proc check {condition message} {
-  global faults
-  if {![uplevel 1 [list expr $condition]]} {
-    puts "CHECK FAIL: $message"
-    incr faults
-  }
-}
+source $flow_dir/check_common.tcl
 
 proc um {value} {
   global dbu

@@ -8,6 +8,23 @@ source $flow_dir/settings/place.tcl
 
 set block [ord::get_db_block]
 
+# Breadth first from a net: BODY runs in the caller's scope for each
+# instance pin on the nets of a level, with the pin in ITERM_VAR, and gives
+# the nets that it reaches for the next level.
+proc walk_nets {start_net iterm_var body} {
+  upvar 1 $iterm_var iterm
+  set frontier [list $start_net]
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        lappend next {*}[uplevel 1 $body]
+      }
+    }
+    set frontier $next
+  }
+}
+
 # Mean clock arrival (late, rising) at a list of pins
 proc mean_arrival {pins} {
   set total 0.0
@@ -166,28 +183,20 @@ if {$offset < 0 || $offset > 40} {
 # keep hold without padding, and the read path has room for it. The buffer
 # keeps the macros' pin load off the register tree.
 set tree_nets {}
-set frontier [list $root_net]
-while {[llength $frontier]} {
-  set next {}
-  foreach net $frontier {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master isSequential] || [string match ICG* [$master getName]] || [$master getType] ne "CORE"} {
-        continue
-      }
-      foreach out [$inst getITerms] {
-        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-          lappend next [$out getNet]
-          lappend tree_nets [list [$out getNet] $inst [$master getName] [$out getMTerm]]
-        }
+walk_nets $root_net iterm {
+  set reached {}
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {![$iterm isOutputSignal] && ![$master isSequential] && ![string match ICG* [$master getName]]
+      && [$master getType] eq "CORE"} {
+    foreach out [$inst getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+        lappend reached [$out getNet]
+        lappend tree_nets [list [$out getNet] $inst [$master getName] [$out getMTerm]]
       }
     }
   }
-  set frontier $next
+  set reached
 }
 set core_mean [mean_arrival [register_clock_pins core_clk]]
 set target [expr {$core_mean - $macro_clock_lead - $macro_buffer_delay}]
@@ -290,19 +299,14 @@ set scan_port_net [[$block findBTerm scan_clk] getNet]
 set scan_net [[[lindex [$scan_port_net getITerms] 0] getInst] findITerm Y]
 set scan_net [$scan_net getNet]
 set repair_buffers {}
-set frontier [list $scan_net]
-while {[llength $frontier]} {
-  set next {}
-  foreach net $frontier {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-        lappend repair_buffers [$inst getName]
-        lappend next [[$inst findITerm Y] getNet]
-      }
-    }
+walk_nets $scan_net iterm {
+  set reached {}
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+    lappend repair_buffers [$inst getName]
+    lappend reached [[$inst findITerm Y] getNet]
   }
-  set frontier $next
+  set reached
 }
 if {[llength $repair_buffers]} {
   remove_buffers {*}$repair_buffers

@@ -315,7 +315,7 @@ define expect_misses
 	  done; test $$count -gt 0 || { echo "$(notdir $(1)) names no expected miss"; exit 1; }; }
 endef
 
-views-case-abstract: $(HANDOFF_LEF) tests/cases/views_lef_damaged.py flow/views_check_abstract.tcl
+views-case-abstract: $(HANDOFF_LEF) tests/cases/views_lef_damaged.py flow/views_check_abstract.tcl flow/check_common.tcl
 	mkdir -p $(VIEWS_CASES_DIR)
 	python3 tests/cases/views_lef_damaged.py $< $(VIEWS_CASES_DIR)/lef_damaged.lef > $(VIEWS_CASES_DIR)/lef_damaged.case
 	if PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_TOP=$(DESIGN_TOP) VIEWS_LEF=$(VIEWS_CASES_DIR)/lef_damaged.lef \

@@ -24,15 +24,7 @@ if {$master eq "NULL"} {
 set dbu    [[ord::get_db_tech] getDbUnitsPerMicron]
 set width  [expr {[$master getWidth] / double($dbu)}]
 set height [expr {[$master getHeight] / double($dbu)}]
-set faults 0
-
-proc check {condition message} {
-  global faults
-  if {![uplevel 1 [list expr $condition]]} {
-    puts "CHECK FAIL: $message"
-    incr faults
-  }
-}
+source $flow_dir/check_common.tcl
 
 # ----------------------------------------------------------------------------
 # Pins

@@ -2,13 +2,7 @@
 # layout_macro_turned.tcl : placed layout with one macro's pins turned away
 # ----------------------------------------------------------------------------
 
-set platform_dir $::env(PLATFORM_DIR)
-read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
-  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $platform_dir/lef/fakeregfile_128x64.lef
-read_def $::env(LAYOUT_DEF)
+source [file join [file dirname [info script]] .. .. flow read_layout.tcl]
 
 # Macro 1 of the westmost copy faces its channel in MY; in R0 its pins face
 # the back of macro 0.

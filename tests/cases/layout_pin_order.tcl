@@ -2,13 +2,7 @@
 # layout_pin_order.tcl : placed layout with two north pins swapped
 # ----------------------------------------------------------------------------
 
-set platform_dir $::env(PLATFORM_DIR)
-read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
-  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $platform_dir/lef/fakeregfile_128x64.lef
-read_def $::env(LAYOUT_DEF)
+source [file join [file dirname [info script]] .. .. flow read_layout.tcl]
 
 # rx1_data[7] and tx1_data[9] trade places, which breaks the interleave.
 set block [ord::get_db_block]
