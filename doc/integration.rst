@@ -439,10 +439,16 @@ Timing model                                   functional mode only, without the
                                                multicycles, so no transmit check from it
 =============================================  ==============================================
 
-The surviving mutant holds the enable of port 2's holding-register clock gate
-open during a core reset. The scheduler's port count stays at port 2 through
-the reset, so that gate opens anyway, and no test at the ports can tell the
-difference.
+The surviving mutant drops the reset term from the enable of port 2's
+holding-register clock gate (rtl/tx_port.sv). Port 2's holding calendar bit
+then keeps its old value over the first core edge of a reset and clears at
+the next one, since the scheduler's holding count stands at port 2 from that
+first edge on. No transmit edge samples the bit in that one cycle: the
+divider's first edge after a reset falls inside the core reset, and the next
+comes three core cycles later. The testbench answers it with core resets of a
+single sample, shorter than the minimum of the specification (section 7.3),
+in each of the 15 positions of the egress sequence (run reset_min), where a
+bit left set would show first; the mutant survives that run too.
 
 The block holds 62,248 placed cells (r16) because the placed count stays above
 50,000 even at 32 clients (the Panay-XC specification, section 9.2). Nothing
