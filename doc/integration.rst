@@ -4,15 +4,15 @@ Panay-XC integration notes
 
 Panay-XC is handed to chip integration as one hard block, ``panay_xc``, with
 the ports and pin order of the Panay-XC interface and the clocks and modes of
-the Panay-XC specification, section 6. Every figure below comes from run r15,
-``make signoff`` on a clean checkout of commit ``a22c4f9``, unless another run
-is named. Run r16 (commit ``f42f621``) repeated it with a larger hold repair
-on the routed database. It also gave SIGNOFF PASS, and section 5 gives its
-hold figures. In r15 the sign-off command gave SIGNOFF PASS (28 checks passed,
-six not applicable), and the views' checks, the netlist checks, the
-measurements and the receive sweep passed. signoff/pending is empty. The
-limits that the sign-off command does not judge, and what it leaves out, are
-listed in section 7.
+the Panay-XC specification, section 6. Every figure below comes from run r17,
+the release run, unless another run is named. Run r17 is ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean checkout of commit ``e02c893``. Its
+routed layout is that of run r16 (the same final DEF), the run that added
+the larger hold repair of section 5. The sign-off command gave SIGNOFF
+PASS with the release bars (29 checks passed, five not applicable), and the
+views' checks, the netlist checks, the measurements and the receive sweep
+passed. signoff/pending is empty. The limits that the sign-off command does
+not judge, and what it leaves out, are listed in section 7.
 
 1 Views
 =======
@@ -49,10 +49,10 @@ every clock. The ring budgets of the functional mode and every port budget of
 shift count from the mean clock arrival at the registers of the built tree.
 The SDC gives them as ``set_input_delay`` and ``set_output_delay`` with
 ``-reference_pin`` on the rising-edge register clock pin nearest that mean at
-its corner. In r15 the chosen ring_clk pins lie within 0.01 ps of the mean and
-the scan_clk pins within 1.3 ps. One SDC a corner is needed because the
+its corner. In r17 the chosen ring_clk pins lie within 0.01 ps of the mean and
+the scan_clk pins within 1.1 ps. One SDC a corner is needed because the
 register nearest the mean changes with the corner (three different ring
-registers at SS, TT and FF in r15).
+registers at SS, TT and FF in r17).
 
 The SDCs were checked alone. OpenSTA, given only the hand-off netlist, the
 corner's SPEF, the kit's Liberty and the register file's view, reads each SDC
@@ -66,18 +66,18 @@ build/views/logs/standalone_timing.log holds all.
 Mode   Corner  Check  Group       Hand-off     Sign-off
                                   (ps)         (ps)
 =====  ======  =====  ==========  ===========  ===========
-func   SS      setup  tx_clk0     13.3         13.3
+func   SS      setup  tx_clk0     12.5         12.5
 func   SS      setup  core_clk    27.3         27.3
-func   SS      hold   core_clk    34.0         34.0
-func   FF      hold   tx_clk      5.9          5.9
-func   FF      hold   core_clk    10.0         10.0
-shift  SS      setup  scan_clk    659.3        659.3
-shift  FF      hold   scan_clk    10.0         10.0
+func   SS      hold   core_clk    34.1         34.1
+func   FF      hold   tx_clk      11.2         11.2
+func   FF      hold   core_clk    13.4         13.4
+shift  SS      setup  scan_clk    660.7        660.7
+shift  FF      hold   scan_clk    11.2         11.2
 =====  ======  =====  ==========  ===========  ===========
 
 A copy of the shift SDC at SS whose scan budgets count from the clock
 divider's register failed the comparison as it must (scan_clk setup 618.1 ps
-against 659.3 ps).
+against 660.7 ps).
 
 Two points matter to a chip team that times the block with OpenSTA. The SPEF
 files come from OpenROAD's extraction, as the sign-off run's do, because the
@@ -134,18 +134,18 @@ from build/views/logs/model_check.rst.
 ========  ============  ==========  ========  ==========  ========  ==========  ========
 Clock     Figure        SS netlist  SS model  TT netlist  TT model  FF netlist  FF model
 ========  ============  ==========  ========  ==========  ========  ==========  ========
-core_clk  output late        442.1     441.0       324.8     324.5       260.0     259.9
-core_clk  output early       321.4     321.4       239.3     239.3       193.0     193.0
-ring_clk  input setup       4735.0    4735.2      4807.0    4807.1      4849.1    4849.1
-ring_clk  input hold          47.1      47.8        27.5      27.8        10.5      10.7
-ring_clk  output late        406.9     406.6       278.9     278.8       208.8     208.7
-ring_clk  output early       282.1     282.2       199.9     199.8       153.1     152.9
-rx_clk0   input setup       1818.4    1818.5      1783.8    1783.9      1765.6    1765.6
-rx_clk0   input hold         596.2     597.2       661.6     662.0       700.1     700.4
-rx_clk1   input setup       1808.5    1808.6      1774.5    1774.5      1757.6    1757.6
-rx_clk1   input hold         613.9     614.5       674.6     675.0       710.1     710.4
-rx_clk2   input setup       1812.7    1812.8      1781.5    1781.5      1764.8    1764.8
-rx_clk2   input hold         604.9     606.1       665.7     666.3       702.0     702.5
+core_clk  output late        443.0     441.9       325.4     325.2       260.5     260.2
+core_clk  output early       325.5     325.5       242.1     242.0       195.1     195.1
+ring_clk  input setup       4734.9    4735.1      4806.9    4807.0      4849.0    4849.0
+ring_clk  input hold          47.0      47.7        27.5      27.8        10.4      10.6
+ring_clk  output late        406.9     406.7       278.9     278.8       208.9     208.7
+ring_clk  output early       282.2     282.3       200.0     199.9       153.1     153.0
+rx_clk0   input setup       1819.7    1819.7      1784.9    1784.9      1766.4    1766.4
+rx_clk0   input hold         595.6     596.5       660.7     661.1       699.1     699.4
+rx_clk1   input setup       1808.7    1808.8      1774.6    1774.6      1757.7    1757.7
+rx_clk1   input hold         613.8     614.4       674.5     674.9       710.1     710.4
+rx_clk2   input setup       1812.8    1812.8      1781.4    1781.4      1764.5    1764.5
+rx_clk2   input hold         604.6     605.8       665.5     666.1       701.9     702.3
 ========  ============  ==========  ========  ==========  ========  ==========  ========
 
 The model lies within 1.2 ps of the netlist everywhere (rx_clk2 input hold at
@@ -164,12 +164,12 @@ west twin. The south pins must stand outward from core_clk on their layers,
 VDD and VSS must be on M9, and obstructions must cover the whole outline on
 every layer from M1 to M9.
 
-In r15 the check passed on the real LEF, with 1,712 signal pins and the two
+In r17 the check passed on the real LEF, with 1,712 signal pins and the two
 supplies checked on a die of 238.788 x 120.960 um. In run r13 it had failed
 because each east ring pin stood one pin pitch (0.432 um) north of its west
 twin. The floorplan now places the east pins at the heights of their west
 twins and leaves the two positions level with ring_clk and ring_rst_n empty,
-so ring_in_data[0] and ring_out_data[0] both stand at 58.848 um on M4 in r15.
+so ring_in_data[0] and ring_out_data[0] both stand at 58.848 um on M4 in r17.
 A copy of the LEF with tx1_data[9] out of its place and without the M3
 obstruction failed the check as it must, on both items.
 
@@ -189,17 +189,17 @@ figures are given in the following table, in ps.
 ====  ==========  ==========  =========  ==========  ==========  =========  ============
 Port  SS minimum  SS maximum  SS spread  FF minimum  FF maximum  FF spread  Limit
 ====  ==========  ==========  =========  ==========  ==========  =========  ============
-rx0   -230.2      -172.9      22.3       -137.7      -104.1      14.2       spread 80
-rx1   -211.2      -159.3      19.9       -126.1      -95.7       13.0       spread 80
-rx2   -223.7      -170.6      20.2       -136.9      -105.0      12.9       spread 80
-tx0   -21.0       38.9        59.9       -6.3        22.3        28.6       window +/-80
-tx1   -11.0       33.4        42.3       -8.6        20.4        29.0       window +/-80
-tx2   -19.0       32.0        51.0       -8.1        17.6        25.7       window +/-80
+rx0   -232.0      -174.3      22.5       -139.1      -104.7      15.4       spread 80
+rx1   -211.0      -159.4      19.7       -125.9      -95.7       12.8       spread 80
+rx2   -224.0      -169.6      21.5       -137.1      -104.3      13.6       spread 80
+tx0   -20.1       39.9        60.0       -5.9        22.8        28.7       window +/-80
+tx1   -10.2       34.1        42.2       -8.1        20.4        28.5       window +/-80
+tx2   -14.0       34.3        48.3       -5.5        19.4        24.9       window +/-80
 ====  ==========  ==========  =========  ==========  ==========  =========  ============
 
 The receive offsets are negative because the capture clock reaches CLK later
 than the data reach D. A copy of the SS receive report with one bit of rx1
-made 100 ps late failed as it must, with a spread of 109.8 ps. The reports
+made 100 ps late failed as it must, with a spread of 109.4 ps. The reports
 rest on the measurement's own extraction, which can differ from the sign-off
 run's parasitics by a few ps. They are generated into
 build/views/handoff/skew/ and are not committed.
@@ -218,20 +218,20 @@ derate, so it reads above the sign-off mean. Every figure is in ps.
 Clock       Mode   Mean arrival  Mean arrival  Sinks at SS      Skew at
                    at SS         at FF         (min to max)     SS
 ==========  =====  ============  ============  ===============  ========
-core_clk    func   266.8         165.4         278.0 to 308.3   30.3
-ring_clk    func   127.8         81.5          not measured     1.2
-scan_clk    shift  307.8         188.3         not measured     187.5
-rx_clk0     func   216.5         129.9         229.3 to 251.1   21.8
-rx_clk1     func   212.0         127.6         225.1 to 244.1   19.0
-rx_clk2     func   220.3         133.7         237.6 to 252.8   15.2
-tx_clk      func   287.8         175.6         308.3 to 325.4   17.1
+core_clk    func   266.9         165.5         278.0 to 308.3   30.3
+ring_clk    func   127.9         81.5          not measured     1.2
+scan_clk    shift  308.0         188.4         not measured     187.7
+rx_clk0     func   216.8         130.1         229.7 to 252.7   23.0
+rx_clk1     func   212.1         127.7         225.2 to 244.0   18.8
+rx_clk2     func   220.7         133.9         237.8 to 253.3   15.4
+tx_clk      func   288.0         175.8         308.4 to 325.5   17.1
 ==========  =====  ============  ============  ===============  ========
 
 core_clk, ring_clk and scan_clk are the clocks that the chip must balance
 against its own registers. The skew of ring_clk and scan_clk is the sign-off
 run's spread at the registers behind the ports. For scan_clk it is set by
 the clock divider's registers, which are clocked ahead of the tree
-(120.3 ps at SS against a mean of 307.8 ps), and the shift SDC counts the scan
+(120.3 ps at SS against a mean of 308.0 ps), and the shift SDC counts the scan
 port budgets from the mean (section 1.1). In shift, scan_clk reaches every
 register through the root muxes.
 
@@ -239,8 +239,8 @@ The receive and transmit clocks travel with their data and need no balancing
 at the chip. They are given for reference. tx_clk is the divided core clock,
 and its tree insertion counts from core_clk. The tx sinks arrive 14.7 to
 31.8 ps after the mean core sink at SS. The forwarded clocks leave at tx_clk0,
-tx_clk1 and tx_clk2 430.7, 433.6 and 422.7 ps after core_clk at SS (late) and
-255.0, 255.8 and 246.6 ps at FF.
+tx_clk1 and tx_clk2 430.8, 433.6 and 422.9 ps after core_clk at SS (late) and
+255.1, 255.8 and 246.7 ps at FF.
 
 3 Timing at the ports
 =====================
@@ -264,9 +264,9 @@ rx_rst_nN is held low, for at least 10.24 ns.
 The sign-off run timed the receive inputs against those budgets at both duty
 extremes and passed at SS, TT and FF. No receive input is among the five
 worst paths of its clock at any corner, so each keeps more than the worst
-figures of its clock (setup 514.2 ps at SS and hold 10.9 ps at FF, both on
+figures of its clock (setup 514.7 ps at SS and hold 11.9 ps at FF, both on
 paths inside the port). The block's share of the skew, data arrival less
-clock arrival at the capture flops, spreads 22.3 ps at most against the
+clock arrival at the capture flops, spreads 22.5 ps at most against the
 80 ps limit (section 1.4).
 
 3.2 Transmit
@@ -282,29 +282,29 @@ clock edge taken on the same derate side.
 ====  ===============  ===============  ============
 Port  SS               FF               Limit
 ====  ===============  ===============  ============
-tx0   -21.0 to +38.9   -6.3 to +22.3    +/-80
-tx1   -11.0 to +33.4   -8.6 to +20.4    +/-80
-tx2   -19.0 to +32.0   -8.1 to +17.6    +/-80
+tx0   -20.1 to +39.9   -5.9 to +22.8    +/-80
+tx1   -10.2 to +34.1   -8.1 to +20.4    +/-80
+tx2   -14.0 to +34.3   -5.5 to +19.4    +/-80
 ====  ===============  ===============  ============
 
 The sign-off run checks the same window with the data late against the clock
-early, 5 ps of uncertainty and the 5% derates. It leaves 13.3 ps on the late
-side at SS (tx0_data[200]) and 32.1 ps on the early side at SS, and 40.2 ps
-and 50.3 ps at FF. tx_clkN stops low while the core is in reset and restarts
+early, 5 ps of uncertainty and the 5% derates. It leaves 12.5 ps on the late
+side at SS (tx0_data[200]) and 32.8 ps on the early side at SS, and 39.7 ps
+and 50.6 ps at FF. tx_clkN stops low while the core is in reset and restarts
 one core cycle before the core leaves it.
 
 3.3 Register ring
 -----------------
 
 The ring ports are timed against ring_clk (200 MHz), counted from the mean
-arrival of ring_clk at the ring registers (127.8 ps at SS and 81.5 ps at FF).
+arrival of ring_clk at the ring registers (127.9 ps at SS and 81.5 ps at FF).
 The budgets in the following table are those of the Panay-XC interface,
 section 1.3.
 
 ===================================  ======  ====================  ===================
 Ports                                Dir     Budget                Worst slack
 ===================================  ======  ====================  ===================
-ring_in_data, ring_in_valid,         in      input delay 0 to      setup 2385.4 ps at
+ring_in_data, ring_in_valid,         in      input delay 0 to      setup 2385.2 ps at
 ring_in_sop                                  2.2 ns                SS (ring_in_data[26])
 ring_out_data, ring_out_valid,       out     output delay 0 to     above the worst five
 ring_out_sop                                 2.0 ns                ring_clk paths
@@ -357,7 +357,7 @@ on the register file's typical view and the specification's 1.5 mW a macro.
 The Panay-XC specification, section 6.11, asks the block to leave at least
 10 ps of hold slack at FF in both modes, so that flat timing of the chip does
 not need to pad paths inside it. The worst hold slack of each mode and corner
-is given in the following table, in ps, from run r16.
+is given in the following table, in ps, from run r17.
 
 =====  ======  ======  ======
 Mode   SS      TT      FF
@@ -421,12 +421,12 @@ Item                                           Figure
 =============================================  ==============================================
 Surviving mutant: the reset term of port 2's   19 of 20 control mutants caught (30 of 30 in
 holding-register clock-gate enable             all)
-Placed cells above the planned 50,000          62,248 at 32 clients (r16), the lowest count that
+Placed cells above the planned 50,000          62,248 at 32 clients (r17), the lowest count that
                                                the specification accepts
 rtl check: compare points resting on random    55 of 47,027 (the 55 registers of the swap
 simulation rather than proof                   derivation's client counts and place index,
                                                in 64 random runs of 20,000 cycles)
-drc on a sample of the die                     63 of the die's 312 windows. 43,578 markers
+drc on a sample of the die                     63 of the die's 312 windows. 44,270 markers
                                                lie in 16 rules that stock blocks break too
                                                and are not judged
 equiv and rtl with scan_en = 0 only            the scan path and scan_out[15:0] are left to
@@ -450,7 +450,7 @@ single sample, shorter than the minimum of the specification (section 7.3),
 in each of the 15 positions of the egress sequence (run reset_min), where a
 bit left set would show first; the mutant survives that run too.
 
-The block holds 62,248 placed cells (r16) because the placed count stays above
+The block holds 62,248 placed cells (r17) because the placed count stays above
 50,000 even at 32 clients (the Panay-XC specification, section 9.2). Nothing
 was cut or added to reach the figure.
 
