@@ -36,6 +36,7 @@ r13   hand-off views of r11     32       +24.7            +24.7           0     
 r14   sign-off                  32       +31.7            +2.8            0           +10.8     0     0          10,109
 r15   sign-off (PASS)           32       +27.3            +13.3           0           +5.9      0     0          9,982
 r16   sign-off (PASS)           32       +27.3            +12.5           0           +11.2     0     0          10,123
+r17   release 1.0 (PASS)        32       +27.3            +12.5           0           +11.2     0     0          10,123
 ====  ========================  =======  ===============  ==============  ==========  ========  ====  =========  ===========
 
 Cell counts by run (standard cells without taps, macros aside):
@@ -56,6 +57,7 @@ r11   49,244              58,139        1,998   14,424
 r14   49,244              62,022        1,998   14,424
 r15   49,244              60,347        1,998   14,424
 r16   49,244              62,248        1,998   14,424
+r17   49,244              62,248        1,998   14,424
 ====  ==================  ============  ======  =========
 
 Area is the standard-cell area that the placer reports, macros excluded,
@@ -68,7 +70,9 @@ meaningful before the clock tree (see r05).
 Runs r12 and r13 worked on the r11 layout (r12 added M8 straps to copies of
 it for the drop analysis alone, r13 built its hand-off views), so their
 figures are those of r11.
-CI builds the flow through detailed placement of the current commit; r16 is
-the last whole build with ``make signoff``. The sign-off runs' main figures
-are also kept in signoff.csv, which the sign-off command compares with each
-run.
+CI builds the flow through detailed placement of the current commit; r17,
+the release run, is the last whole build with ``make signoff``. Its layout is
+byte-identical to r16's. The sign-off runs' main figures are also kept in
+signoff.csv, written by r16 with ``--record``; the sign-off command compares
+each run with it, and the release run r17 matched it on all 21 items (the
+command records no figures in a release run).
