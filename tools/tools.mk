@@ -11,6 +11,7 @@ FLOW_HOME     ?= /opt/orfs/flow
 SYNTH_EXE     ?= gatesyn
 EQUIV_EXE     ?= eqcheck
 OPENROAD_EXE  ?= /usr/local/bin/laypnr
+PNR_HOOKS     ?= tools/layout_hooks.tcl
 SIM_EXE       ?= poppy
 
 # ----------------------------------------------------------------------------
