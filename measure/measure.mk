@@ -12,6 +12,8 @@ MEASURE_SDC        ?= $(FUNC_SDC)
 MEASURE_SHIFT_SDC  ?= $(SHIFT_SDC)
 MEASURE_FLOORPLAN  ?= flow/settings/floorplan.tcl
 MEASURE_THREADS    := 4
+HOLD_CELL_LIMIT    ?= 2500
+PLACED_CELL_LIMIT  ?= 59000
 MEASURE_CORNERS    := SS FF
 SLEW_CORNERS       := SS TT FF
 SLEW_MODES         := func shift
@@ -21,7 +23,8 @@ MODE_SDC_shift = $(MEASURE_SHIFT_SDC)
 
 MEASURE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) MEASURE_DEF=$(MEASURE_DEF) \
               MEASURE_PARASITICS=$(MEASURE_PARASITICS) \
-              MEASURE_FLOORPLAN=$(MEASURE_FLOORPLAN) MEASURE_THREADS=$(MEASURE_THREADS)
+              MEASURE_FLOORPLAN=$(MEASURE_FLOORPLAN) MEASURE_THREADS=$(MEASURE_THREADS) \
+              HOLD_CELL_LIMIT=$(HOLD_CELL_LIMIT) PLACED_CELL_LIMIT=$(PLACED_CELL_LIMIT)
 
 # $(call measure_run,SCRIPT,REPORT[,CORNER[,MODE]])
 # A run passes only when the script exits cleanly and its report says PASS.
@@ -41,7 +44,7 @@ RECEIVE_RUNS  := $(addprefix measure-receive-,$(MEASURE_CORNERS))
 TRANSMIT_RUNS := $(addprefix measure-transmit-,$(MEASURE_CORNERS))
 SLEW_RUNS     := $(foreach mode,$(SLEW_MODES),$(foreach corner,$(SLEW_CORNERS),measure-slew-$(corner)-$(mode)))
 MEASURE_STEPS := measure-receive measure-transmit measure-trees measure-slew \
-                 measure-slvt measure-outline
+                 measure-slvt measure-outline measure-cells
 
 .PHONY: measure measure-cases $(MEASURE_STEPS) $(RECEIVE_RUNS) $(TRANSMIT_RUNS) $(SLEW_RUNS)
 
@@ -74,6 +77,10 @@ measure-slvt:
 
 measure-outline:
 	$(call measure_run,outline,outline)
+
+# Placed and hold cells against the targets of release 1.1
+measure-cells:
+	$(call measure_run,added_cells,added_cells)
 
 # ----------------------------------------------------------------------------
 # Bad inputs
@@ -110,3 +117,41 @@ measure-cases:
 	    || { echo "$$case: measure-$$step failed, but not on '$$expected'"; exit 1; }; \
 	  echo "$$case: measure-$$step failed as it must"; \
 	done
+
+# ----------------------------------------------------------------------------
+# Origin of the added cells
+# ----------------------------------------------------------------------------
+# Lists the instances of every stage database, then times a sample of hold
+# endpoints under each stage's own timer and compares it with sign-off at FF.
+# Each timer is folder:timer:database:corners.
+DIAGNOSIS_DIR    ?= build/diagnosis
+DIAGNOSIS_PNR    ?= $(PNR_DIR)
+DIAGNOSIS_TIMING ?= $(SIGNOFF_OUT)/timing
+DIAGNOSIS_STAGES := 1_floorplan 2_power 3_scan_swap 4_global_place 5_scan_stitch \
+                    6_detail_place 7_clock 7_shift 8_route 9_eco_func 10_eco_shift
+DIAGNOSIS_TIMERS := placement:placement:7_shift:SS global_route:global_route:8_route:SS \
+                    eco:eco:8_route:SS,FF spef:spef:8_route:FF \
+                    eco_final:eco:10_eco_shift:SS,FF spef_final:spef:10_eco_shift:FF
+
+.PHONY: cell-diagnosis
+cell-diagnosis:
+	mkdir -p $(DIAGNOSIS_DIR)
+	for stage in $(DIAGNOSIS_STAGES); do \
+	  STAGE_ODB=$(DIAGNOSIS_PNR)/$$stage.odb STAGE_CELLS=$(DIAGNOSIS_DIR)/$$stage.cells \
+	    $(OPENROAD_EXE) -exit measure/stage_cells.tcl > $(DIAGNOSIS_DIR)/$$stage.log 2>&1 || exit 1; \
+	done
+	python3 measure/cell_diagnosis.py sample $(DIAGNOSIS_TIMING) $(DIAGNOSIS_DIR)
+	for timer in $(DIAGNOSIS_TIMERS); do \
+	  IFS=: read folder kind database corners <<< "$$timer"; \
+	  for mode in func shift; do \
+	    dir=$(DIAGNOSIS_DIR)/$$folder/$$mode; mkdir -p $$dir; \
+	    sdc="$(FUNC_SDC)"; test $$mode = shift && sdc="$(SHIFT_SDC)"; \
+	    $(PNR_ENV) RESULTS_DIR=$$dir PNR_THREADS=$(MEASURE_THREADS) SDC_FILES="$$sdc" \
+	      PNR_CORNERS="$${corners/,/ }" STAGE_INPUT=$(DIAGNOSIS_PNR)/$$database.odb \
+	      STAGE_TIMER=$$kind STAGE_MODE=$$mode STAGE_ENDPOINTS=$(DIAGNOSIS_DIR)/endpoints_$$mode.txt \
+	      STAGE_SLACK=$$dir/slack.txt $(OPENROAD_EXE) -exit measure/stage_slack.tcl > $$dir/log 2>&1 \
+	      || { tail -n 20 $$dir/log; exit 1; }; \
+	  done; \
+	done
+	python3 measure/cell_diagnosis.py cells $(SYNTH_NETLIST) $(DIAGNOSIS_DIR) | tee $(DIAGNOSIS_DIR)/cells.rpt
+	python3 measure/cell_diagnosis.py timers $(DIAGNOSIS_TIMING) $(DIAGNOSIS_DIR) | tee $(DIAGNOSIS_DIR)/timers.rpt

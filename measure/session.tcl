@@ -76,6 +76,30 @@ proc read_layout {} {
   read_def $::env(MEASURE_DEF)
 }
 
+# The placed standard cells of the layout. Fill and decap (class CORE
+# SPACER), taps (CORE WELLTAP), macros and unplaced cells are counted in
+# left_out instead.
+proc placed_cells {} {
+  set ::left_out [dict create fill 0 decap 0 tap 0 macro 0 unplaced 0]
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set type [$master getType]
+    if {$type eq "CORE_SPACER"} {
+      dict incr ::left_out [expr {[string match DECAP* [$master getName]] ? "decap" : "fill"}]
+    } elseif {$type eq "CORE_WELLTAP"} {
+      dict incr ::left_out tap
+    } elseif {![string match CORE* $type]} {
+      dict incr ::left_out macro
+    } elseif {![$inst isPlaced]} {
+      dict incr ::left_out unplaced
+    } else {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
 # An instance by its name as the timer prints it, without DEF escapes
 proc instance_named {plain_name} {
   foreach inst [[ord::get_db_block] getInsts] {

@@ -16,27 +16,10 @@ read_layout
 # Cells by class and flavour
 # ----------------------------------------------------------------------------
 # Every placed standard cell counts, tie cells and the tree's buffers
-# included. Fill and decap (class CORE SPACER), taps (CORE WELLTAP) and
-# macros (BLOCK) do not.
+# included.
 set counted [dict create LVT 0 RVT 0 SLVT 0]
-set left_out [dict create fill 0 decap 0 tap 0 macro 0 unplaced 0]
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  set cell [$master getName]
-  set type [$master getType]
-  if {$type eq "CORE_SPACER"} {
-    dict incr left_out [expr {[string match DECAP* $cell] ? "decap" : "fill"}]
-    continue
-  } elseif {$type eq "CORE_WELLTAP"} {
-    dict incr left_out tap
-    continue
-  } elseif {![string match CORE* $type]} {
-    dict incr left_out macro
-    continue
-  } elseif {![$inst isPlaced]} {
-    dict incr left_out unplaced
-    continue
-  }
+foreach inst [placed_cells] {
+  set cell [[$inst getMaster] getName]
   set flavor ""
   foreach {suffix label} $flavors {
     if {[string match *$suffix $cell]} {
