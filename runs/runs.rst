@@ -37,6 +37,7 @@ r14   sign-off                  32       +31.7            +2.8            0     
 r15   sign-off (PASS)           32       +27.3            +13.3           0           +5.9      0     0          9,982
 r16   sign-off (PASS)           32       +27.3            +12.5           0           +11.2     0     0          10,123
 r17   release 1.0 (PASS)        32       +27.3            +12.5           0           +11.2     0     0          10,123
+r18   diagnosis only            32       +27.3            +12.5           0           +11.2     0     0          10,123
 ====  ========================  =======  ===============  ==============  ==========  ========  ====  =========  ===========
 
 Cell counts by run (standard cells without taps, macros aside):
@@ -58,6 +59,7 @@ r14   49,244              62,022        1,998   14,424
 r15   49,244              60,347        1,998   14,424
 r16   49,244              62,248        1,998   14,424
 r17   49,244              62,248        1,998   14,424
+r18   49,244              62,248        1,998   14,424
 ====  ==================  ============  ======  =========
 
 Area is the standard-cell area that the placer reports, macros excluded,
@@ -70,6 +72,9 @@ meaningful before the clock tree (see r05).
 Runs r12 and r13 worked on the r11 layout (r12 added M8 straps to copies of
 it for the drop analysis alone, r13 built its hand-off views), so their
 figures are those of r11.
+Run r18 changed no layout. It traced the cells that the flow adds to the
+r17 layout and compared each stage's hold timer with sign-off, so its
+figures are those of r17.
 CI builds the flow through detailed placement of the current commit; r17,
 the release run, is the last whole build with ``make signoff``. Its layout is
 byte-identical to r16's. The sign-off runs' main figures are also kept in
