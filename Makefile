@@ -40,7 +40,7 @@ define pnr_stage
 	  || { tail -n 20 $(PNR_DIR)/logs/$(3).log; exit 1; }
 endef
 
-.PHONY: ci ci-function ci-sim ci-layout ci-equiv ci-early floorplan power scan_swap global_place scan_stitch place clock shift_hold route eco \
+.PHONY: ci ci-function ci-sim ci-layout ci-equiv ci-early floorplan power scan_swap global_place scan_stitch place clock scan_order shift_hold route eco \
         picture check-layout check-layout-cases pnr-clean
 
 # ----------------------------------------------------------------------------
@@ -98,9 +98,10 @@ global_place: $(PNR_DIR)/4_global_place.odb
 scan_stitch:  $(PNR_DIR)/5_scan_stitch.odb
 place:        $(PNR_DIR)/6_detail_place.odb
 clock:        $(PNR_DIR)/7_clock.odb
+scan_order:   $(PNR_DIR)/7_scan_order.odb
 shift_hold:   $(PNR_DIR)/7_shift.odb
 route:        $(PNR_DIR)/8_route.odb
-eco:          $(PNR_DIR)/10_eco_shift.odb
+eco:          $(PNR_DIR)/10_eco_func.odb
 picture:      $(FLOW_PICTURE)
 
 # A stage's source files count by content. Their checksums go to a stamp
@@ -124,16 +125,19 @@ $(eval $(call content_stamp,1_floorplan,$(PNR_NETLIST) $(PNR_COMMON) flow/floorp
 $(eval $(call content_stamp,2_power,$(PNR_COMMON) flow/power.tcl flow/settings/power.tcl))
 $(eval $(call content_stamp,3_scan_swap,$(PNR_COMMON) flow/scan_swap.tcl flow/settings/scan.tcl))
 $(eval $(call content_stamp,4_global_place,$(PNR_COMMON) flow/place.tcl flow/settings/place.tcl))
-$(eval $(call content_stamp,5_scan_stitch,$(PNR_COMMON) flow/scan_stitch.tcl flow/settings/scan.tcl))
+$(eval $(call content_stamp,5_scan_stitch,$(PNR_COMMON) flow/scan_stitch.tcl flow/scan_common.tcl \
+  flow/settings/scan.tcl))
 $(eval $(call content_stamp,6_detail_place,$(PNR_COMMON) flow/place.tcl flow/settings/place.tcl \
   flow/settings/power.tcl))
-$(eval $(call content_stamp,7_clock,$(PNR_COMMON) flow/clock.tcl flow/settings/clock.tcl))
-$(eval $(call content_stamp,7_shift,$(PNR_COMMON) $(SHIFT_SDC) flow/shift_hold.tcl \
+$(eval $(call content_stamp,7_clock,$(PNR_COMMON) flow/clock.tcl flow/clock_common.tcl flow/settings/clock.tcl))
+$(eval $(call content_stamp,7_scan_order,$(PNR_COMMON) flow/scan_order.tcl flow/scan_common.tcl \
+  flow/settings/scan.tcl))
+$(eval $(call content_stamp,7_shift,$(PNR_COMMON) $(SHIFT_SDC) flow/shift_hold.tcl flow/clock_common.tcl \
   flow/settings/clock.tcl))
 $(eval $(call content_stamp,8_route,$(PNR_COMMON) flow/route.tcl flow/settings/route.tcl))
-$(eval $(call content_stamp,9_eco_func,$(PNR_COMMON) flow/eco.tcl flow/settings/route.tcl \
+$(eval $(call content_stamp,9_eco_shift,$(PNR_COMMON) $(SHIFT_SDC) flow/eco.tcl flow/settings/route.tcl))
+$(eval $(call content_stamp,10_eco_func,$(PNR_COMMON) flow/eco.tcl flow/settings/route.tcl \
   $(wildcard eco/*.tcl)))
-$(eval $(call content_stamp,10_eco_shift,$(PNR_COMMON) $(SHIFT_SDC) flow/eco.tcl flow/settings/route.tcl))
 
 $(PNR_DIR)/1_floorplan.odb: $(STAMP_DIR)/1_floorplan.md5
 	$(call pnr_stage,floorplan,$(PNR_NETLIST),1_floorplan)
@@ -158,24 +162,28 @@ $(FLOW_PLACED_DEF) $(EQUIV_NETLIST): $(PNR_DIR)/6_detail_place.odb ;
 $(PNR_DIR)/7_clock.odb: $(PNR_DIR)/6_detail_place.odb $(STAMP_DIR)/7_clock.md5
 	$(call pnr_stage,clock,$<,7_clock)
 
+# Scan chains reordered along the built tree
+$(PNR_DIR)/7_scan_order.odb: $(PNR_DIR)/7_clock.odb $(STAMP_DIR)/7_scan_order.md5
+	$(call pnr_stage,scan_order,$<,7_scan_order)
+
 # Hold in scan shift, with the shift SDC
-$(PNR_DIR)/7_shift.odb: $(PNR_DIR)/7_clock.odb $(STAMP_DIR)/7_shift.md5
+$(PNR_DIR)/7_shift.odb: $(PNR_DIR)/7_scan_order.odb $(STAMP_DIR)/7_shift.md5
 	$(call pnr_stage,shift_hold,$<,7_shift,SDC_FILES="$(SHIFT_SDC)")
 
 $(PNR_DIR)/8_route.odb: $(PNR_DIR)/7_shift.odb $(STAMP_DIR)/8_route.md5
 	$(call pnr_stage,route,$<,8_route)
 
-# Hold at the fast corner, on the routed database: first with the
-# functional SDC, then with the shift SDC. The second writes the final DEF.
-ECO_CORNERS := SS FF
+# Hold at the fast corner alone, on the routed database: first with the
+# shift SDC, then with the functional SDC. The second writes the final DEF.
+ECO_CORNERS := FF
 
-$(PNR_DIR)/9_eco_func.odb: $(PNR_DIR)/8_route.odb $(STAMP_DIR)/9_eco_func.md5
-	$(call pnr_stage,eco,$<,9_eco_func,ECO_STAGE=9_eco_func ECO_SETUP=1 ECO_FINAL=0 PNR_CORNERS="$(ECO_CORNERS)")
+$(PNR_DIR)/9_eco_shift.odb: $(PNR_DIR)/8_route.odb $(STAMP_DIR)/9_eco_shift.md5
+	$(call pnr_stage,eco,$<,9_eco_shift,ECO_STAGE=9_eco_shift ECO_FINAL=0 PNR_CORNERS="$(ECO_CORNERS)" SDC_FILES="$(SHIFT_SDC)")
 
-$(PNR_DIR)/10_eco_shift.odb: $(PNR_DIR)/9_eco_func.odb $(STAMP_DIR)/10_eco_shift.md5
-	$(call pnr_stage,eco,$<,10_eco_shift,ECO_STAGE=10_eco_shift ECO_SETUP=0 ECO_FINAL=1 PNR_CORNERS="$(ECO_CORNERS)" SDC_FILES="$(SHIFT_SDC)")
+$(PNR_DIR)/10_eco_func.odb: $(PNR_DIR)/9_eco_shift.odb $(STAMP_DIR)/10_eco_func.md5
+	$(call pnr_stage,eco,$<,10_eco_func,ECO_STAGE=10_eco_func ECO_FINAL=1 PNR_CORNERS="$(ECO_CORNERS)")
 
-$(FLOW_DEF) $(FLOW_NETLIST): $(PNR_DIR)/10_eco_shift.odb ;
+$(FLOW_DEF) $(FLOW_NETLIST): $(PNR_DIR)/10_eco_func.odb ;
 
 # Pictures of the placed and the routed layout, each with a small copy
 $(PNR_DIR)/%.png: $(PNR_DIR)/%.def flow/picture.tcl flow/read_layout.tcl

@@ -931,11 +931,47 @@ The block leaves at least 10 ps of hold slack at FF, in both modes, on every
 path that sign-off times. Flat timing of a chip reads hold inside a block a
 few picoseconds worse than the block alone, because the chip's own wiring
 and derates reach the block's clock ports (4 to 6 ps has been seen with this
-kit), and a block at 0 ps would leave the chip to pad it. The flow repairs
-hold on the routed database at SS and FF with an 18 ps margin, since its own
-extraction read up to 6 ps kinder than sign-off's in run r15. The divided
-tx_clk needs 10 ps more on the holding-to-launch paths, because with both
-corners in one session the flow reads its latency at FF about 10 ps early.
+kit), and a block at 0 ps would leave the chip to pad it.
+
+Hold is repaired where its timer can be trusted, and the margins are derived
+from the measured correlation with sign-off, given in the following table as
+the stage's slack minus sign-off's FF slack on the endpoints that sign-off
+reads under 25 ps.
+In run r18 the placement and global-route timers at SS read 39 ps above
+sign-off's FF figure on average, with a spread of 6 to 80 ps from one
+endpoint to the next, so no margin at SS foretells FF hold. Those stages
+repair only what misses at SS, which misses at FF too. On the routed
+database, with the extracted wires read back into the timer and the fast
+corner alone loaded, as sign-off loads it, the flow read at most 4.5 ps more
+slack than sign-off on the endpoints under 25 ps. The repair there aims at
+the 10 ps of this section plus that difference, rounded up to 15 ps. Timing
+FF alone also times the divided tx_clk as sign-off does, so the
+holding-to-launch paths need no extra uncertainty.
+
+=========================  ==========  ======  ===========  =======================
+Stage                      Parasitics  Corner  Margin       Correlation (run r18)
+=========================  ==========  ======  ===========  =======================
+Clock tree, shift hold     placement   SS      0 ps         +6.1 to +80.3 ps
+Global route               estimated   SS      0 ps         +6.9 to +76.1 ps
+Routed database, both      extracted   FF      15 ps        -5.4 to +4.5 ps
+modes
+=========================  ==========  ======  ===========  =======================
+
+The routed repair takes shift first, on scan_clk, and then func. The kit's
+SDFH views carry an SI hold arc without a condition on SE, so in func, with
+scan_en held at 0, sign-off still checks every scan hop against the
+functional clock. These checks are kept, with no exception in the SDC. A hop
+joins two registers of one domain below its root mux, with the same 10 ps of
+hold uncertainty in both modes, so its func check equals its shift check
+within the root mux's part of the path, which the common clock path removes.
+Once shift is repaired the func round finds the scan hops met. Hops between
+domains are exceptions in func and are timed only in shift.
+
+The hold cells are HB1xp67 and HB4xp67 (RVT). A hop that misses by more than
+an HB1xp67's delay at FF (11 ps) gets one HB4xp67 rather than a chain of
+small cells. The router's repair also pads endpoints that meet the margin
+narrowly, by its own rule. That padding is switched off, so the margins above
+are the only ones applied.
 
 7 Resets
 ========
@@ -1054,6 +1090,26 @@ in one cycle. No chain ends on a synchronizer's first stage. The divider's regis
 clocked ahead of the tree, come last in their chain, because each would miss
 hold into any flop behind it. In shift every root mux selects scan_clk and every
 synchronized reset is held inactive, so all flops shift together at 100 MHz.
+
+Once the trees are built, each chain is ordered again along the tree. Within
+each run of falling-edge and of rising-edge flops, with its first and last
+flop left in place, the flops are grouped by clock branch, from the root
+down, so that most hops join two flops on one leaf net. Such a hop shares
+all but the last wire of its clock paths and loses almost nothing to the 5%
+derates, while a hop between branches that part near the root loses up to a
+tenth of the insertion delay. Branches follow in the order of their flops'
+first places in the chain, so each chain keeps to its region. In run r19
+this raised the hops within one leaf net from 5,684 to 12,484 of 14,408 and
+took the scan hops under 14 ps at FF, on placement estimates, from 1,788 to
+153.
+
+In shift the receive and ring trees, which are shorter than the core tree
+in func, would clock their registers well ahead of the core registers
+across the receive FIFOs and the ring node. Delay cells (BUFx2) on each of
+their root muxes' scan_clk inputs bring the mean of their sinks to within
+one cell's delay of the core mean (2 cells on each receive mux and 9 on the
+ring mux in run r19). They sit on the shift path alone and change no
+functional clock.
 
 9 Floorplan and power plan
 ==========================

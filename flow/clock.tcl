@@ -5,34 +5,9 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/settings/clock.tcl
 source $flow_dir/settings/place.tcl
+source $flow_dir/clock_common.tcl
 
 set block [ord::get_db_block]
-
-# Breadth first from a net: BODY runs in the caller's scope for each
-# instance pin on the nets of a level, with the pin in ITERM_VAR, and gives
-# the nets that it reaches for the next level.
-proc walk_nets {start_net iterm_var body} {
-  upvar 1 $iterm_var iterm
-  set frontier [list $start_net]
-  while {[llength $frontier]} {
-    set next {}
-    foreach net $frontier {
-      foreach iterm [$net getITerms] {
-        lappend next {*}[uplevel 1 $body]
-      }
-    }
-    set frontier $next
-  }
-}
-
-# Mean clock arrival (late, rising) at a list of pins
-proc mean_arrival {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$total / [llength $pins]}]
-}
 
 # Register clock pins of a clock, macros and the divider left out
 proc register_clock_pins {clock} {
@@ -387,7 +362,7 @@ foreach port {0 1 2} {
   set outputs [get_ports [list tx${port}_data* tx${port}_valid tx${port}_cal]]
   set_output_delay -clock tx_clk$port -min [expr {$transmit_window + $hold_margin}] $outputs
 }
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 read_constraints
 detailed_placement
 if {[catch {check_placement -verbose} message]} {

@@ -19,7 +19,7 @@ global_route -congestion_report_file [file join $report_dir 8_route.congestion.r
 estimate_parasitics -global_routing
 repair_design_with_scan_enable
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $route_hold_margin
+repair_hold $route_hold_margin
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
@@ -43,7 +43,7 @@ detailed_route \
 # patches.
 save_stage 8_route
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+read_extraction 8_route
 report_worst_slack -max > [file join $report_dir 8_route.wns.rpt]
 report_worst_slack -min > [file join $report_dir 8_route.hold.rpt]
 report_tns > [file join $report_dir 8_route.tns.rpt]

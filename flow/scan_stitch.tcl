@@ -4,63 +4,11 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/settings/scan.tcl
+source $flow_dir/scan_common.tcl
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc input_net {inst pin} {
-  set iterm [$inst findITerm $pin]
-  if {$iterm eq "NULL"} {
-    return NULL
-  }
-  return [$iterm getNet]
-}
-
-# Clock root of a net: the port or register behind buffers, inverters,
-# clock gates and the functional side of the clock muxes, and whether an
-# odd number of inverters lies on the way.
-proc clock_root {net} {
-  global root_cache
-  set key $net
-  if {[info exists root_cache($key)]} {
-    return $root_cache($key)
-  }
-  set inverted 0
-  set root ""
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-    if {[llength [$net getBTerms]]} {
-      set root [[lindex [$net getBTerms] 0] getName]
-      break
-    }
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} {
-      set root "undriven [$net getName]"
-      break
-    }
-    set inst   [$driver getInst]
-    set master [[$inst getMaster] getName]
-    switch -glob $master {
-      INV*    { set inverted [expr {!$inverted}]; set net [input_net $inst A] }
-      BUF*    { set net [input_net $inst A] }
-      HB*     { set net [input_net $inst A] }
-      ICG*    { set net [input_net $inst CLK] }
-      AO22*   { set net [input_net $inst A1] }
-      default { set root [$inst getName]; break }
-    }
-  }
-  set root_cache($key) [list $root $inverted]
-  return $root_cache($key)
-}
 
 # Serpentine order over bands of rows, west to east then back
 proc serpentine {flops} {
@@ -92,37 +40,6 @@ proc split_even {items parts} {
     lappend pieces [lrange $items $first $last]
   }
   return $pieces
-}
-
-# A net that drives nothing any more goes, with the ties and buffers that
-# only fed it.
-proc remove_dead_net {net} {
-  if {[llength [$net getBTerms]]} {
-    return
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      return
-    }
-  }
-  set inputs {}
-  set driver [driver_of $net]
-  if {$driver ne "NULL"} {
-    set inst [$driver getInst]
-    if {![string match TIE* [[$inst getMaster] getName]] && ![string match BUF* [[$inst getMaster] getName]]} {
-      return
-    }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend inputs [$iterm getNet]
-      }
-    }
-    odb::dbInst_destroy $inst
-  }
-  odb::dbNet_destroy $net
-  foreach input $inputs {
-    remove_dead_net $input
-  }
 }
 
 proc net_or_new {iterm name} {

@@ -27,6 +27,40 @@ proc save_stage {name} {
   write_db [file join $results_dir $name.odb]
 }
 
+# Extracted wires reach the timer only through a SPEF file, one read for
+# each corner loaded.
+proc read_extraction {name} {
+  global platform_dir results_dir lib_corners
+  set spef_file [file join $results_dir $name.spef]
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef_file
+  if {[llength $lib_corners] > 1} {
+    foreach corner $lib_corners {
+      read_spef -corner $corner $spef_file
+    }
+  } else {
+    read_spef $spef_file
+  }
+}
+
+# Hold repair with the delay cells alone, the buffers barred meanwhile:
+# first the large cell where more than the small cell's delay is missing,
+# then the small cell
+proc repair_hold {margin} {
+  global hold_small_cell hold_large_cell hold_small_delay dont_use_cells
+  set buffers [get_lib_cells */BUF*]
+  set_dont_use $buffers
+  foreach {cell cell_margin} [list $hold_large_cell [expr {$margin - $hold_small_delay}] \
+                                   $hold_small_cell $margin] {
+    set cells [get_lib_cells */$cell]
+    unset_dont_use $cells
+    repair_timing -hold -hold_margin $cell_margin {*}$::hold_repair_options
+    set_dont_use $cells
+  }
+  unset_dont_use $buffers
+  set_dont_use $dont_use_cells
+}
+
 # Every instance must have both supply pins on a supply net.
 proc check_supply_pins {} {
   set open_pins 0
@@ -131,6 +165,7 @@ if {[[ord::get_db_block] getTrackGrids] ne ""} {
   set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 }
 
+set ::hold_repair_options {}
 if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
   source $::env(PNR_HOOKS)
 }

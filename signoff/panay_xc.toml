@@ -198,3 +198,15 @@ scheme = "reset"
 from   = ["core_rst_n", "ring_rst_n", "rx_rst_n0", "rx_rst_n1", "rx_rst_n2"]
 modes  = ["func"]
 reason = "raw resets from outside pins, each sampled by its own synchronizers"
+
+# ----------------------------------------------------------------------------
+# Release 1.1 goals
+# ----------------------------------------------------------------------------
+# Area held under the release 1.0 figures (run r17: 10,123 um2, 46.93 mW at TT)
+[[goal]]
+figure = "cell_area_um2"
+max    = 9900
+
+[[goal]]
+figure = "power_mw"
+max    = 46.93

@@ -39,9 +39,10 @@ set macro_clock_buffer    BUFx16f_ASAP7_75t_L
 set macro_buffer_delay    40
 set macro_buffer_offset   1.5
 
-# Hold is repaired at SS with room for the fast corner. The transmit
-# window (+/-80 ps, specification section 6.5) gets no margin on its early side.
-set hold_margin           30
+# Ahead of routing, hold is repaired at SS only where SS itself misses,
+# since every such miss is worse at FF. The fast corner's margin is applied
+# once the wires are extracted (settings/route.tcl).
+set hold_margin           0
 set transmit_window       80
 set setup_margin          10
 
@@ -55,6 +56,11 @@ set forward_delay         HB3xp67_ASAP7_75t_R
 set scan_clock_leaf       BUFx8_ASAP7_75t_SL
 set scan_clock_hub        BUFx12f_ASAP7_75t_SL
 set scan_clock_mux_pin    B1
+# In shift the receive and ring trees are shorter than the core tree, so
+# delay cells on their scan clock inputs bring their sinks to the core mean
+set shift_delay_muxes     {g_rx_clock?0?.u_rx_clock_mux.u_mux g_rx_clock?1?.u_rx_clock_mux.u_mux
+                           g_rx_clock?2?.u_rx_clock_mux.u_mux u_ring_clock_mux.u_mux}
+set shift_delay_cells_max 12
 set scan_clock_groups {
   {g_rx_clock?0?.u_rx_clock_mux.u_mux g_rx_clock?1?.u_rx_clock_mux.u_mux}
   {u_core_clock_mux.u_mux u_tx_clock_mux.u_mux}

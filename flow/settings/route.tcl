@@ -5,15 +5,16 @@
 set route_adjustments     {M2 0.5 M3 0.3 M4 0.25 M5 0.2 M6 0.15 M7 0.15}
 set route_iterations      64
 
-# Hold is repaired at SS with room for the fast corner, which sign-off
-# checks too
+# Hold before the extraction: SS misses only (settings/clock.tcl)
 set route_setup_margin    0
-set route_hold_margin     30
+set route_hold_margin     0
 
-# The repair on the routed database has both corners loaded. It aims 8 ps
-# above the 10 ps of hold that the block leaves for integration at FF,
-# because the flow's extraction read up to 6 ps kinder than sign-off's (r15).
-set eco_hold_margin       18
+# The repair on the routed database times the fast corner alone (Makefile), on
+# extracted wires. It keeps the 10 ps that the block leaves for integration
+# at FF, plus 4 ps by which this timer read kinder than sign-off's on the
+# endpoints under 25 ps (run r18).
+set eco_hold_margin       15
+
 # Fill and decap of every threshold flavour, so that each gap takes the
 # implant of its neighbours
 set fill_cells            {}
@@ -22,8 +23,3 @@ foreach vt $vt_flavors {
     lappend fill_cells ${cell}_ASAP7_75t_$vt
   }
 }
-
-# Hold uncertainty of core_clk in the SDC, and the extra that the routed
-# repair adds on core_clk to tx_clk paths
-set core_hold_uncertainty    10
-set divided_clock_hold_extra 10
