@@ -4,27 +4,28 @@
 # ----------------------------------------------------------------------------
 
 import math
+import os
 import random
 import re
 import sys
 from pathlib import Path
 
-STAGES = ["1_floorplan", "2_power", "3_scan_swap", "4_global_place", "5_scan_stitch",
-          "6_detail_place", "7_clock", "7_shift", "8_route", "9_eco_func", "10_eco_shift"]
-HOLD_STAGES = {"7_clock": "func", "7_shift": "shift", "8_route": "func",
-               "9_eco_func": "func", "10_eco_shift": "shift"}
+# Stage list, hold repair stages with their mode, and timers, from make
+STAGES = os.environ["DIAGNOSIS_STAGES"].split()
+HOLD_STAGES = dict(entry.split(":") for entry in os.environ["DIAGNOSIS_HOLD_STAGES"].split())
 MODES = ["func", "shift"]
+HOLD_MASTERS = ["BUFx2", "BUFx4", "HB1xp67", "HB4xp67"]
 SAMPLE_LIMIT = 25.0
 SAMPLE_OTHERS = 200
 SAMPLE_SEED = 18
 
-# Timer label, stage database and the folder of its slack files
-TIMERS = [("a placement, SS", "7_shift", "placement"),
-          ("b global route, SS", "8_route", "global_route"),
-          ("c ECO as run, SS+FF", "8_route", "eco"),
-          ("d ECO with SPEF, FF", "8_route", "spef"),
-          ("c ECO as run, SS+FF", "10_eco_shift", "eco_final"),
-          ("d ECO with SPEF, FF", "10_eco_shift", "spef_final")]
+# Each timer is folder:kind:database:corners
+TIMER_NAMES = {"placement": "placement", "global_route": "global route",
+               "eco": "ECO, no wires", "spef": "ECO, SPEF read"}
+TIMERS = []
+for entry in os.environ["DIAGNOSIS_TIMERS"].split():
+    folder, timer, database, corners = entry.split(":")
+    TIMERS.append((f"{TIMER_NAMES[timer]}, {corners.replace(',', '+')}", database, folder))
 
 CLOCK_PREFIXES = ("clkbuf", "clkload", "macro_clock_buffer", "scan_clock_", "forward_delay")
 
@@ -42,6 +43,8 @@ def kind(name, master):
         return "setup rebuffers"
     if name.startswith("remap"):
         return "rebuilt logic"
+    if name.startswith("shift_delay"):
+        return "scan clock delay cells"
     if name.startswith(CLOCK_PREFIXES):
         return "clock tree cells"
     if master.startswith("TIE"):
@@ -155,26 +158,31 @@ def cell_report(netlist, dump_dir):
 
     holds = [(born[name], master, end[0] if end else "-")
              for name, (master, *end) in final.items() if name.startswith("hold")]
+    hold_stages = dict(HOLD_STAGES)
+    for stage in STAGES:
+        if stage not in hold_stages and any(hold[0] == stage for hold in holds):
+            hold_stages[stage] = "-"
     rows = []
-    for stage, mode in HOLD_STAGES.items():
+    for stage, mode in hold_stages.items():
         group = [hold for hold in holds if hold[0] == stage]
         masters = [hold[1].split("_")[0] for hold in group]
         classes = [end_class(hold[2]) for hold in group]
-        rows.append([stage, mode, len(group), masters.count("BUFx2"), masters.count("BUFx4"),
+        counts = [masters.count(master) for master in HOLD_MASTERS]
+        rows.append([stage, mode, len(group)] + counts + [len(group) - sum(counts),
                      classes.count("SI"), classes.count("D"), classes.count("other")])
-    rows.append(["total", ""] + [sum(row[i] for row in rows) for i in range(2, 8)])
+    rows.append(["total", ""] + [sum(row[i] for row in rows) for i in range(2, len(rows[0]))])
     table("Hold cells by creating stage, mode, master and the pin that the chain ends on",
-          ["stage", "mode", "cells", "BUFx2", "BUFx4", "SI", "D", "other"], rows)
+          ["stage", "mode", "cells"] + HOLD_MASTERS + ["other master", "SI", "D", "other pin"], rows)
 
     units = {}
     for stage, master, end in holds:
         units.setdefault(unit(end), []).append((stage, end_class(end)))
     rows = []
     for name, group in sorted(units.items(), key=lambda item: -len(item[1])):
-        stage_counts = [sum(1 for stage, _ in group if stage == hold_stage) for hold_stage in HOLD_STAGES]
+        stage_counts = [sum(1 for stage, _ in group if stage == hold_stage) for hold_stage in hold_stages]
         rows.append([name] + stage_counts + [len(group), sum(1 for _, pin in group if pin == "SI")])
     table("Hold cells by the unit of the endpoint and creating stage",
-          ["unit"] + list(HOLD_STAGES) + ["total", "on SI"], rows)
+          ["unit"] + list(hold_stages) + ["total", "on SI"], rows)
 
 
 # ----------------------------------------------------------------------------

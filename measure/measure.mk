@@ -123,15 +123,34 @@ measure-cases:
 # ----------------------------------------------------------------------------
 # Lists the instances of every stage database, then times a sample of hold
 # endpoints under each stage's own timer and compares it with sign-off at FF.
-# Each timer is folder:timer:database:corners.
+# Each hold stage is stage:mode and each timer is folder:timer:database:corners.
+# DIAGNOSIS_FLOW=r17 takes the stages and timers of the release 1.1 baseline.
 DIAGNOSIS_DIR    ?= build/diagnosis
 DIAGNOSIS_PNR    ?= $(PNR_DIR)
 DIAGNOSIS_TIMING ?= $(SIGNOFF_OUT)/timing
-DIAGNOSIS_STAGES := 1_floorplan 2_power 3_scan_swap 4_global_place 5_scan_stitch \
-                    6_detail_place 7_clock 7_shift 8_route 9_eco_func 10_eco_shift
-DIAGNOSIS_TIMERS := placement:placement:7_shift:SS global_route:global_route:8_route:SS \
-                    eco:eco:8_route:SS,FF spef:spef:8_route:FF \
-                    eco_final:eco:10_eco_shift:SS,FF spef_final:spef:10_eco_shift:FF
+DIAGNOSIS_FLOW   ?= current
+
+DIAGNOSIS_STAGES_current      := 1_floorplan 2_power 3_scan_swap 4_global_place 5_scan_stitch \
+                                 6_detail_place 7_clock 7_scan_order 7_shift 8_route \
+                                 9_eco_shift 10_eco_func
+DIAGNOSIS_HOLD_STAGES_current := 7_clock:func 7_shift:shift 8_route:func \
+                                 9_eco_shift:shift 10_eco_func:func
+DIAGNOSIS_TIMERS_current      := placement:placement:7_shift:SS global_route:global_route:8_route:SS \
+                                 eco:spef:8_route:FF eco_final:spef:10_eco_func:FF
+
+DIAGNOSIS_STAGES_r17          := 1_floorplan 2_power 3_scan_swap 4_global_place 5_scan_stitch \
+                                 6_detail_place 7_clock 7_shift 8_route 9_eco_func 10_eco_shift
+DIAGNOSIS_HOLD_STAGES_r17     := 7_clock:func 7_shift:shift 8_route:func \
+                                 9_eco_func:func 10_eco_shift:shift
+DIAGNOSIS_TIMERS_r17          := placement:placement:7_shift:SS global_route:global_route:8_route:SS \
+                                 eco:eco:8_route:SS,FF spef:spef:8_route:FF \
+                                 eco_final:eco:10_eco_shift:SS,FF spef_final:spef:10_eco_shift:FF
+
+DIAGNOSIS_STAGES      ?= $(DIAGNOSIS_STAGES_$(DIAGNOSIS_FLOW))
+DIAGNOSIS_HOLD_STAGES ?= $(DIAGNOSIS_HOLD_STAGES_$(DIAGNOSIS_FLOW))
+DIAGNOSIS_TIMERS      ?= $(DIAGNOSIS_TIMERS_$(DIAGNOSIS_FLOW))
+DIAGNOSIS_ENV = DIAGNOSIS_STAGES="$(DIAGNOSIS_STAGES)" DIAGNOSIS_TIMERS="$(DIAGNOSIS_TIMERS)" \
+                DIAGNOSIS_HOLD_STAGES="$(DIAGNOSIS_HOLD_STAGES)"
 
 .PHONY: cell-diagnosis
 cell-diagnosis:
@@ -140,7 +159,7 @@ cell-diagnosis:
 	  STAGE_ODB=$(DIAGNOSIS_PNR)/$$stage.odb STAGE_CELLS=$(DIAGNOSIS_DIR)/$$stage.cells \
 	    $(OPENROAD_EXE) -exit measure/stage_cells.tcl > $(DIAGNOSIS_DIR)/$$stage.log 2>&1 || exit 1; \
 	done
-	python3 measure/cell_diagnosis.py sample $(DIAGNOSIS_TIMING) $(DIAGNOSIS_DIR)
+	$(DIAGNOSIS_ENV) python3 measure/cell_diagnosis.py sample $(DIAGNOSIS_TIMING) $(DIAGNOSIS_DIR)
 	for timer in $(DIAGNOSIS_TIMERS); do \
 	  IFS=: read folder kind database corners <<< "$$timer"; \
 	  for mode in func shift; do \
@@ -153,5 +172,5 @@ cell-diagnosis:
 	      || { tail -n 20 $$dir/log; exit 1; }; \
 	  done; \
 	done
-	python3 measure/cell_diagnosis.py cells $(SYNTH_NETLIST) $(DIAGNOSIS_DIR) | tee $(DIAGNOSIS_DIR)/cells.rpt
-	python3 measure/cell_diagnosis.py timers $(DIAGNOSIS_TIMING) $(DIAGNOSIS_DIR) | tee $(DIAGNOSIS_DIR)/timers.rpt
+	$(DIAGNOSIS_ENV) python3 measure/cell_diagnosis.py cells $(SYNTH_NETLIST) $(DIAGNOSIS_DIR) | tee $(DIAGNOSIS_DIR)/cells.rpt
+	$(DIAGNOSIS_ENV) python3 measure/cell_diagnosis.py timers $(DIAGNOSIS_TIMING) $(DIAGNOSIS_DIR) | tee $(DIAGNOSIS_DIR)/timers.rpt

@@ -32,19 +32,15 @@ switch $timer {
     estimate_parasitics -global_routing
   }
   eco {
-    # As in the ECO stage of r17: the extraction is not handed to the timer.
-    source $flow_dir/settings/route.tcl
+    # As in the ECO stage of r17: the extraction is not handed to the timer,
+    # and core_clk to tx_clk hold has 10 ps over the SDC's 10 ps.
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     if {[llength [get_clocks -quiet tx_clk]]} {
-      set_clock_uncertainty -hold [expr {$core_hold_uncertainty + $divided_clock_hold_extra}] \
-        -from [get_clocks core_clk] -to [get_clocks tx_clk]
+      set_clock_uncertainty -hold 20 -from [get_clocks core_clk] -to [get_clocks tx_clk]
     }
   }
   spef {
-    set spef_file [file join $results_dir parasitics.spef]
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $spef_file
-    read_spef $spef_file
+    read_extraction parasitics
   }
   default {
     fail "timer '$timer' is none of placement, global_route, eco, spef"
