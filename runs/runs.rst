@@ -39,6 +39,7 @@ r16   sign-off (PASS)           32       +27.3            +12.5           0     
 r17   release 1.0 (PASS)        32       +27.3            +12.5           0           +11.2     0     0          10,123
 r18   diagnosis only            32       +27.3            +12.5           0           +11.2     0     0          10,123
 r19   timing sign-off (h)       32       +23.8            +23.8           0           +12.1     n/a   n/a        9,764 (flow)
+r20   sign-off (PASS)           32       +23.8            +23.8           0           +12.1     0     0          9,764
 ====  ========================  =======  ===============  ==============  ==========  ========  ====  =========  ===========
 
 Cell counts by run (standard cells without taps, macros aside):
@@ -62,6 +63,7 @@ r16   49,244              62,248        1,998   14,424
 r17   49,244              62,248        1,998   14,424
 r18   49,244              62,248        1,998   14,424
 r19   49,244              57,416        1,998   14,424
+r20   49,244              57,416        1,998   14,424
 ====  ==================  ============  ======  =========
 
 Area is the standard-cell area that the placer reports, macros excluded,
