@@ -4,15 +4,22 @@ Panay-XC integration notes
 
 Panay-XC is handed to chip integration as one hard block, ``panay_xc``, with
 the ports and pin order of the Panay-XC interface and the clocks and modes of
-the Panay-XC specification, section 6. Every figure below comes from run r17,
-the release run, unless another run is named. Run r17 is ``make signoff
-SIGNOFF_FLAGS=--release`` on a clean checkout of commit ``e02c893``. Its
-routed layout is that of run r16 (the same final DEF), the run that added
-the larger hold repair of section 5. The sign-off command gave SIGNOFF
-PASS with the release bars (29 checks passed, five not applicable), and the
-views' checks, the netlist checks, the measurements and the receive sweep
-passed. signoff/pending is empty. The limits that the sign-off command does
-not judge, and what it leaves out, are listed in section 7.
+the Panay-XC specification, section 6. Release 1.1 changes only the back
+end's hold repair and the order of the scan chains (sections 5 and 6). The
+RTL, the outline, the pins and the testbench are those of release 1.0, and
+the abstract is the same file.
+
+Every figure below comes from run r20 unless another run is named. Run r20
+is ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit
+``d4a455f``, whose flow files are those of the release commit ``585d2a4``.
+The release run r21 (``make signoff SIGNOFF_FLAGS=--release`` on a clean
+checkout of ``585d2a4``) built the same final DEF and netlist, byte for
+byte. The sign-off command of r20 gave SIGNOFF PASS (28 checks passed, six
+not applicable, record among them because r20 wrote its figures rather than
+comparing them), and the views' checks, the netlist checks, the measurements
+and the receive sweep passed. signoff/pending is empty. The limits that the
+sign-off command does not judge, and what it leaves out, are listed in
+section 7.
 
 1 Views
 =======
@@ -49,10 +56,10 @@ every clock. The ring budgets of the functional mode and every port budget of
 shift count from the mean clock arrival at the registers of the built tree.
 The SDC gives them as ``set_input_delay`` and ``set_output_delay`` with
 ``-reference_pin`` on the rising-edge register clock pin nearest that mean at
-its corner. In r17 the chosen ring_clk pins lie within 0.01 ps of the mean and
-the scan_clk pins within 1.1 ps. One SDC a corner is needed because the
-register nearest the mean changes with the corner (three different ring
-registers at SS, TT and FF in r17).
+its corner. In r20 the chosen ring_clk and scan_clk pins lie within 0.01 ps
+of the mean. One SDC a corner is needed because the register nearest the
+mean changes with the corner (three different ring registers at SS, TT and
+FF in r20).
 
 The SDCs were checked alone. OpenSTA, given only the hand-off netlist, the
 corner's SPEF, the kit's Liberty and the register file's view, reads each SDC
@@ -66,18 +73,18 @@ build/views/logs/standalone_timing.log holds all.
 Mode   Corner  Check  Group       Hand-off     Sign-off
                                   (ps)         (ps)
 =====  ======  =====  ==========  ===========  ===========
-func   SS      setup  tx_clk0     12.5         12.5
-func   SS      setup  core_clk    27.3         27.3
-func   SS      hold   core_clk    34.1         34.1
-func   FF      hold   tx_clk      11.2         11.2
-func   FF      hold   core_clk    13.4         13.4
-shift  SS      setup  scan_clk    660.7        660.7
-shift  FF      hold   scan_clk    11.2         11.2
+func   SS      setup  tx_clk0     24.5         24.5
+func   SS      setup  core_clk    23.8         23.8
+func   SS      hold   core_clk    40.3         40.3
+func   FF      hold   tx_clk      12.1         12.1
+func   FF      hold   core_clk    13.8         13.8
+shift  SS      setup  scan_clk    680.0        680.0
+shift  FF      hold   scan_clk    12.5         12.5
 =====  ======  =====  ==========  ===========  ===========
 
 A copy of the shift SDC at SS whose scan budgets count from the clock
-divider's register failed the comparison as it must (scan_clk setup 618.1 ps
-against 660.7 ps).
+divider's register failed the comparison as it must (scan_clk setup 624.4 ps
+against 680.0 ps).
 
 Two points matter to a chip team that times the block with OpenSTA. The SPEF
 files come from OpenROAD's extraction, as the sign-off run's do, because the
@@ -134,18 +141,18 @@ from build/views/logs/model_check.rst.
 ========  ============  ==========  ========  ==========  ========  ==========  ========
 Clock     Figure        SS netlist  SS model  TT netlist  TT model  FF netlist  FF model
 ========  ============  ==========  ========  ==========  ========  ==========  ========
-core_clk  output late        443.0     441.9       325.4     325.2       260.5     260.2
-core_clk  output early       325.5     325.5       242.1     242.0       195.1     195.1
-ring_clk  input setup       4734.9    4735.1      4806.9    4807.0      4849.0    4849.0
-ring_clk  input hold          47.0      47.7        27.5      27.8        10.4      10.6
-ring_clk  output late        406.9     406.7       278.9     278.8       208.9     208.7
-ring_clk  output early       282.2     282.3       200.0     199.9       153.1     153.0
-rx_clk0   input setup       1819.7    1819.7      1784.9    1784.9      1766.4    1766.4
-rx_clk0   input hold         595.6     596.5       660.7     661.1       699.1     699.4
-rx_clk1   input setup       1808.7    1808.8      1774.6    1774.6      1757.7    1757.7
-rx_clk1   input hold         613.8     614.4       674.5     674.9       710.1     710.4
-rx_clk2   input setup       1812.8    1812.8      1781.4    1781.4      1764.5    1764.5
-rx_clk2   input hold         604.6     605.8       665.5     666.1       701.9     702.3
+core_clk  output late        430.0     428.9       313.1     312.8       249.3     249.1
+core_clk  output early       310.6     310.8       231.5     231.6       186.3     186.4
+ring_clk  input setup       4741.7    4741.9      4815.7    4815.8      4857.3    4857.3
+ring_clk  input hold          33.9      34.6        19.9      20.2         8.9       9.1
+ring_clk  output late        409.0     408.7       280.9     280.8       210.5     210.2
+ring_clk  output early       278.1     278.4       197.2     197.3       151.3     151.3
+rx_clk0   input setup       1819.5    1819.6      1784.8    1784.8      1766.6    1766.6
+rx_clk0   input hold         596.5     597.4       662.5     662.9       700.8     701.1
+rx_clk1   input setup       1810.5    1810.6      1776.8    1776.9      1759.8    1759.8
+rx_clk1   input hold         613.5     614.2       674.3     674.8       709.8     710.1
+rx_clk2   input setup       1813.7    1813.8      1781.6    1781.7      1765.1    1765.1
+rx_clk2   input hold         603.1     604.3       664.6     665.2       701.0     701.5
 ========  ============  ==========  ========  ==========  ========  ==========  ========
 
 The model lies within 1.2 ps of the netlist everywhere (rx_clk2 input hold at
@@ -164,12 +171,12 @@ west twin. The south pins must stand outward from core_clk on their layers,
 VDD and VSS must be on M9, and obstructions must cover the whole outline on
 every layer from M1 to M9.
 
-In r17 the check passed on the real LEF, with 1,712 signal pins and the two
+In r20 the check passed on the real LEF, with 1,712 signal pins and the two
 supplies checked on a die of 238.788 x 120.960 um. In run r13 it had failed
 because each east ring pin stood one pin pitch (0.432 um) north of its west
 twin. The floorplan now places the east pins at the heights of their west
 twins and leaves the two positions level with ring_clk and ring_rst_n empty,
-so ring_in_data[0] and ring_out_data[0] both stand at 58.848 um on M4 in r17.
+so ring_in_data[0] and ring_out_data[0] both stand at 58.848 um on M4 in r20.
 A copy of the LEF with tx1_data[9] out of its place and without the M3
 obstruction failed the check as it must, on both items.
 
@@ -189,17 +196,17 @@ figures are given in the following table, in ps.
 ====  ==========  ==========  =========  ==========  ==========  =========  ============
 Port  SS minimum  SS maximum  SS spread  FF minimum  FF maximum  FF spread  Limit
 ====  ==========  ==========  =========  ==========  ==========  =========  ============
-rx0   -232.0      -174.3      22.5       -139.1      -104.7      15.4       spread 80
-rx1   -211.0      -159.4      19.7       -125.9      -95.7       12.8       spread 80
-rx2   -224.0      -169.6      21.5       -137.1      -104.3      13.6       spread 80
-tx0   -20.1       39.9        60.0       -5.9        22.8        28.7       window +/-80
-tx1   -10.2       34.1        42.2       -8.1        20.4        28.5       window +/-80
-tx2   -14.0       34.3        48.3       -5.5        19.4        24.9       window +/-80
+rx0   -229.6      -174.1      20.7       -137.2      -104.8      13.1       spread 80
+rx1   -212.5      -162.5      17.6       -127.4      -97.9       11.5       spread 80
+rx2   -225.1      -171.5      20.5       -137.9      -105.5      13.1       spread 80
+tx0   -35.1       28.8        63.9       -14.5       17.4        31.9       window +/-80
+tx1   -36.3       28.3        64.6       -18.6       15.3        33.9       window +/-80
+tx2   -30.9       25.1        56.0       -14.6       14.2        28.8       window +/-80
 ====  ==========  ==========  =========  ==========  ==========  =========  ============
 
 The receive offsets are negative because the capture clock reaches CLK later
 than the data reach D. A copy of the SS receive report with one bit of rx1
-made 100 ps late failed as it must, with a spread of 109.4 ps. The reports
+made 100 ps late failed as it must, with a spread of 109.0 ps. The reports
 rest on the measurement's own extraction, which can differ from the sign-off
 run's parasitics by a few ps. They are generated into
 build/views/handoff/skew/ and are not committed.
@@ -218,29 +225,30 @@ derate, so it reads above the sign-off mean. Every figure is in ps.
 Clock       Mode   Mean arrival  Mean arrival  Sinks at SS      Skew at
                    at SS         at FF         (min to max)     SS
 ==========  =====  ============  ============  ===============  ========
-core_clk    func   266.9         165.5         278.0 to 308.3   30.3
-ring_clk    func   127.9         81.5          not measured     1.2
-scan_clk    shift  308.0         188.4         not measured     187.7
-rx_clk0     func   216.8         130.1         229.7 to 252.7   23.0
-rx_clk1     func   212.1         127.7         225.2 to 244.0   18.8
-rx_clk2     func   220.7         133.9         237.8 to 253.3   15.4
-tx_clk      func   288.0         175.8         308.4 to 325.5   17.1
+core_clk    func   267.6         165.9         278.3 to 308.9   30.6
+ring_clk    func   127.9         81.5          not measured     1.3
+scan_clk    shift  323.6         197.3         not measured     200.4
+rx_clk0     func   216.2         129.7         228.0 to 251.6   23.6
+rx_clk1     func   212.5         128.1         226.3 to 244.5   18.2
+rx_clk2     func   220.1         133.7         237.8 to 253.2   15.4
+tx_clk      func   284.7         172.2         307.0 to 318.4   11.4
 ==========  =====  ============  ============  ===============  ========
 
 core_clk, ring_clk and scan_clk are the clocks that the chip must balance
 against its own registers. The skew of ring_clk and scan_clk is the sign-off
 run's spread at the registers behind the ports. For scan_clk it is set by
 the clock divider's registers, which are clocked ahead of the tree
-(120.3 ps at SS against a mean of 308.0 ps), and the shift SDC counts the scan
+(123.3 ps at SS against a mean of 323.6 ps), and the shift SDC counts the scan
 port budgets from the mean (section 1.1). In shift, scan_clk reaches every
-register through the root muxes.
+register through the root muxes, and the receive and ring registers also
+through delay cells on their muxes' scan_clk inputs (section 6).
 
 The receive and transmit clocks travel with their data and need no balancing
 at the chip. They are given for reference. tx_clk is the divided core clock,
-and its tree insertion counts from core_clk. The tx sinks arrive 14.7 to
-31.8 ps after the mean core sink at SS. The forwarded clocks leave at tx_clk0,
-tx_clk1 and tx_clk2 430.8, 433.6 and 422.9 ps after core_clk at SS (late) and
-255.1, 255.8 and 246.7 ps at FF.
+and its tree insertion counts from core_clk. The tx sinks arrive 13.0 to
+24.4 ps after the mean core sink at SS. The forwarded clocks leave at tx_clk0,
+tx_clk1 and tx_clk2 424.4, 428.1 and 420.5 ps after core_clk at SS (late) and
+248.5, 250.2 and 244.8 ps at FF.
 
 3 Timing at the ports
 =====================
@@ -264,9 +272,9 @@ rx_rst_nN is held low, for at least 10.24 ns.
 The sign-off run timed the receive inputs against those budgets at both duty
 extremes and passed at SS, TT and FF. No receive input is among the five
 worst paths of its clock at any corner, so each keeps more than the worst
-figures of its clock (setup 514.7 ps at SS and hold 11.9 ps at FF, both on
+figures of its clock (setup 498.7 ps at SS and hold 14.9 ps at FF, both on
 paths inside the port). The block's share of the skew, data arrival less
-clock arrival at the capture flops, spreads 22.5 ps at most against the
+clock arrival at the capture flops, spreads 20.7 ps at most against the
 80 ps limit (section 1.4).
 
 3.2 Transmit
@@ -282,16 +290,16 @@ clock edge taken on the same derate side.
 ====  ===============  ===============  ============
 Port  SS               FF               Limit
 ====  ===============  ===============  ============
-tx0   -20.1 to +39.9   -5.9 to +22.8    +/-80
-tx1   -10.2 to +34.1   -8.1 to +20.4    +/-80
-tx2   -14.0 to +34.3   -5.5 to +19.4    +/-80
+tx0   -35.1 to +28.8   -14.5 to +17.4   +/-80
+tx1   -36.3 to +28.3   -18.6 to +15.3   +/-80
+tx2   -30.9 to +25.1   -14.6 to +14.2   +/-80
 ====  ===============  ===============  ============
 
 The sign-off run checks the same window with the data late against the clock
-early, 5 ps of uncertainty and the 5% derates. It leaves 12.5 ps on the late
-side at SS (tx0_data[200]) and 32.8 ps on the early side at SS, and 39.7 ps
-and 50.6 ps at FF. tx_clkN stops low while the core is in reset and restarts
-one core cycle before the core leaves it.
+early, 5 ps of uncertainty and the 5% derates. It leaves 24.5 ps on the late
+side at SS (tx0_data[200]) and 12.4 ps on the early side at SS
+(tx1_data[254]), and 45.5 ps and 42.8 ps at FF. tx_clkN stops low while the
+core is in reset and restarts one core cycle before the core leaves it.
 
 3.3 Register ring
 -----------------
@@ -304,7 +312,7 @@ section 1.3.
 ===================================  ======  ====================  ===================
 Ports                                Dir     Budget                Worst slack
 ===================================  ======  ====================  ===================
-ring_in_data, ring_in_valid,         in      input delay 0 to      setup 2385.2 ps at
+ring_in_data, ring_in_valid,         in      input delay 0 to      setup 2385.6 ps at
 ring_in_sop                                  2.2 ns                SS (ring_in_data[26])
 ring_out_data, ring_out_valid,       out     output delay 0 to     above the worst five
 ring_out_sop                                 2.0 ns                ring_clk paths
@@ -357,23 +365,30 @@ on the register file's typical view and the specification's 1.5 mW a macro.
 The Panay-XC specification, section 6.11, asks the block to leave at least
 10 ps of hold slack at FF in both modes, so that flat timing of the chip does
 not need to pad paths inside it. The worst hold slack of each mode and corner
-is given in the following table, in ps, from run r17.
+is given in the following table, in ps, from run r20.
 
 =====  ======  ======  ======
 Mode   SS      TT      FF
 =====  ======  ======  ======
-func   32.8    23.5    11.2
-shift  34.1    23.5    11.2
+func   12.4    23.6    12.1
+shift  26.6    17.8    12.5
 =====  ======  ======  ======
 
-Both modes keep the margin at FF. In r15 the functional mode read 5.9 ps on
-the paths from the holding registers (core_clk) to the launch flops
-(tx_clk), because the flow, with SS and FF in one session, read the divided
-tx_clk at FF about 10 ps earlier than sign-off. The routed repair now adds
-10 ps of hold uncertainty on those paths and repairs everything with an
-18 ps margin (runs/r15_make_signoff.rst). A chip team that times the block
-flat must still pad paths inside it if its own wiring and derates take more
-than 11.2 ps.
+Both modes keep the margin at FF. The worst functional path at FF runs from
+a holding register (core_clk) to its launch flop (tx_clk), and the worst
+shift path from a receive FIFO's write pointer to its synchronizer. The
+functional figure at SS is the early side of the transmit window
+(section 3.2).
+
+Hold is repaired last on the routed database. The flow writes the extracted
+wires to SPEF and reads them back into its timer, loads FF alone, as
+sign-off does, and repairs shift first and then func to a margin of 15 ps.
+That margin is the specification's 10 ps plus the largest excess of the
+flow's slack over sign-off's on the endpoints that sign-off reads under
+25 ps (4.5 ps in run r18), rounded up (the Panay-XC specification,
+section 6.11). A chip team that times the block flat must still pad paths
+inside it if its own wiring and derates take more than the 12.1 ps left at
+FF.
 
 6 Test
 ======
@@ -387,7 +402,11 @@ The block has sixteen scan chains from scan_in[15:0] to scan_out[15:0], of
 179 to 1,338 flops and 14,424 in all, without lockup latches. They are listed
 in the following table, from build/pnr/reports/scan_chains.rpt. Each flop
 passes its QN to the next, so a chain of odd length returns the complement of
-what was shifted in.
+what was shifted in. Each chain holds the same flops as in release 1.0 and
+starts and ends on the same flops, but the order between them is new,
+because the chains are ordered again along the clock tree once it is built.
+Test patterns must therefore be generated from the hand-off netlist of this
+release.
 
 =========  =========  ============  ==========
 Chains     Flops      Domain        scan_out
@@ -406,6 +425,14 @@ falling-edge capture flops come first. The scan shift test on the final
 netlist shifted all sixteen chains through in 1,538 cycles and passed, and a
 chain that skips a flop failed it as it must.
 
+In shift, the scan_clk inputs of the three receive root muxes carry two delay
+cells (BUFx2) each, and that of the ring root mux nine. They bring the
+receive and ring registers to within 7 ps of the mean core register at the
+flow's clock stage, so that the scan hops across the receive FIFOs and the
+ring node need little hold repair. The cells sit on the shift path alone and
+change no functional clock. The mean scan_clk arrival of section 2 includes
+them.
+
 The register files are written and read at random while the chains shift.
 After a test the core must be reset, and the block then reads only rows
 written after that reset (the Panay-XC specification, section 3.3).
@@ -421,13 +448,13 @@ Item                                           Figure
 =============================================  ==============================================
 Surviving mutant: the reset term of port 2's   19 of 20 control mutants caught (30 of 30 in
 holding-register clock-gate enable             all)
-Placed cells above the planned 50,000          62,248 at 32 clients (r17), the lowest count that
+Placed cells above the planned 50,000          57,416 at 32 clients (r20), the lowest count that
                                                the specification accepts
 rtl check: compare points resting on random    55 of 47,027 (the 55 registers of the swap
 simulation rather than proof                   derivation's client counts and place index,
                                                in 64 random runs of 20,000 cycles)
-drc on a sample of the die                     63 of the die's 312 windows. 44,270 markers
-                                               lie in 16 rules that stock blocks break too
+drc on a sample of the die                     63 of the die's 312 windows. 45,505 markers
+                                               lie in 15 rules that stock blocks break too
                                                and are not judged
 equiv and rtl with scan_en = 0 only            the scan path and scan_out[15:0] are left to
                                                the scan shift test
@@ -450,7 +477,7 @@ single sample, shorter than the minimum of the specification (section 7.3),
 in each of the 15 positions of the egress sequence (run reset_min), where a
 bit left set would show first; the mutant survives that run too.
 
-The block holds 62,248 placed cells (r17) because the placed count stays above
+The block holds 57,416 placed cells (r20) because the placed count stays above
 50,000 even at 32 clients (the Panay-XC specification, section 9.2). Nothing
 was cut or added to reach the figure.
 
