@@ -9,17 +9,17 @@ end's hold repair and the order of the scan chains (sections 5 and 6). The
 RTL, the outline, the pins and the testbench are those of release 1.0, and
 the abstract is the same file.
 
-Every figure below comes from run r20 unless another run is named. Run r20
-is ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit
-``d4a455f``, whose flow files are those of the release commit ``585d2a4``.
-The release run r21 (``make signoff SIGNOFF_FLAGS=--release`` on a clean
-checkout of ``585d2a4``) built the same final DEF and netlist, byte for
-byte. The sign-off command of r20 gave SIGNOFF PASS (28 checks passed, six
-not applicable, record among them because r20 wrote its figures rather than
-comparing them), and the views' checks, the netlist checks, the measurements
-and the receive sweep passed. signoff/pending is empty. The limits that the
-sign-off command does not judge, and what it leaves out, are listed in
-section 7.
+Every figure below comes from the release run r21 unless another run is
+named. Run r21 is ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+checkout of commit ``585d2a4`` with an empty build folder. The sign-off
+command gave SIGNOFF PASS (29 checks passed, the release 1.1 goals and the
+record among them, five not applicable), and the views' checks, the netlist
+checks, the measurements and the receive sweep passed. Its final DEF and
+netlist are byte-identical to those of run r20, which recorded the figures
+(``make signoff SIGNOFF_FLAGS=--record`` on commit ``d4a455f``, with the
+same flow files), and every view report and sign-off figure came out the
+same. signoff/pending is empty. The limits that the sign-off command does
+not judge, and what it leaves out, are listed in section 7.
 
 1 Views
 =======
@@ -56,10 +56,10 @@ every clock. The ring budgets of the functional mode and every port budget of
 shift count from the mean clock arrival at the registers of the built tree.
 The SDC gives them as ``set_input_delay`` and ``set_output_delay`` with
 ``-reference_pin`` on the rising-edge register clock pin nearest that mean at
-its corner. In r20 the chosen ring_clk and scan_clk pins lie within 0.01 ps
+its corner. In r21 the chosen ring_clk and scan_clk pins lie within 0.01 ps
 of the mean. One SDC a corner is needed because the register nearest the
 mean changes with the corner (three different ring registers at SS, TT and
-FF in r20).
+FF in r21).
 
 The SDCs were checked alone. OpenSTA, given only the hand-off netlist, the
 corner's SPEF, the kit's Liberty and the register file's view, reads each SDC
@@ -171,12 +171,12 @@ west twin. The south pins must stand outward from core_clk on their layers,
 VDD and VSS must be on M9, and obstructions must cover the whole outline on
 every layer from M1 to M9.
 
-In r20 the check passed on the real LEF, with 1,712 signal pins and the two
+In r21 the check passed on the real LEF, with 1,712 signal pins and the two
 supplies checked on a die of 238.788 x 120.960 um. In run r13 it had failed
 because each east ring pin stood one pin pitch (0.432 um) north of its west
 twin. The floorplan now places the east pins at the heights of their west
 twins and leaves the two positions level with ring_clk and ring_rst_n empty,
-so ring_in_data[0] and ring_out_data[0] both stand at 58.848 um on M4 in r20.
+so ring_in_data[0] and ring_out_data[0] both stand at 58.848 um on M4 in r21.
 A copy of the LEF with tx1_data[9] out of its place and without the M3
 obstruction failed the check as it must, on both items.
 
@@ -365,7 +365,7 @@ on the register file's typical view and the specification's 1.5 mW a macro.
 The Panay-XC specification, section 6.11, asks the block to leave at least
 10 ps of hold slack at FF in both modes, so that flat timing of the chip does
 not need to pad paths inside it. The worst hold slack of each mode and corner
-is given in the following table, in ps, from run r20.
+is given in the following table, in ps, from run r21.
 
 =====  ======  ======  ======
 Mode   SS      TT      FF
@@ -385,7 +385,7 @@ wires to SPEF and reads them back into its timer, loads FF alone, as
 sign-off does, and repairs shift first and then func to a margin of 15 ps.
 That margin is the specification's 10 ps plus the largest excess of the
 flow's slack over sign-off's on the endpoints that sign-off reads under
-25 ps (4.5 ps in run r18), rounded up (the Panay-XC specification,
+25 ps (4.5 ps in run r18, 4.8 ps on this layout), rounded up (the Panay-XC specification,
 section 6.11). A chip team that times the block flat must still pad paths
 inside it if its own wiring and derates take more than the 12.1 ps left at
 FF.
@@ -448,7 +448,7 @@ Item                                           Figure
 =============================================  ==============================================
 Surviving mutant: the reset term of port 2's   19 of 20 control mutants caught (30 of 30 in
 holding-register clock-gate enable             all)
-Placed cells above the planned 50,000          57,416 at 32 clients (r20), the lowest count that
+Placed cells above the planned 50,000          57,416 at 32 clients (r21), the lowest count that
                                                the specification accepts
 rtl check: compare points resting on random    55 of 47,027 (the 55 registers of the swap
 simulation rather than proof                   derivation's client counts and place index,
@@ -477,7 +477,7 @@ single sample, shorter than the minimum of the specification (section 7.3),
 in each of the 15 positions of the egress sequence (run reset_min), where a
 bit left set would show first; the mutant survives that run too.
 
-The block holds 57,416 placed cells (r20) because the placed count stays above
+The block holds 57,416 placed cells (r21) because the placed count stays above
 50,000 even at 32 clients (the Panay-XC specification, section 9.2). Nothing
 was cut or added to reach the figure.
 

@@ -945,8 +945,9 @@ database, with the extracted wires read back into the timer and the fast
 corner alone loaded, as sign-off loads it, the flow read at most 4.5 ps more
 slack than sign-off on the endpoints under 25 ps (run r18, on the release 1.0
 layout). The repair there aims at the 10 ps of this section plus that
-difference, rounded up to 15 ps. On the layout that it built (run r20) the
-difference was at most 4.8 ps, and sign-off's worst FF hold was 12.1 ps. Timing
+difference, rounded up to 15 ps. On the layout that it built (run r19,
+step h, which run r20 rebuilt with the same figures) the difference was at
+most 4.8 ps, and sign-off's worst FF hold was 12.1 ps. Timing
 FF alone also times the divided tx_clk as sign-off does, so the
 holding-to-launch paths need no extra uncertainty.
 

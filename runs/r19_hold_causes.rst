@@ -23,7 +23,7 @@ of the steps are read from the flow's database, not from sign-off.
 
 ===  ==========================================  =====  ======  ========  ===============  ====
 No.  Change                                      Hold   Placed  Area um2  Hold FF, func /  Kept
-                                                 cells  cells             shift (sign-off)
+                                                 cells  cells             shift, sign-off
 ===  ==========================================  =====  ======  ========  ===============  ====
 r17  release 1.0                                 5,517  62,248  10,123.2  +11.2 / +11.2    --
 a    extraction read back into the routed        2,037  58,977  9,851.8   +12.5 / +12.5    yes

@@ -49,7 +49,7 @@ Setup slack, SS / TT / FF         +12.5 / +29.3 /      +23.8 / +37.6 /
 Hold at FF, func / shift          +11.2 / +11.2 ps     +12.1 / +12.5 ps
 Hold at SS, func / shift          +32.8 / +34.1 ps     +12.4 / +26.6 ps
 Static IR drop VDD / VSS          1.08% / 1.82%        1.08% / 1.82%
-Receive spread (SS, FF)           22.5, 15.3 ps        20.7, 13.1 ps
+Receive spread (SS, FF)           22.5, 15.3 ps        20.7, 13.2 ps
 Transmit window (SS, FF)          39.9, 22.8 ps        36.3, 18.6 ps
 Worst clock-path slew, SS         68.9 ps              67.2 ps
 core_clk insertion, skew (SS)     308, 30 ps           309, 31 ps

@@ -40,6 +40,7 @@ r17   release 1.0 (PASS)        32       +27.3            +12.5           0     
 r18   diagnosis only            32       +27.3            +12.5           0           +11.2     0     0          10,123
 r19   timing sign-off (h)       32       +23.8            +23.8           0           +12.1     n/a   n/a        9,764 (flow)
 r20   sign-off (PASS)           32       +23.8            +23.8           0           +12.1     0     0          9,764
+r21   release 1.1 (PASS)        32       +23.8            +23.8           0           +12.1     0     0          9,764
 ====  ========================  =======  ===============  ==============  ==========  ========  ====  =========  ===========
 
 Cell counts by run (standard cells without taps, macros aside):
@@ -64,6 +65,7 @@ r17   49,244              62,248        1,998   14,424
 r18   49,244              62,248        1,998   14,424
 r19   49,244              57,416        1,998   14,424
 r20   49,244              57,416        1,998   14,424
+r21   49,244              57,416        1,998   14,424
 ====  ==================  ============  ======  =========
 
 Area is the standard-cell area that the placer reports, macros excluded,
@@ -79,9 +81,12 @@ figures are those of r11.
 Run r18 changed no layout. It traced the cells that the flow adds to the
 r17 layout and compared each stage's hold timer with sign-off, so its
 figures are those of r17.
-CI builds the flow through detailed placement of the current commit; r17,
+Run r19 is the series of layout builds that led to release 1.1; its row
+gives the kept build, step h, with the flow's own cell area.
+CI builds the flow through detailed placement of the current commit; r21,
 the release run, is the last whole build with ``make signoff``. Its layout is
-byte-identical to r16's. The sign-off runs' main figures are also kept in
-signoff.csv, written by r16 with ``--record``; the sign-off command compares
-each run with it, and the release run r17 matched it on all 21 items (the
-command records no figures in a release run).
+byte-identical to r20's. The sign-off runs' main figures are also kept in
+signoff.csv, written by r20 with ``--record``; the sign-off command compares
+each run with it, and the release run r21 matched it on all 21 items (the
+command records no figures in a release run). r16 wrote the record that
+the release 1.0 run r17 matched.
