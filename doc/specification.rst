@@ -967,8 +967,9 @@ functional clock. These checks are kept, with no exception in the SDC. A hop
 joins two registers of one domain below its root mux, with the same 10 ps of
 hold uncertainty in both modes, so its func check equals its shift check
 within the root mux's part of the path, which the common clock path removes.
-Once shift is repaired the func round finds the scan hops met. Hops between
-domains are exceptions in func and are timed only in shift.
+Every chain keeps to one clock domain (section 8), so every hop is timed
+in both modes, and once shift is repaired the func round finds the scan
+hops met (in run r20 it added no cell on a scan input).
 
 The hold cells are HB1xp67 and HB4xp67 (RVT). A hop that misses by more than
 an HB1xp67's delay at FF (11 ps) gets one HB4xp67 rather than a chain of
