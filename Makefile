@@ -40,7 +40,7 @@ define pnr_stage
 	  || { tail -n 20 $(PNR_DIR)/logs/$(3).log; exit 1; }
 endef
 
-.PHONY: ci ci-function ci-sim ci-layout ci-equiv ci-early floorplan power scan_swap global_place scan_stitch place clock scan_order shift_hold route eco \
+.PHONY: ci ci-function ci-sim ci-layout ci-equiv ci-early floorplan power scan_swap global_place scan_stitch place clock scan_order shift_hold route hold_repair \
         picture check-layout check-layout-cases pnr-clean
 
 # ----------------------------------------------------------------------------
@@ -101,7 +101,7 @@ clock:        $(PNR_DIR)/7_clock.odb
 scan_order:   $(PNR_DIR)/7_scan_order.odb
 shift_hold:   $(PNR_DIR)/7_shift.odb
 route:        $(PNR_DIR)/8_route.odb
-eco:          $(PNR_DIR)/10_eco_func.odb
+hold_repair:  $(PNR_DIR)/10_hold_func.odb
 picture:      $(FLOW_PICTURE)
 
 # A stage's source files count by content. Their checksums go to a stamp
@@ -135,9 +135,8 @@ $(eval $(call content_stamp,7_scan_order,$(PNR_COMMON) flow/scan_order.tcl flow/
 $(eval $(call content_stamp,7_shift,$(PNR_COMMON) $(SHIFT_SDC) flow/shift_hold.tcl flow/clock_common.tcl \
   flow/settings/clock.tcl))
 $(eval $(call content_stamp,8_route,$(PNR_COMMON) flow/route.tcl flow/settings/route.tcl))
-$(eval $(call content_stamp,9_eco_shift,$(PNR_COMMON) $(SHIFT_SDC) flow/eco.tcl flow/settings/route.tcl))
-$(eval $(call content_stamp,10_eco_func,$(PNR_COMMON) flow/eco.tcl flow/settings/route.tcl \
-  $(wildcard eco/*.tcl)))
+$(eval $(call content_stamp,9_hold_shift,$(PNR_COMMON) $(SHIFT_SDC) flow/hold_repair.tcl flow/settings/route.tcl))
+$(eval $(call content_stamp,10_hold_func,$(PNR_COMMON) flow/hold_repair.tcl flow/settings/route.tcl))
 
 $(PNR_DIR)/1_floorplan.odb: $(STAMP_DIR)/1_floorplan.md5
 	$(call pnr_stage,floorplan,$(PNR_NETLIST),1_floorplan)
@@ -175,15 +174,15 @@ $(PNR_DIR)/8_route.odb: $(PNR_DIR)/7_shift.odb $(STAMP_DIR)/8_route.md5
 
 # Hold at the fast corner alone, on the routed database: first with the
 # shift SDC, then with the functional SDC. The second writes the final DEF.
-ECO_CORNERS := FF
+HOLD_CORNERS := FF
 
-$(PNR_DIR)/9_eco_shift.odb: $(PNR_DIR)/8_route.odb $(STAMP_DIR)/9_eco_shift.md5
-	$(call pnr_stage,eco,$<,9_eco_shift,ECO_STAGE=9_eco_shift ECO_FINAL=0 PNR_CORNERS="$(ECO_CORNERS)" SDC_FILES="$(SHIFT_SDC)")
+$(PNR_DIR)/9_hold_shift.odb: $(PNR_DIR)/8_route.odb $(STAMP_DIR)/9_hold_shift.md5
+	$(call pnr_stage,hold_repair,$<,9_hold_shift,HOLD_STAGE=9_hold_shift HOLD_FINAL=0 PNR_CORNERS="$(HOLD_CORNERS)" SDC_FILES="$(SHIFT_SDC)")
 
-$(PNR_DIR)/10_eco_func.odb: $(PNR_DIR)/9_eco_shift.odb $(STAMP_DIR)/10_eco_func.md5
-	$(call pnr_stage,eco,$<,10_eco_func,ECO_STAGE=10_eco_func ECO_FINAL=1 PNR_CORNERS="$(ECO_CORNERS)")
+$(PNR_DIR)/10_hold_func.odb: $(PNR_DIR)/9_hold_shift.odb $(STAMP_DIR)/10_hold_func.md5
+	$(call pnr_stage,hold_repair,$<,10_hold_func,HOLD_STAGE=10_hold_func HOLD_FINAL=1 PNR_CORNERS="$(HOLD_CORNERS)")
 
-$(FLOW_DEF) $(FLOW_NETLIST): $(PNR_DIR)/10_eco_func.odb ;
+$(FLOW_DEF) $(FLOW_NETLIST): $(PNR_DIR)/10_hold_func.odb ;
 
 # Pictures of the placed and the routed layout, each with a small copy
 $(PNR_DIR)/%.png: $(PNR_DIR)/%.def flow/picture.tcl flow/read_layout.tcl
@@ -232,6 +231,7 @@ path-reports: $(PNR_DIR)/6_detail_place.odb
 include flow/views.mk
 include flow/signoff.mk
 include measure/measure.mk
+include eco/eco1.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -132,11 +132,11 @@ DIAGNOSIS_FLOW   ?= current
 
 DIAGNOSIS_STAGES_current      := 1_floorplan 2_power 3_scan_swap 4_global_place 5_scan_stitch \
                                  6_detail_place 7_clock 7_scan_order 7_shift 8_route \
-                                 9_eco_shift 10_eco_func
+                                 9_hold_shift 10_hold_func
 DIAGNOSIS_HOLD_STAGES_current := 7_clock:func 7_shift:shift 8_route:func \
-                                 9_eco_shift:shift 10_eco_func:func
+                                 9_hold_shift:shift 10_hold_func:func
 DIAGNOSIS_TIMERS_current      := placement:placement:7_shift:SS global_route:global_route:8_route:SS \
-                                 eco:spef:8_route:FF eco_final:spef:10_eco_func:FF
+                                 eco:spef:8_route:FF eco_final:spef:10_hold_func:FF
 
 DIAGNOSIS_STAGES_r17          := 1_floorplan 2_power 3_scan_swap 4_global_place 5_scan_stitch \
                                  6_detail_place 7_clock 7_shift 8_route 9_eco_func 10_eco_shift

@@ -13,7 +13,7 @@ set route_hold_margin     0
 # extracted wires. It keeps the 10 ps that the block leaves for integration
 # at FF, plus 4 ps by which this timer read kinder than sign-off's on the
 # endpoints under 25 ps (run r18).
-set eco_hold_margin       15
+set final_hold_margin     15
 
 # Fill and decap of every threshold flavour, so that each gap takes the
 # implant of its neighbours

@@ -1,12 +1,12 @@
 # ----------------------------------------------------------------------------
-# eco.tcl : timing repair on the routed database
+# hold_repair.tcl : hold repair on the routed database
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/settings/route.tcl
 
 set block [ord::get_db_block]
-set stage $::env(ECO_STAGE)
+set stage $::env(HOLD_STAGE)
 set_propagated_clock [all_clocks]
 read_extraction $stage.before
 report_worst_slack -min > [file join $report_dir $stage.hold_before.rpt]
@@ -27,14 +27,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-set changes [lsort [glob -nocomplain eco/*.tcl]]
-foreach change $changes {
-  puts "eco: $change"
-  source $change
-}
-if {![llength $changes]} {
-  repair_hold $eco_hold_margin
-}
+repair_hold $final_hold_margin
 
 detailed_placement
 foreach inst $locked {
@@ -57,7 +50,7 @@ if {[catch {check_placement -verbose} message]} {
 # The database and DEF are written ahead of extraction, which drops the
 # router's patches.
 save_stage $stage
-if {$::env(ECO_FINAL)} {
+if {$::env(HOLD_FINAL)} {
   write_def [file join $results_dir $::env(DESIGN_TOP).final.def]
   write_verilog [file join $results_dir $::env(DESIGN_TOP).final.v]
 }
