@@ -135,8 +135,8 @@ $(eval $(call content_stamp,7_scan_order,$(PNR_COMMON) flow/scan_order.tcl flow/
 $(eval $(call content_stamp,7_shift,$(PNR_COMMON) $(SHIFT_SDC) flow/shift_hold.tcl flow/clock_common.tcl \
   flow/settings/clock.tcl))
 $(eval $(call content_stamp,8_route,$(PNR_COMMON) flow/route.tcl flow/settings/route.tcl))
-$(eval $(call content_stamp,9_hold_shift,$(PNR_COMMON) $(SHIFT_SDC) flow/hold_repair.tcl flow/settings/route.tcl))
-$(eval $(call content_stamp,10_hold_func,$(PNR_COMMON) flow/hold_repair.tcl flow/settings/route.tcl))
+$(eval $(call content_stamp,9_hold_shift,$(PNR_COMMON) $(SHIFT_SDC) flow/hold_repair.tcl flow/routed_common.tcl flow/settings/route.tcl))
+$(eval $(call content_stamp,10_hold_func,$(PNR_COMMON) flow/hold_repair.tcl flow/routed_common.tcl flow/settings/route.tcl))
 
 $(PNR_DIR)/1_floorplan.odb: $(STAMP_DIR)/1_floorplan.md5
 	$(call pnr_stage,floorplan,$(PNR_NETLIST),1_floorplan)

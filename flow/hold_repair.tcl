@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/settings/route.tcl
+source $flow_dir/routed_common.tcl
 
 set block [ord::get_db_block]
 set stage $::env(HOLD_STAGE)
@@ -47,15 +48,4 @@ if {[catch {check_placement -verbose} message]} {
   fail "placement after the change is not legal: $message"
 }
 
-# The database and DEF are written ahead of extraction, which drops the
-# router's patches.
-save_stage $stage
-if {$::env(HOLD_FINAL)} {
-  write_def [file join $results_dir $::env(DESIGN_TOP).final.def]
-  write_verilog [file join $results_dir $::env(DESIGN_TOP).final.v]
-}
-
-read_extraction $stage
-report_worst_slack -max > [file join $report_dir $stage.wns.rpt]
-report_worst_slack -min > [file join $report_dir $stage.hold.rpt]
-report_checks -path_delay min -group_path_count 10 > [file join $report_dir $stage.hold_paths.rpt]
+write_routed_stage $stage $::env(HOLD_FINAL)
