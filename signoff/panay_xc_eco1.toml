@@ -10,10 +10,15 @@ gds   = "build/eco1/pnr/panay_xc.gds"
 # ----------------------------------------------------------------------------
 # Start of the change
 # ----------------------------------------------------------------------------
-# The release 1.1 layout, as the base flow builds it
+# The release 1.1 layout, as the base flow builds it. The patch adds one
+# register a port (holding_enable, on the holding register's clock leaf) and
+# removes no cell: the gates of the old transmit enable now feed the new
+# registers.
 [frozen]
 start  = "build/pnr/panay_xc.final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["g_tx[*].u_tx_port.holding_enable$_DFF_P_"]
+reason = "ECO 1 adds a holding_enable register to each transmit port, a new sink of the holding register's clock leaf"
 
 # ----------------------------------------------------------------------------
 # ECO 1 goals
