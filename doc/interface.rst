@@ -55,11 +55,39 @@ txN_valid        out  1      tx_clkN   rising      as txN_data
 txN_cal          out  1      tx_clkN   rising      as txN_data
 ===============  ===  =====  ========  ==========  ==============================================
 
-txN_valid follows CONTROL.tx_enable[N] from the next rising edge of tx_clk,
-whatever the word of the calendar. tx_clkN stops low while the core is in
-reset and restarts one core cycle before the core leaves reset. txN_valid and
-txN_cal are 0 at the end of the reset, and txN_data is defined from the first
-word launched after it.
+The three ports launch word 0 of their calendars at the same rising edge of
+tx_clk. Port N's holding register loads each word 3, 2 and 1 core cycles
+(ports 0, 1 and 2) before the tx_clk edge that launches it.
+
+txN_valid depends on the revision, which the ID register gives (section 5.2).
+The two revisions are compared in the following table.
+
+========  ==============  ==========================================================
+Revision  ID              txN_valid
+========  ==============  ==========================================================
+01        32'h5058_4301   follows CONTROL.tx_enable[N] from the next rising edge of
+(1.1)                     tx_clk, whatever the word of the calendar
+02        32'h5058_4302   changes only at the launch of word 0, so that every
+(1.2)                     calendar is sent wholly valid or wholly invalid
+========  ==============  ==========================================================
+
+In revision 02 a calendar is valid when CONTROL.tx_enable[N] is 1 before the
+core_clk edge at which port N's holding register loads the calendar's word 0.
+A CONTROL write that changes the register at that same edge, so that it
+meets word 0 in the same core cycle, is taken with the next calendar, 15
+core cycles (12.8 ns) later. An enable or a disable written at any other
+time takes effect at the first word 0 that the holding register loads after
+the register changed.
+
+tx_clkN stops low while the core is in reset and restarts one core cycle
+before the core leaves reset. While it is stopped, txN_data, txN_valid and
+txN_cal keep the values of the last word launched. At the first rising edge
+of tx_clkN after the reset, txN_valid and txN_cal are 0, and txN_data is
+defined from the first word launched after it. CONTROL resets to 0, so in
+revision 02 txN_valid then stays 0 until the first word 0 loaded after
+software enables the port again. A core reset cuts the calendar that the
+port is sending at the word that it has reached. That calendar is the only
+one that revision 02 sends partly valid.
 
 1.3 Register ring ports
 -----------------------
@@ -260,6 +288,11 @@ RESULT, a core access outstanding                       busy
 NODE_STATUS                                             always accepted
 ======================================================  ==========================
 
+The node learns of a core reset from the core's ready level, which crosses a
+synchronizer. A request that reaches it in the first three ring cycles of a
+core reset may therefore still be answered accepted, and is not performed
+(section 6).
+
 Otherwise a write to RESULT or NODE_STATUS is accepted and changes nothing.
 An accepted core access completes after its data word has passed, the request
 has crossed into the core, the register block has taken its four cycles and
@@ -306,7 +339,8 @@ value clears them.
 ==============================  ==========  =======  ===============  ================================================
 Address                         Name        Access   Reset            Fields
 ==============================  ==========  =======  ===============  ================================================
-0x0000                          ID          RO       32'h5058_4301    [31:0] identification
+0x0000                          ID          RO       32'h5058_4302    [31:0] identification; 32'h5058_4301 in
+                                                                      revision 01 (section 1.2)
 0x0001                          CONTROL     RW       0                [2:0] tx_enable of ports 0 to 2
 0x0002                          MARKS       RW       0x1C08           [7:0] low mark (8), [15:8] high mark (28), in
                                                                       slot positions
@@ -379,7 +413,11 @@ Ring reset during an access             Words inside the node are dropped and RE
                                         until the link opens again.
 Core reset during an access             Every core register resets, so the access leaves no effect.
                                         The node closes the link, clears its outstanding access, keeps
-                                        RESULT, and answers busy until the link opens again.
+                                        RESULT, and answers busy until the link opens again. A request
+                                        that reaches the node before it has seen the core leave the
+                                        link, up to three ring cycles after core_rst_n falls, may be
+                                        answered accepted. It is not performed either, and CONTROL reads
+                                        0 once the link is open again.
 Both resets during an access            As the two rows above. The link opens after both resets have
                                         ended.
 Map change during traffic               Clients whose ingress slots on the swapped port do not change
@@ -391,6 +429,9 @@ outstanding
 Counter event in the cycle of its       The clear wins over the old count and keeps the events of its
 clear                                   own cycle: a port or lane counter reads 1, a client's underrun
                                         count the number of its lanes that underran.
-Register write during traffic           CONTROL acts from the next tx_clk edge and MARKS from the next
-                                        service of each client.
+Register write during traffic           CONTROL acts from port N's next word 0 loaded into its holding
+                                        register (revision 01: from the next tx_clk edge), and MARKS from
+                                        the next service of each client.
+CONTROL write and word 0 of port N in   The write is taken with the next calendar (section 1.2).
+one core cycle
 ======================================  ===============================================================

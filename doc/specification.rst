@@ -1271,3 +1271,91 @@ that lie under its 16 um pad. Feeding every strap end would understate the
 drop, because the current of the macro row and the port islands would then
 cross only a few microns of M9. The block is one flat level, so the whole 2%
 is its own.
+
+10 ECO 1
+========
+
+10.1 Change
+-----------
+
+Release 1.2 is release 1.1 with one functional change, made as an ECO on
+the routed release 1.1 database so that everything it does not touch stays
+as signed off. Two rules of the Panay-XC interface change, and the interface
+gives both revisions.
+
+* Transmit enable at a calendar boundary (interface, section 1.2). In
+  release 1.1 txN_valid follows CONTROL.tx_enable[N] from the next tx_clk
+  edge, so a port enabled or disabled part-way sends a calendar that starts
+  or ends in its middle, which the section cluster counts as a calendar
+  error. In release 1.2 txN_valid changes only at the launch of word 0, and
+  every calendar is sent wholly valid or wholly invalid.
+* ID revision. The ID register reads 32'h5058_4302 (release 1.1 reads
+  32'h5058_4301), so that software can tell the revisions apart.
+
+10.2 Transmit enable
+--------------------
+
+Each transmit port's holding register gains one bit, holding_enable, which
+loads CONTROL.tx_enable[N] with every word that the holding register loads
+and clears in the core reset. The launch flop of txN_valid takes it only
+when the holding word is word 0 (holding_cal high), and keeps its value over
+words 1 to 4. txN_valid and txN_cal therefore come from the same holding
+load, and change together.
+
+The enable is sampled at the holding load, a core_clk edge, rather than at
+the launch edge. tx_clk is the output of the divider's register, so in every
+zero-delay simulation (RTL and netlist) the launch flops see the core
+registers after they have changed at a shared edge, while the layout, whose
+core-to-transmit hold is signed off, sees them before. A launch-edge sample
+of CONTROL would then take a write that meets word 0 a calendar earlier in
+simulation than in silicon. Sampled with the holding word, CONTROL crosses
+only core-to-core paths, and the calendar that a write first reaches is the
+same in simulation and in the layout. The holding word itself has the same
+property for port 0, whose holding load falls on a tx_clk edge: zero-delay
+simulation launches port 0's word at the edge that loads it, one tx_clk
+cycle earlier than the layout, for data, txN_cal and now txN_valid alike.
+
+The three holding_enable registers are scan flops on the holding register's
+clock leaf, each stitched into the chain of its port's holding_cal register
+directly after it. Chains 8 and 9 grow by one and two flops. Every chain
+keeps to its clock domain, no chain ends on a synchronizer, and the receive
+chains are not touched (section 8).
+
+10.3 Build
+----------
+
+The frozen RTL, constraints, model and testbench are not edited. The
+changes to the RTL, the model and the testbench are patches in the eco
+folder, which make applies to a copy under build/eco1, with a design file
+that names the copy. The ECO is built from the release 1.1 final database in
+the following steps.
+
+1. The patched RTL is synthesized with the base's script and settings. Its
+   netlist is the ECO's synthesized netlist for sign-off.
+2. The layout's netlist and the new netlist are simulated on shared random
+   words at every register output, input port and macro output, with
+   registers matched by name. Each register whose next state differs gets
+   the smallest repair built from nets that the layout already has: a net of
+   the new function, one gate on the old function, or a copy of the new
+   netlist's cone down to nets that the layout has. Every reused net and
+   every one-gate repair is proved equal to the new function by an SMT
+   solver over the two cones, and among equal copies of a signal (a
+   buffered reset, say) the one driven nearest to the register is taken.
+   New registers are placed beside the register before them in their chain.
+   Logic left without loads is removed.
+3. The new cells go into fill next to their pins, inside the port island
+   where their pins lie, and only that fill is taken out. Every start cell
+   is locked, the wires of nets whose pins changed are taken off, and the
+   router routes them incrementally.
+4. Hold is repaired on extracted wires at the fast corner alone, first in
+   shift and then in func, with the base's margin of 15 ps (section 6.11).
+5. Fill, DEF, netlist and GDS are written. The chain report gives the new
+   chain lengths.
+
+The base flow is not changed by the ECO, and its final DEF is the same file
+as release 1.1's. The ECO has its own sign-off configuration with the same
+limits, whose frozen table starts from the release 1.1 final DEF and keeps
+ports, pins, pin order, outline, placement and clock tree, except for the
+added registers and the gates removed. Its own targets are at most 40 cells
+added, at most 20 removed, none moved and at most 500 nets rerouted, and
+every release 1.1 target holds on the ECO layout.
