@@ -25,3 +25,5 @@ $(ECO1_DESIGN): design.json $(ECO1_PATCH) $(wildcard rtl/*.sv tb/* model/*.sv) e
 	  patch -s -p1 -d $(ECO1_SRC) < $$patch || { echo "eco1-source: $$patch does not apply"; exit 1; }; \
 	done
 	python3 eco/design_copy.py $(ECO1_SRC)/design.json $@ $(ECO1_SRC)
+
+include eco/eco1_bench.mk
