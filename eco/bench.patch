@@ -1,7 +1,7 @@
 diff -ruN a/tb/enable_cycle_tb.sv b/tb/enable_cycle_tb.sv
 --- a/tb/enable_cycle_tb.sv
 +++ b/tb/enable_cycle_tb.sv
-@@ -0,0 +1,133 @@
+@@ -0,0 +1,137 @@
 +// ----------------------------------------------------------------------------
 +// enable_cycle_tb.sv : transmit valid against CONTROL at each launch edge
 +// ----------------------------------------------------------------------------
@@ -44,7 +44,11 @@ diff -ruN a/tb/enable_cycle_tb.sv b/tb/enable_cycle_tb.sv
 +    checked_word0 = 0;
 +    errors = 0;
 +    reset_held = 0;
-+    changes = '{default: 0};
++    for (int port = 0; port < 3; port++)
++      for (int phase = 0; phase < CALENDAR_CYCLES; phase++) begin
++        changes[port][0][phase] = 0;
++        changes[port][1][phase] = 0;
++      end
 +  end
 +
 +  always @(posedge bench.dut.tx_root)
@@ -383,7 +387,7 @@ diff -ruN a/tb/tests_control.svh b/tb/tests_control.svh
 diff -ruN a/tb/tests_enable.svh b/tb/tests_enable.svh
 --- a/tb/tests_enable.svh
 +++ b/tb/tests_enable.svh
-@@ -0,0 +1,260 @@
+@@ -0,0 +1,264 @@
 +// ----------------------------------------------------------------------------
 +// tests_enable.svh : transmit enable at the calendar boundary
 +// ----------------------------------------------------------------------------
@@ -453,7 +457,11 @@ diff -ruN a/tb/tests_enable.svh b/tb/tests_enable.svh
 +  forget_touched();
 +  start_plan(plan);
 +  enabled = 3'b111;
-+  covered = '{default: 1'b0};
++  for (int port = 0; port < 3; port++)
++    for (int phase = 0; phase < CALENDAR_CYCLES; phase++) begin
++      covered[port][0][phase] = 1'b0;
++      covered[port][1][phase] = 1'b0;
++    end
 +
 +  for (int round = 0; round < 3; round++)
 +    for (int port = 0; port < 3; port++)
