@@ -180,7 +180,7 @@ diff -ruN a/tb/panay_xc_tb.sv b/tb/panay_xc_tb.sv
      if (!active) begin
        if (tx_active[port])
          model.transmit_gap(port);
-@@ -514,6 +513,101 @@
+@@ -514,6 +513,100 @@
    );
  
    // ==========================================================================
@@ -216,6 +216,10 @@ diff -ruN a/tb/panay_xc_tb.sv b/tb/panay_xc_tb.sv
 +    end
 +  end
 +
++  function automatic bit node_request(logic [33:0] word);
++    return word[33] && word[32] && word[31:24] == 8'h5A && word[22:21] == 2'b00;
++  endfunction
++
 +  // CONTROL may take a written value from the cycle in which its data word
 +  // enters the node, so the model hears of each write request on ring_in and
 +  // then of its answer on ring_out, two ring cycles later. The access has
@@ -223,11 +227,6 @@ diff -ruN a/tb/panay_xc_tb.sv b/tb/panay_xc_tb.sv
 +  // another core access. After a ring reset in an accepted write, that write
 +  // may or may not have been performed, so both values stay allowed until the
 +  // next CONTROL write has ended.
-+
-+  function automatic bit node_request(logic [33:0] word);
-+    return word[33] && word[32] && word[31:24] == 8'h5A && word[22:21] == 2'b00;
-+  endfunction
-+
 +  always @(posedge ring_root) begin
 +    logic [33:0] entered;
 +    logic [33:0] leaving;
@@ -282,7 +281,7 @@ diff -ruN a/tb/panay_xc_tb.sv b/tb/panay_xc_tb.sv
    // Register access
    // ==========================================================================
  
-@@ -692,7 +786,7 @@
+@@ -692,7 +785,7 @@
      logic [31:0] id;
      apply_reset_all();
      reg_read(REG_ID, id);
@@ -291,7 +290,7 @@ diff -ruN a/tb/panay_xc_tb.sv b/tb/panay_xc_tb.sv
        bench_error($sformatf("ID reads %h", id));
      start_plan(plan);
    endtask
-@@ -713,10 +807,6 @@
+@@ -713,10 +806,6 @@
      swap_maps(3'b111, 3'b111);
      reg_write(REG_CONTROL, 32'h7);
      wait_core(30);
@@ -302,7 +301,7 @@ diff -ruN a/tb/panay_xc_tb.sv b/tb/panay_xc_tb.sv
      model.resync_all($realtime);
      for (int p = 0; p < PORTS; p++)
        traffic_on[p] = 1;
-@@ -747,10 +837,6 @@
+@@ -747,10 +836,6 @@
    // After a core reset: maps empty, bank 0 active, transmit disabled
    function automatic void scoreboard_resync_all();
      model.clear_maps();
@@ -313,7 +312,7 @@ diff -ruN a/tb/panay_xc_tb.sv b/tb/panay_xc_tb.sv
      model.resync_all($realtime);
    endfunction
  
-@@ -1471,6 +1557,7 @@
+@@ -1471,6 +1556,7 @@
    // ==========================================================================
  
    `include "tests_control.svh"
