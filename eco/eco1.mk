@@ -132,3 +132,5 @@ $(ECO1_CROP): $(ECO1_DEF) flow/eco_picture.tcl flow/read_layout.tcl
 	mapfile -t rectangles < $@.draw; \
 	  draw=(); for rectangle in "$${rectangles[@]}"; do draw+=(-draw "$$rectangle"); done; \
 	  convert $@ -fill none -stroke red -strokewidth 5 "$${draw[@]}" -resize 600x -colors 32 PNG8:$(basename $@).small.png
+
+include eco/eco1_bench.mk
