@@ -1,9 +1,24 @@
+diff -ruN a/design.json b/design.json
+--- a/design.json
++++ b/design.json
+@@ -107,7 +107,10 @@
+       "+test=ring",
+       "+test=reset_alone",
+       "+test=reset_min",
+-      "+test=shift"
++      "+test=shift",
++      "+test=enable",
++      "+test=enable_reset",
++      "+test=enable_swap"
+     ]
+   },
+   "spec": "doc/specification.rst",
 diff -ruN a/tb/enable_cycle_tb.sv b/tb/enable_cycle_tb.sv
 --- a/tb/enable_cycle_tb.sv
 +++ b/tb/enable_cycle_tb.sv
-@@ -0,0 +1,137 @@
+@@ -0,0 +1,159 @@
 +// ----------------------------------------------------------------------------
-+// enable_cycle_tb.sv : transmit valid against CONTROL at each launch edge
++// enable_cycle_tb.sv : transmit valid against CONTROL at each word 0 load
 +// ----------------------------------------------------------------------------
 +
 +`timescale 1ns/1ps
@@ -19,11 +34,14 @@ diff -ruN a/tb/enable_cycle_tb.sv b/tb/enable_cycle_tb.sv
 +  // ==========================================================================
 +
 +  // Everything is sampled at the falling edge of the core clock, where it
-+  // holds what the next rising edge sees. The launch edge of tx_clk coincides
-+  // with a rising core edge, and each port's calendar is counted from its own
-+  // word 0.
++  // holds what the next rising edge sees. A calendar's enable is CONTROL as
++  // held before the core edge at which the port's holding register loads its
++  // word 0, and each port's calendar is counted from that edge.
 +  logic [2:0] enable_held;
 +  logic [2:0] valid_held;
++  logic [2:0] load_held;
++  logic [2:0] cal_load_held;
++  logic [2:0] word0_enable;
 +  logic       reset_held;
 +  bit         launched;
 +  longint     core_count;
@@ -36,11 +54,18 @@ diff -ruN a/tb/enable_cycle_tb.sv b/tb/enable_cycle_tb.sv
 +  wire        core_reset_n = bench.dut.rst_n;
 +  wire  [2:0] tx_valid = {bench.tx2_valid, bench.tx1_valid, bench.tx0_valid};
 +  wire  [2:0] tx_cal = {bench.tx2_cal, bench.tx1_cal, bench.tx0_cal};
++  wire  [2:0] hold_load = {bench.dut.g_tx[2].u_tx_port.hold_load,
++                           bench.dut.g_tx[1].u_tx_port.hold_load,
++                           bench.dut.g_tx[0].u_tx_port.hold_load};
++  wire  [2:0] hold_cal = {bench.dut.g_tx[2].u_tx_port.hold_cal,
++                          bench.dut.g_tx[1].u_tx_port.hold_cal,
++                          bench.dut.g_tx[0].u_tx_port.hold_cal};
 +
 +  initial begin
 +    launched = 0;
 +    core_count = 0;
 +    word0_count = '{-1, -1, -1};
++    word0_enable = 'x;
 +    checked_word0 = 0;
 +    errors = 0;
 +    reset_held = 0;
@@ -71,17 +96,27 @@ diff -ruN a/tb/enable_cycle_tb.sv b/tb/enable_cycle_tb.sv
 +    else begin
 +      core_count++;
 +
-+      // Word 0 takes CONTROL as held before its launch edge, and no other
-+      // word changes txN_valid
-+      if (launched && reset_held === 1'b1 && !$isunknown({enable_held, valid_held})) begin
-+        for (int port = 0; port < 3; port++) begin
-+          if (tx_cal[port] === 1'b1) begin
-+            checked_word0++;
++      // The holding register's load of word 0 takes CONTROL as held before
++      // that edge
++      if (reset_held === 1'b1 && !$isunknown({load_held, cal_load_held, enable_held}))
++        for (int port = 0; port < 3; port++)
++          if (load_held[port] && cal_load_held[port]) begin
++            word0_enable[port] = enable_held[port];
 +            word0_count[port] = core_count;
-+            if (tx_valid[port] !== enable_held[port]) begin
++          end
++      if (reset_held !== 1'b1)
++        word0_enable = 'x;
++
++      // Word 0 is launched with that enable, and no other word changes
++      // txN_valid
++      if (launched && reset_held === 1'b1 && !$isunknown(valid_held)) begin
++        for (int port = 0; port < 3; port++) begin
++          if (tx_cal[port] === 1'b1 && !$isunknown(word0_enable[port])) begin
++            checked_word0++;
++            if (tx_valid[port] !== word0_enable[port]) begin
 +              errors++;
-+              $error("tx%0d word 0 launched with tx%0d_valid %b, but CONTROL.tx_enable[%0d] was %b before its launch edge",
-+                     port, port, tx_valid[port], port, enable_held[port]);
++              $error("tx%0d word 0 launched with tx%0d_valid %b, but CONTROL.tx_enable[%0d] was %b before the holding register loaded it",
++                     port, port, tx_valid[port], port, word0_enable[port]);
 +            end
 +          end
 +          else if (tx_valid[port] !== valid_held[port]) begin
@@ -93,7 +128,7 @@ diff -ruN a/tb/enable_cycle_tb.sv b/tb/enable_cycle_tb.sv
 +      launched = 0;
 +
 +      // Core cycle of the calendar in which CONTROL changed, 0 being the
-+      // launch edge of word 0
++      // holding register's load of word 0
 +      changed = tx_enable ^ enable_held;
 +      if (reset_held === 1'b1 && core_reset_n === 1'b1 && !$isunknown(changed))
 +        for (int port = 0; port < 3; port++)
@@ -104,6 +139,8 @@ diff -ruN a/tb/enable_cycle_tb.sv b/tb/enable_cycle_tb.sv
 +
 +      enable_held = tx_enable;
 +      valid_held = tx_valid;
++      load_held = hold_load;
++      cal_load_held = hold_cal;
 +      reset_held = core_reset_n;
 +    end
 +  end
@@ -113,7 +150,7 @@ diff -ruN a/tb/enable_cycle_tb.sv b/tb/enable_cycle_tb.sv
 +  // ==========================================================================
 +
 +  // With +calendar_sweep every port must have been enabled and disabled in
-+  // every core cycle of the calendar, the launch edge of word 0 included
++  // every core cycle of the calendar, the load of word 0 included
 +  final begin
 +    int missing;
 +    bit sweep;
@@ -651,17 +688,3 @@ diff -ruN a/tb/tests_enable.svh b/tb/tests_enable.svh
 +  if (together[1] == 0)
 +    bench_error("no swap of port 2 met an enable at its boundary");
 +endtask
---- a/design.json
-+++ b/design.json
-@@ -107,7 +107,10 @@
-       "+test=ring",
-       "+test=reset_alone",
-       "+test=reset_min",
--      "+test=shift"
-+      "+test=shift",
-+      "+test=enable",
-+      "+test=enable_reset",
-+      "+test=enable_swap"
-     ]
-   },
-   "spec": "doc/specification.rst",

@@ -34,8 +34,10 @@ eco1-enable-cycle: $(ECO1_DESIGN)
 	exit $$status
 
 # A copy whose tx_valid loads one word late, on the launched txN_cal, must
-# fail on a change away from word 0.
-ECO1_LATE_VALID := $(ECO1_DIR)/late_valid
+# fail on a change away from word 0, and one that samples CONTROL at the
+# launch edge (the plan before review) on the calendar that a write reaches.
+ECO1_LATE_VALID    := $(ECO1_DIR)/late_valid
+ECO1_LAUNCH_SAMPLE := $(ECO1_DIR)/launch_sample
 
 eco1-enable-cycle-cases: $(ECO1_DESIGN)
 	mkdir -p $(ECO1_CHECKS)
@@ -51,6 +53,18 @@ eco1-enable-cycle-cases: $(ECO1_DESIGN)
 	fi
 	grep -m 3 "at a word other than 0" $(ECO1_CHECKS)/late_valid.log
 	echo "eco1-enable-cycle-cases: tx_valid loaded one word late caught"
+	rm -rf $(ECO1_LAUNCH_SAMPLE)
+	mkdir -p $(ECO1_LAUNCH_SAMPLE)
+	cp -r $(ECO1_SRC)/rtl $(ECO1_SRC)/tb $(ECO1_SRC)/model $(ECO1_LAUNCH_SAMPLE)/
+	sed -i 's/^      tx_valid <= holding_enable;$$/      tx_valid <= tx_enable;/' $(ECO1_LAUNCH_SAMPLE)/rtl/tx_port.sv
+	! cmp -s $(ECO1_SRC)/rtl/tx_port.sv $(ECO1_LAUNCH_SAMPLE)/rtl/tx_port.sv
+	if ( cd $(ECO1_LAUNCH_SAMPLE) && $(BENCH_SIM) $(DESIGN_FILES) $(BENCH_FILES) $(ECO1_CYCLE_TB) \
+	       --top enable_cycle_tb +test=enable +calendar_sweep ) > $(ECO1_CHECKS)/launch_sample.log 2>&1 \
+	   && grep -q "^ENABLE CYCLE PASS" $(ECO1_CHECKS)/launch_sample.log; then \
+	  echo "eco1-enable-cycle-cases: CONTROL sampled at the launch edge passed"; exit 1; \
+	fi
+	grep -m 3 "before the holding register loaded it" $(ECO1_CHECKS)/launch_sample.log
+	echo "eco1-enable-cycle-cases: CONTROL sampled at the launch edge caught"
 
 # ----------------------------------------------------------------------------
 # New bench runs on the frozen RTL
