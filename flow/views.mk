@@ -2,10 +2,10 @@
 # views.mk : GDS and hand-off views of the routed block
 # ----------------------------------------------------------------------------
 
-VIEWS_DIR     := build/views
+VIEWS_DIR     ?= build/views
 VIEWS_LOG_DIR := $(VIEWS_DIR)/logs
 
-.PHONY: gds gds-cases views
+.PHONY: gds gds-cases views-base
 
 # ----------------------------------------------------------------------------
 # GDS
@@ -87,8 +87,10 @@ VIEWS_CHECKS := views-abstract views-timing views-model views-skew views-cases
 .PHONY: views-files views-checks $(VIEWS_CHECKS)
 
 # The files build without the sign-off run. The checks need its timing
-# reports, and each runs even when another has missed.
-views: views-files
+# reports, and each runs even when another has missed. VIEWS_DIR, VIEWS_DEF,
+# GDS_DEF, GDS_FILE and SIGNOFF_TIMING set on the command line take another
+# layout and its sign-off run.
+views-base: views-files
 	$(MAKE) --no-print-directory views-checks
 
 views-files: $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_LIB) $(HANDOFF_SPEF) $(HANDOFF_SDC)
