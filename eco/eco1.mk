@@ -8,7 +8,7 @@ ECO1_PATCH  := eco/rtl.patch eco/model.patch eco/bench.patch
 ECO1_DESIGN := $(ECO1_SRC)/design.json
 ECO1_CONFIG := signoff/$(DESIGN_TOP)_eco1.toml
 
-.PHONY: eco1-source
+.PHONY: eco1-source eco1-layout
 
 # ----------------------------------------------------------------------------
 # Patched copy
@@ -25,3 +25,11 @@ $(ECO1_DESIGN): design.json $(ECO1_PATCH) $(wildcard rtl/*.sv tb/* model/*.sv) e
 	  patch -s -p1 -d $(ECO1_SRC) < $$patch || { echo "eco1-source: $$patch does not apply"; exit 1; }; \
 	done
 	python3 eco/design_copy.py $(ECO1_SRC)/design.json $@ $(ECO1_SRC)
+
+# ----------------------------------------------------------------------------
+# ECO layout
+# ----------------------------------------------------------------------------
+eco1-layout:
+	@echo "eco1-layout: ECO layout not built"; exit 1
+
+include eco/eco1_steps.mk

@@ -1,0 +1,82 @@
+# ----------------------------------------------------------------------------
+# eco1_steps.mk : sign-off, own checks and views of the ECO layout
+# ----------------------------------------------------------------------------
+
+ECO1_PNR          := $(ECO1_DIR)/pnr
+ECO1_SYNTH        := $(ECO1_DIR)/syn/$(DESIGN_TOP).synth.v
+ECO1_DEF          := $(ECO1_PNR)/$(DESIGN_TOP).final.def
+ECO1_NETLIST      := $(ECO1_PNR)/$(DESIGN_TOP).final.v
+ECO1_CHAINS       := $(ECO1_PNR)/reports/scan_chains.rpt
+ECO1_GDS          := $(ECO1_PNR)/$(DESIGN_TOP).gds
+ECO1_SIGNOFF_OUT  := build/signoff/$(DESIGN_TOP)_eco1
+
+# The base's targets run again on the ECO layout, with every output under
+# build/eco1 and the views checked against the ECO's own sign-off timing.
+ECO1_VIEWS_VARS   := VIEWS_DIR=$(ECO1_DIR)/views VIEWS_DEF=$(ECO1_DEF) \
+                     GDS_DEF=$(ECO1_DEF) GDS_FILE=$(ECO1_GDS) \
+                     SIGNOFF_TIMING=$(ECO1_SIGNOFF_OUT)/timing
+ECO1_MEASURE_VARS := MEASURE_DIR=$(ECO1_DIR)/measure MEASURE_DEF=$(ECO1_DEF)
+ECO1_NETLIST_VARS := SCAN_NETLIST=$(ECO1_NETLIST) SCAN_CHAINS=$(ECO1_CHAINS) \
+                     SCAN_DIR=$(ECO1_DIR)/scan
+
+ECO1_SIGNOFF_STEPS := eco1-build eco1-signoff-run eco1-views-checks eco1-netlist-checks eco1-measure
+
+.PHONY: views eco1-build eco1-gds eco1-signoff-run eco1-views eco1-views-files eco1-views-checks \
+        eco1-netlist-checks eco1-measure
+
+# ----------------------------------------------------------------------------
+# Layout files
+# ----------------------------------------------------------------------------
+# Only eco1-layout writes the ECO layout. The steps below read its files as
+# they stand and stop on a missing one.
+# $(call eco1_files,FILES)
+define eco1_files
+	@for file in $(1); do \
+	  test -f $$file || { echo "$@: no $$file, the ECO layout is not built (make eco1-layout)"; exit 1; }; \
+	done
+endef
+
+# ECO layout, GDS and hand-off files
+eco1-build: eco1-layout
+	$(MAKE) --no-print-directory eco1-gds eco1-views-files
+
+eco1-gds:
+	$(call eco1_files,$(ECO1_DEF))
+	$(MAKE) --no-print-directory gds $(ECO1_VIEWS_VARS)
+
+# ----------------------------------------------------------------------------
+# Sign-off run
+# ----------------------------------------------------------------------------
+eco1-signoff-run: eco1-source signoff-inputs
+	$(call eco1_files,$(ECO1_SYNTH) $(ECO1_DEF) $(ECO1_GDS))
+	$(SIGNOFF_EXE) run $(ECO1_CONFIG) --out $(ECO1_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# The ECO layout is the block's hand-off, so make views writes its views.
+# The base's views stay in build/views for the base's own checks.
+views: eco1-views
+
+eco1-views: eco1-gds eco1-views-files
+	$(MAKE) --no-print-directory eco1-views-checks
+
+eco1-views-files:
+	$(call eco1_files,$(ECO1_DEF))
+	$(MAKE) --no-print-directory views-files $(ECO1_VIEWS_VARS)
+
+eco1-views-checks:
+	$(call eco1_files,$(ECO1_DEF))
+	$(MAKE) --no-print-directory views-checks $(ECO1_VIEWS_VARS)
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+# Scan shift and the reset run on the ECO netlist, each with its bad case
+eco1-netlist-checks:
+	$(call eco1_files,$(ECO1_NETLIST) $(ECO1_CHAINS))
+	$(MAKE) --no-print-directory netlist-checks $(ECO1_NETLIST_VARS)
+
+eco1-measure:
+	$(call eco1_files,$(ECO1_DEF))
+	$(MAKE) --no-print-directory measure $(ECO1_MEASURE_VARS)
