@@ -8,7 +8,7 @@ ECO1_PATCH  := eco/rtl.patch eco/model.patch eco/bench.patch
 ECO1_DESIGN := $(ECO1_SRC)/design.json
 ECO1_CONFIG := signoff/$(DESIGN_TOP)_eco1.toml
 
-.PHONY: eco1-source
+.PHONY: eco1-source eco1-layout
 
 # ----------------------------------------------------------------------------
 # Patched copy
@@ -134,3 +134,4 @@ $(ECO1_CROP): $(ECO1_DEF) flow/eco_picture.tcl flow/read_layout.tcl
 	  convert $@ -fill none -stroke red -strokewidth 5 "$${draw[@]}" -resize 600x -colors 32 PNG8:$(basename $@).small.png
 
 include eco/eco1_bench.mk
+include eco/eco1_steps.mk
