@@ -179,7 +179,7 @@ diff -ruN a/tb/enable_cycle_tb.sv b/tb/enable_cycle_tb.sv
 diff -ruN a/tb/panay_xc_tb.sv b/tb/panay_xc_tb.sv
 --- a/tb/panay_xc_tb.sv
 +++ b/tb/panay_xc_tb.sv
-@@ -170,9 +170,8 @@
+@@ -170,12 +170,12 @@
    bench_random  valid_random;
  
    // Transmit monitors
@@ -190,7 +190,11 @@ diff -ruN a/tb/panay_xc_tb.sv b/tb/panay_xc_tb.sv
    realtime      core_rise_time;
    realtime      tx_rise_time [PORTS];
    bit           tx_pulse_timed [PORTS];
-@@ -212,9 +211,8 @@
++  bit           core_reset_released;
+ 
+   initial begin
+     core_clk = 0;
+@@ -212,15 +212,18 @@
        rx_word_index[p] = 0;
        rx_words_sent[p] = 0;
        rx_words_valid[p] = 0;
@@ -201,7 +205,17 @@ diff -ruN a/tb/panay_xc_tb.sv b/tb/panay_xc_tb.sv
        tx_rise_time[p] = 0;
        tx_pulse_timed[p] = 0;
      end
-@@ -451,10 +449,11 @@
+     core_rise_time = 0;
++    core_reset_released = 0;
+   end
+ 
++  always @(posedge core_rst_n)
++    core_reset_released = 1;
++
+   // ==========================================================================
+   // Clocks
+   // ==========================================================================
+@@ -451,10 +454,11 @@
    task automatic monitor_word(int port, logic valid, logic cal, logic [263:0] data);
      bit active;
      active = valid === 1'b1 && core_rst_n === 1'b1 && test_mode === 1'b0;
@@ -217,7 +231,24 @@ diff -ruN a/tb/panay_xc_tb.sv b/tb/panay_xc_tb.sv
      if (!active) begin
        if (tx_active[port])
          model.transmit_gap(port);
-@@ -514,6 +513,100 @@
+@@ -472,13 +476,15 @@
+   // tx_clkN is high for one core cycle in three. Only pulses that start and
+   // end on core edges in functional mode are timed, so the switch of the
+   // clock muxes into and out of shift is left out.
++  // Before the first core reset the divider holds whatever state the
++  // simulation starts from, so no pulse is timed until core_rst_n has risen.
+   task automatic tx_clock_edge(int port, logic value);
+     bit on_core_edge;
+     real high_ns;
+     on_core_edge = test_mode === 1'b0 && core_clock_run && $realtime - core_rise_time < 0.1;
+     if (value) begin
+       tx_rise_time[port] = $realtime;
+-      tx_pulse_timed[port] = on_core_edge;
++      tx_pulse_timed[port] = on_core_edge && core_reset_released;
+       return;
+     end
+     high_ns = $realtime - tx_rise_time[port];
+@@ -514,6 +520,100 @@
    );
  
    // ==========================================================================
@@ -318,7 +349,7 @@ diff -ruN a/tb/panay_xc_tb.sv b/tb/panay_xc_tb.sv
    // Register access
    // ==========================================================================
  
-@@ -692,7 +785,7 @@
+@@ -692,7 +792,7 @@
      logic [31:0] id;
      apply_reset_all();
      reg_read(REG_ID, id);
@@ -327,7 +358,7 @@ diff -ruN a/tb/panay_xc_tb.sv b/tb/panay_xc_tb.sv
        bench_error($sformatf("ID reads %h", id));
      start_plan(plan);
    endtask
-@@ -713,10 +806,6 @@
+@@ -713,10 +813,6 @@
      swap_maps(3'b111, 3'b111);
      reg_write(REG_CONTROL, 32'h7);
      wait_core(30);
@@ -338,7 +369,7 @@ diff -ruN a/tb/panay_xc_tb.sv b/tb/panay_xc_tb.sv
      model.resync_all($realtime);
      for (int p = 0; p < PORTS; p++)
        traffic_on[p] = 1;
-@@ -747,10 +836,6 @@
+@@ -747,10 +843,6 @@
    // After a core reset: maps empty, bank 0 active, transmit disabled
    function automatic void scoreboard_resync_all();
      model.clear_maps();
@@ -349,7 +380,7 @@ diff -ruN a/tb/panay_xc_tb.sv b/tb/panay_xc_tb.sv
      model.resync_all($realtime);
    endfunction
  
-@@ -1471,6 +1556,7 @@
+@@ -1471,6 +1563,7 @@
    // ==========================================================================
  
    `include "tests_control.svh"
