@@ -39,9 +39,10 @@ ECO1_RTL       := $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
 eco1-synth: $(ECO1_SYNTH)
 
 # The rule stands only in the calling make: the synthesis make names the same
-# file through its own rule.
+# file through its own rule. The copy is only ordered before synthesis, so a
+# change of the bench alone does not synthesize again.
 ifneq ($(SYNTH_DIR),$(ECO1_SYNTH_DIR))
-$(ECO1_SYNTH): $(ECO1_DESIGN) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
+$(ECO1_SYNTH): eco/rtl.patch $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk | $(ECO1_DESIGN)
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO1_SYNTH_DIR) RTL_FILES="$(ECO1_RTL)"
 endif
 

@@ -14,7 +14,7 @@ ECO1_MEASURE_VARS := MEASURE_DIR=$(ECO1_DIR)/measure MEASURE_DEF=$(ECO1_DEF)
 ECO1_NETLIST_VARS := SCAN_NETLIST=$(ECO1_NETLIST) SCAN_CHAINS=$(ECO1_CHAINS) \
                      SCAN_DIR=$(ECO1_DIR)/scan
 
-ECO1_SIGNOFF_STEPS := eco1-build eco1-signoff-run eco1-views-checks eco1-netlist-checks eco1-measure \
+ECO1_SIGNOFF_STEPS := eco1-build eco1-signoff-run eco1-views-checks eco1-lef-check eco1-netlist-checks eco1-measure \
                       eco1-bench-checks
 
 .PHONY: views eco1-build eco1-gds eco1-signoff-run eco1-views eco1-views-files eco1-views-checks \
@@ -76,3 +76,16 @@ eco1-netlist-checks:
 eco1-measure:
 	$(call eco1_files,$(ECO1_DEF))
 	$(MAKE) --no-print-directory measure $(ECO1_MEASURE_VARS)
+
+# The ECO must leave the abstract as release 1.1 handed it over. A copy with
+# one pin moved by a grid step must fail the comparison.
+ECO1_LEF := $(ECO1_DIR)/views/handoff/$(DESIGN_TOP).lef
+
+.PHONY: eco1-lef-check
+eco1-lef-check:
+	$(call eco1_files,$(ECO1_LEF) $(HANDOFF_LEF))
+	cmp $(HANDOFF_LEF) $(ECO1_LEF)
+	echo "eco1-lef-check: the ECO's abstract is the release 1.1 abstract"
+	awk '/RECT/ && !done { $$2 = $$2 + 0.001; done = 1 } { print }' $(ECO1_LEF) > $(ECO1_DIR)/views/moved_pin.lef
+	! cmp -s $(HANDOFF_LEF) $(ECO1_DIR)/views/moved_pin.lef
+	echo "eco1-lef-check: an abstract with one moved pin caught"
