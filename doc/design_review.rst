@@ -131,3 +131,37 @@ S3     The node's copy of a swap-pending bit     S    The core returns its pendi
                                                       either reset until the link opens (section
                                                       5.6).
 =====  ========================================  ===  ==========================================  ====================================
+
+3 ECO 1 review
+==============
+
+ECO 1 (specification, section 10) was reviewed before its patch was written,
+with the requirements, the specification and the planned change to hand.
+The plan then sampled CONTROL.tx_enable[N] at the launch edge of word 0. The
+findings are listed in the following table, each with the test or run that
+covers it.
+
+=====  ========================================  ===  ==========================================  ====================================
+ID     Failing case                              Sev  Fix                                         Covered by
+=====  ========================================  ===  ==========================================  ====================================
+E1     tx_clk leaves the divider's register, so  S    The enable is loaded into a holding_enable  make eco1-enable-cycle (CONTROL
+       zero-delay simulation samples CONTROL          register with the holding word and          changed in each of the 15 core
+       after a shared edge and the layout before      launched with word 0, so CONTROL crosses    cycles of the calendar on every
+       it. A write at the launch edge of word 0       only core-to-core paths (section 10.2).     port, word 0 checked against CONTROL
+       reached that word 0 in simulation, and one                                                 before its holding load), with a
+       two cycles earlier reached port 0 a                                                        copy that samples at the launch
+       calendar late.                                                                             edge caught; bench run test=enable
+E2     The interface's rules for a register      M    Interface sections 1.2, 5.2 and 6 give      bench runs test=enable and the
+       write during traffic and the ID still          both revisions.                             others (ID 32'h5058_4302 read)
+       described release 1.1.
+E3     txN_valid stayed 1 at the pins through a  M    Interface section 1.2 states that the pins  bench run test=enable_reset (a core
+       core reset and cleared at the first            hold while tx_clkN is stopped, clear at     reset in each core cycle of the
+       tx_clk edge after it, and the calendar         its first edge after the reset, and that    calendar, txN_valid 0 until a word 0
+       that the reset cut was partly valid.           the cut calendar is the only partly valid   after the next enable)
+                                                      one.
+E4     A request reaching the node in the first  M    Interface sections 4.2 and 6: such a        bench run test=enable_reset (writes
+       ring cycles of a core reset was answered       request may be answered accepted and is     during long core resets answered
+       accepted and not performed.                    never performed. The ring node is frozen    busy, CONTROL and the map read 0
+                                                      and not changed by the ECO.                 afterwards); the accepted answer in
+                                                                                                  the first cycles is not tested
+=====  ========================================  ===  ==========================================  ====================================
