@@ -4,45 +4,43 @@ Panay-XC integration notes
 
 Panay-XC is handed to chip integration as one hard block, ``panay_xc``, with
 the ports and pin order of the Panay-XC interface and the clocks and modes of
-the Panay-XC specification, section 6. Release 1.1 changes only the back
-end's hold repair and the order of the scan chains (sections 5 and 6). The
-RTL, the outline, the pins and the testbench are those of release 1.0, and
-the abstract is the same file.
+the Panay-XC specification, section 6. The hand-off is release 1.2: ECO 1,
+built on the routed release 1.1 layout (the Panay-XC specification, section
+10). ECO 1 makes txN_valid change only at word 0 and sets the ID to
+32'h5058_4302. It adds a holding_enable scan flop to each transmit port and
+12 gates, and moves no other cell. The outline, the pins and the abstract
+are those of release 1.1. What changed in each view is given in section 8.
 
-Every figure below comes from the release run r21 unless another run is
-named. Run r21 is ``make signoff SIGNOFF_FLAGS=--release`` on a clean
-checkout of commit ``585d2a4`` with an empty build folder. The sign-off
-command gave SIGNOFF PASS (29 checks passed, the release 1.1 goals and the
-record among them, five not applicable), and the views' checks, the netlist
-checks, the measurements and the receive sweep passed. Its final DEF and
-netlist are byte-identical to those of run r20, which recorded the figures
-(``make signoff SIGNOFF_FLAGS=--record`` on commit ``d4a455f``, with the
-same flow files), and every view report and sign-off figure came out the
-same. signoff/pending is empty. The limits that the sign-off command does
-not judge, and what it leaves out, are listed in section 7.
+Every figure below comes from the release run r28 unless another run is
+named. Run r28 is ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+checkout with an empty build folder, which rebuilds release 1.1 and signs it
+off, then builds ECO 1 on its final database and signs that off with
+signoff/panay_xc_eco1.toml. The views and their figures are those of the ECO
+layout. The limits that the sign-off command does not judge, and what it
+leaves out, are listed in section 7.
 
 1 Views
 =======
 
-The views are built from the final routed layout by the targets in the
-following table. ``make views-files`` writes the hand-off files, and ``make
-views`` writes them and runs the checks of this section, which also need the
-sign-off run's timing reports (``SIGNOFF_TIMING``, by default those of the
-last ``make signoff``).
+The views are built from the ECO layout by the targets in the following
+table. ``make eco1-views-files`` writes the hand-off files, and ``make views``
+writes them with the GDS and runs the checks of this section, which also
+need the ECO sign-off run's timing reports (build/signoff/panay_xc_eco1).
+The release 1.1 views still build in build/views with ``make views-base``.
 
 ==========================================  ==========================================  ===========
 File                                        Content                                     Target
 ==========================================  ==========================================  ===========
-build/pnr/panay_xc.gds                      layout, with the register files as black    gds
+build/eco1/pnr/panay_xc.gds                 layout, with the register files as black    eco1-gds
                                             boxes at their LEF pins
-build/views/handoff/panay_xc.lef            abstract with signal pins on M4 to M7,      views-files
+build/eco1/views/handoff/panay_xc.lef       abstract with signal pins on M4 to M7,      eco1-views-files
                                             supply pins on M9 and obstructions over
                                             M1 to M9
-panay_xc_SS.lib, _TT.lib, _FF.lib           timing model of the functional mode, one    views-files
+panay_xc_SS.lib, _TT.lib, _FF.lib           timing model of the functional mode, one    eco1-views-files
                                             corner a file
-panay_xc.v                                  netlist with the sixteen scan chains        views-files
-panay_xc_SS.spef, _TT, _FF                  parasitics from the kit's one rule set      views-files
-panay_xc_func_SS.sdc to panay_xc_shift_FF   constraints of each mode at each corner     views-files
+panay_xc.v                                  netlist with the sixteen scan chains        eco1-views-files
+panay_xc_SS.spef, _TT, _FF                  parasitics from the kit's one rule set      eco1-views-files
+panay_xc_func_SS.sdc to panay_xc_shift_FF   constraints of each mode at each corner     eco1-views-files
 skew/panay_xc_rx0_SS.rpt to _tx2_FF.rpt     receive spread and transmit window of       views
                                             each port at SS and FF
 ==========================================  ==========================================  ===========
@@ -56,10 +54,10 @@ every clock. The ring budgets of the functional mode and every port budget of
 shift count from the mean clock arrival at the registers of the built tree.
 The SDC gives them as ``set_input_delay`` and ``set_output_delay`` with
 ``-reference_pin`` on the rising-edge register clock pin nearest that mean at
-its corner. In r21 the chosen ring_clk and scan_clk pins lie within 0.01 ps
+its corner. In r28 the chosen ring_clk and scan_clk pins lie within 0.01 ps
 of the mean. One SDC a corner is needed because the register nearest the
 mean changes with the corner (three different ring registers at SS, TT and
-FF in r21).
+FF in r28).
 
 The SDCs were checked alone. OpenSTA, given only the hand-off netlist, the
 corner's SPEF, the kit's Liberty and the register file's view, reads each SDC
@@ -67,24 +65,24 @@ without an unmatched name and gives the worst setup and hold slack of every
 path group. Each of the 66 figures (19 path groups of func and 3 of shift at
 each of the three corners) lies within 0.05 ps of the sign-off run, against a
 limit of 1 ps. Some of them are given in the following table, and
-build/views/logs/standalone_timing.log holds all.
+build/eco1/views/logs/standalone_timing.log holds all.
 
 =====  ======  =====  ==========  ===========  ===========
 Mode   Corner  Check  Group       Hand-off     Sign-off
                                   (ps)         (ps)
 =====  ======  =====  ==========  ===========  ===========
 func   SS      setup  tx_clk0     24.5         24.5
-func   SS      setup  core_clk    23.8         23.8
+func   SS      setup  core_clk    23.9         23.9
 func   SS      hold   core_clk    40.3         40.3
 func   FF      hold   tx_clk      12.1         12.1
 func   FF      hold   core_clk    13.8         13.8
-shift  SS      setup  scan_clk    680.0        680.0
+shift  SS      setup  scan_clk    681.2        681.2
 shift  FF      hold   scan_clk    12.5         12.5
 =====  ======  =====  ==========  ===========  ===========
 
 A copy of the shift SDC at SS whose scan budgets count from the clock
-divider's register failed the comparison as it must (scan_clk setup 624.4 ps
-against 680.0 ps).
+divider's register failed the comparison as it must (run r21: scan_clk setup
+624.4 ps against 680.0 ps).
 
 Two points matter to a chip team that times the block with OpenSTA. The SPEF
 files come from OpenROAD's extraction, as the sign-off run's do, because the
@@ -136,23 +134,23 @@ commands that name inner pins are left out. Inputs are timed from the edge of
 their clock at the port, so that their slack shows the setup or hold arc
 alone, and outputs give their arrival from the launching edge at the clock
 port. The worst figure of each clock is given in the following table, in ps,
-from build/views/logs/model_check.rst.
+from build/eco1/views/logs/model_check.rst.
 
 ========  ============  ==========  ========  ==========  ========  ==========  ========
 Clock     Figure        SS netlist  SS model  TT netlist  TT model  FF netlist  FF model
 ========  ============  ==========  ========  ==========  ========  ==========  ========
-core_clk  output late        430.0     428.9       313.1     312.8       249.3     249.1
+core_clk  output late        430.1     429.0       313.2     312.9       249.3     249.1
 core_clk  output early       310.6     310.8       231.5     231.6       186.3     186.4
-ring_clk  input setup       4741.7    4741.9      4815.7    4815.8      4857.3    4857.3
-ring_clk  input hold          33.9      34.6        19.9      20.2         8.9       9.1
-ring_clk  output late        409.0     408.7       280.9     280.8       210.5     210.2
+ring_clk  input setup       4741.7    4741.9      4815.7    4815.8      4857.2    4857.3
+ring_clk  input hold          33.9      34.6        19.9      20.3         9.3       9.5
+ring_clk  output late        409.0     408.7       280.8     280.8       210.5     210.1
 ring_clk  output early       278.1     278.4       197.2     197.3       151.3     151.3
 rx_clk0   input setup       1819.5    1819.6      1784.8    1784.8      1766.6    1766.6
 rx_clk0   input hold         596.5     597.4       662.5     662.9       700.8     701.1
 rx_clk1   input setup       1810.5    1810.6      1776.8    1776.9      1759.8    1759.8
 rx_clk1   input hold         613.5     614.2       674.3     674.8       709.8     710.1
 rx_clk2   input setup       1813.7    1813.8      1781.6    1781.7      1765.1    1765.1
-rx_clk2   input hold         603.1     604.3       664.6     665.2       701.0     701.5
+rx_clk2   input hold         603.1     604.3       664.6     665.1       701.0     701.5
 ========  ============  ==========  ========  ==========  ========  ==========  ========
 
 The model lies within 1.2 ps of the netlist everywhere (rx_clk2 input hold at
@@ -171,12 +169,12 @@ west twin. The south pins must stand outward from core_clk on their layers,
 VDD and VSS must be on M9, and obstructions must cover the whole outline on
 every layer from M1 to M9.
 
-In r21 the check passed on the real LEF, with 1,712 signal pins and the two
+In r28 the check passed on the ECO's LEF, with 1,712 signal pins and the two
 supplies checked on a die of 238.788 x 120.960 um. In run r13 it had failed
 because each east ring pin stood one pin pitch (0.432 um) north of its west
 twin. The floorplan now places the east pins at the heights of their west
 twins and leaves the two positions level with ring_clk and ring_rst_n empty,
-so ring_in_data[0] and ring_out_data[0] both stand at 58.848 um on M4 in r21.
+so ring_in_data[0] and ring_out_data[0] both stand at 58.848 um on M4.
 A copy of the LEF with tx1_data[9] out of its place and without the M3
 obstruction failed the check as it must, on both items.
 
@@ -196,11 +194,11 @@ figures are given in the following table, in ps.
 ====  ==========  ==========  =========  ==========  ==========  =========  ============
 Port  SS minimum  SS maximum  SS spread  FF minimum  FF maximum  FF spread  Limit
 ====  ==========  ==========  =========  ==========  ==========  =========  ============
-rx0   -229.6      -174.1      20.7       -137.2      -104.8      13.1       spread 80
+rx0   -229.7      -174.1      20.8       -137.2      -104.8      13.1       spread 80
 rx1   -212.5      -162.5      17.6       -127.4      -97.9       11.5       spread 80
-rx2   -225.1      -171.5      20.5       -137.9      -105.5      13.1       spread 80
+rx2   -225.2      -171.6      20.6       -137.9      -105.5      13.1       spread 80
 tx0   -35.1       28.8        63.9       -14.5       17.4        31.9       window +/-80
-tx1   -36.3       28.3        64.6       -18.6       15.3        33.9       window +/-80
+tx1   -36.4       28.3        64.7       -18.6       15.3        33.9       window +/-80
 tx2   -30.9       25.1        56.0       -14.6       14.2        28.8       window +/-80
 ====  ==========  ==========  =========  ==========  ==========  =========  ============
 
@@ -209,7 +207,7 @@ than the data reach D. A copy of the SS receive report with one bit of rx1
 made 100 ps late failed as it must, with a spread of 109.0 ps. The reports
 rest on the measurement's own extraction, which can differ from the sign-off
 run's parasitics by a few ps. They are generated into
-build/views/handoff/skew/ and are not committed.
+build/eco1/views/handoff/skew/ and are not committed.
 
 2 Clocks at the boundary
 ========================
@@ -218,7 +216,7 @@ The trees are built inside the block, so the chip sees each clock port as a
 sink with the insertion of the following table. The mean arrival is the
 sign-off run's mean clock arrival at the clock's registers, from the clock
 port. The range and skew are the project's tree measurement at SS
-(build/measure/clock_trees_SS.rpt), which takes late arrivals with the 5%
+(build/eco1/measure/clock_trees_SS.rpt), which takes late arrivals with the 5%
 derate, so it reads above the sign-off mean. Every figure is in ps.
 
 ==========  =====  ============  ============  ===============  ========
@@ -229,7 +227,7 @@ core_clk    func   267.6         165.9         278.3 to 308.9   30.6
 ring_clk    func   127.9         81.5          not measured     1.3
 scan_clk    shift  323.6         197.3         not measured     200.4
 rx_clk0     func   216.2         129.7         228.0 to 251.6   23.6
-rx_clk1     func   212.5         128.1         226.3 to 244.5   18.2
+rx_clk1     func   212.5         128.1         226.3 to 244.9   18.6
 rx_clk2     func   220.1         133.7         237.8 to 253.2   15.4
 tx_clk      func   284.7         172.2         307.0 to 318.4   11.4
 ==========  =====  ============  ============  ===============  ========
@@ -272,9 +270,9 @@ rx_rst_nN is held low, for at least 10.24 ns.
 The sign-off run timed the receive inputs against those budgets at both duty
 extremes and passed at SS, TT and FF. No receive input is among the five
 worst paths of its clock at any corner, so each keeps more than the worst
-figures of its clock (setup 498.7 ps at SS and hold 14.9 ps at FF, both on
+figures of its clock (setup 498.8 ps at SS and hold 14.9 ps at FF, both on
 paths inside the port). The block's share of the skew, data arrival less
-clock arrival at the capture flops, spreads 20.7 ps at most against the
+clock arrival at the capture flops, spreads 20.8 ps at most against the
 80 ps limit (section 1.4).
 
 3.2 Transmit
@@ -291,13 +289,13 @@ clock edge taken on the same derate side.
 Port  SS               FF               Limit
 ====  ===============  ===============  ============
 tx0   -35.1 to +28.8   -14.5 to +17.4   +/-80
-tx1   -36.3 to +28.3   -18.6 to +15.3   +/-80
+tx1   -36.4 to +28.3   -18.6 to +15.3   +/-80
 tx2   -30.9 to +25.1   -14.6 to +14.2   +/-80
 ====  ===============  ===============  ============
 
 The sign-off run checks the same window with the data late against the clock
 early, 5 ps of uncertainty and the 5% derates. It leaves 24.5 ps on the late
-side at SS (tx0_data[200]) and 12.4 ps on the early side at SS
+side at SS (tx0_data[200]) and 12.3 ps on the early side at SS
 (tx1_data[254]), and 45.5 ps and 42.8 ps at FF. tx_clkN stops low while the
 core is in reset and restarts one core cycle before the core leaves it.
 
@@ -339,7 +337,7 @@ pads cross the die edge are left out. That gives 100 feed points on VDD and
 moves them west or north, must be analysed again.
 
 The static drop of each rail at the typical corner is given in the following
-table, from build/signoff/panay_xc/ir/VDD.log and VSS.log.
+table, from build/signoff/panay_xc_eco1/ir/VDD.log and VSS.log.
 
 ====  =========  ================  ===============================================
 Rail  Drop       Limit             Worst point
@@ -365,13 +363,13 @@ on the register file's typical view and the specification's 1.5 mW a macro.
 The Panay-XC specification, section 6.11, asks the block to leave at least
 10 ps of hold slack at FF in both modes, so that flat timing of the chip does
 not need to pad paths inside it. The worst hold slack of each mode and corner
-is given in the following table, in ps, from run r21.
+is given in the following table, in ps, from run r28.
 
 =====  ======  ======  ======
 Mode   SS      TT      FF
 =====  ======  ======  ======
-func   12.4    23.6    12.1
-shift  26.6    17.8    12.5
+func   12.3    23.6    12.1
+shift  26.5    17.7    12.5
 =====  ======  ======  ======
 
 Both modes keep the margin at FF. The worst functional path at FF runs from
@@ -399,20 +397,23 @@ scan_out 3.5 to 4.0 ns before the next one (the Panay-XC interface, section
 1.4). In func, test_mode and scan_en must be 0.
 
 The block has sixteen scan chains from scan_in[15:0] to scan_out[15:0], of
-179 to 1,338 flops and 14,424 in all, without lockup latches. They are listed
-in the following table, from build/pnr/reports/scan_chains.rpt. Each flop
-passes its QN to the next, so a chain of odd length returns the complement of
-what was shifted in. Each chain holds the same flops as in release 1.0 and
-starts and ends on the same flops, but the order between them is new,
-because the chains are ordered again along the clock tree once it is built.
-Test patterns must therefore be generated from the hand-off netlist of this
-release.
+179 to 1,338 flops and 14,427 in all, without lockup latches. They are listed
+in the following table, from build/eco1/pnr/reports/scan_chains.rpt. Each
+flop passes its QN to the next, so a chain of odd length returns the
+complement of what was shifted in. Each chain starts and ends on the same
+flops as in release 1.0, but the order between them is new, because the
+chains are ordered again along the clock tree once it is built. ECO 1 puts
+each port's holding_enable register directly after that port's holding_cal
+register, so chain 8 gains one flop and chain 9 two, and chain 8 now
+returns what was shifted in. Test patterns must therefore be generated from
+the hand-off netlist of this release.
 
 =========  =========  ============  ==========
 Chains     Flops      Domain        scan_out
 =========  =========  ============  ==========
-0 to 8     943 each   core_clk      inverted
-9          946        core_clk      true
+0 to 7     943 each   core_clk      inverted
+8          944        core_clk      true
+9          948        core_clk      true
 10, 11     669 each   rx_clk1       inverted
 12         1,338      rx_clk2       true
 13         1,338      rx_clk0       true
@@ -422,8 +423,8 @@ Chains     Flops      Domain        scan_out
 
 Chain 9 ends on the three clock divider registers. In the receive chains the
 falling-edge capture flops come first. The scan shift test on the final
-netlist shifted all sixteen chains through in 1,538 cycles and passed, and a
-chain that skips a flop failed it as it must.
+netlist of the ECO layout shifted all sixteen chains through and passed
+(run r28), and a chain that skips a flop failed it as it must.
 
 In shift, the scan_clk inputs of the three receive root muxes carry two delay
 cells (BUFx2) each, and that of the ring root mux nine. They bring the
@@ -448,12 +449,12 @@ Item                                           Figure
 =============================================  ==============================================
 Surviving mutant: the reset term of port 2's   19 of 20 control mutants caught (30 of 30 in
 holding-register clock-gate enable             all)
-Placed cells above the planned 50,000          57,416 at 32 clients (r21), the lowest count that
+Placed cells above the planned 50,000          57,431 at 32 clients (r28), the lowest count that
                                                the specification accepts
-rtl check: compare points resting on random    55 of 47,027 (the 55 registers of the swap
+rtl check: compare points resting on random    54 of 47,036 (54 registers of the swap
 simulation rather than proof                   derivation's client counts and place index,
                                                in 64 random runs of 20,000 cycles)
-drc on a sample of the die                     63 of the die's 312 windows. 45,505 markers
+drc on a sample of the die                     63 of the die's 312 windows. 45,525 markers
                                                lie in 15 rules that stock blocks break too
                                                and are not judged
 equiv and rtl with scan_en = 0 only            the scan path and scan_out[15:0] are left to
@@ -477,9 +478,49 @@ single sample, shorter than the minimum of the specification (section 7.3),
 in each of the 15 positions of the egress sequence (run reset_min), where a
 bit left set would show first; the mutant survives that run too.
 
-The block holds 57,416 placed cells (r21) because the placed count stays above
+The block holds 57,431 placed cells (r28) because the placed count stays above
 50,000 even at 32 clients (the Panay-XC specification, section 9.2). Nothing
 was cut or added to reach the figure.
 
 Paths that touch the register files are timed on the macro's typical view
 with a 10% derate, so their slacks are estimates as well.
+
+8 Changes in release 1.2
+========================
+
+ECO 1 changes the transmit logic and the ID register only, and no start cell
+of the release 1.1 layout moved. The views of release 1.2 were compared
+file by file with those of release 1.1, both built in run r28 (the base in
+build/views, the ECO in build/eco1/views). The outcome is given in the
+following table.
+
+==============================  ============================================================
+View                            Change against release 1.1
+==============================  ============================================================
+LEF                             none: the same file (``make eco1-lef-check``)
+GDS                             15 added cells and the metal of the 119 nets routed again
+                                (sign-off's frozen check, section 3 of the run record r26)
+Netlist                         three holding_enable scan flops, 12 gates, the rewired
+                                txN_valid and ID logic, chains 8 and 9 longer (section 6)
+SPEF                            the 119 rerouted nets and their neighbours' coupling
+SDC                             the ring and scan reference pins at each corner may name
+                                another register whose arrival is as near the mean (at SS
+                                u_ring_node.stage_data[30] instead of result_register[21],
+                                0.01 ps from the mean); budgets unchanged
+Liberty                         tables and slew indices within 0.4 ps of release 1.1; the
+                                model lies within 1.2 ps of the netlist, as before
+Skew reports                    receive spread and transmit window within 0.1 ps of
+                                release 1.1 (rx0 at SS 20.8 ps, tx1 at SS -36.4 ps)
+==============================  ============================================================
+
+The standalone timing of the hand-off files moved by at most 1.7 ps in every
+path group but one. The transmit group (tx_clk) lost setup slack, from 416.7
+to 171.2 ps at SS, because txN_valid's new gate takes the core reset, whose
+buffer tree is long, on a core-to-transmit path of one core cycle. The
+block's worst setup and hold figures are unchanged: +23.9 ps at SS in
+core_clk and +12.1 ps of hold at FF (section 5).
+
+The behaviour at the pins changed as the Panay-XC interface, section 1.2,
+gives for revision 02. The chip's software tells the revisions apart by the
+ID register (32'h5058_4302).
+
