@@ -41,6 +41,11 @@ r18   diagnosis only            32       +27.3            +12.5           0     
 r19   timing sign-off (h)       32       +23.8            +23.8           0           +12.1     n/a   n/a        9,764 (flow)
 r20   sign-off (PASS)           32       +23.8            +23.8           0           +12.1     0     0          9,764
 r21   release 1.1 (PASS)        32       +23.8            +23.8           0           +12.1     0     0          9,764
+r22   ECO 1 review              32       n/a              n/a             n/a         n/a       n/a   n/a        n/a
+r23   ECO 1 trial (placement)   32       n/a              n/a             n/a         n/a       n/a   n/a        n/a
+r24   ECO 1 trial (sign-off)    32       -19.6            -19.6           -0.086      n/a       n/a   n/a        n/a
+r25   ECO 1 trial (sign-off)    32       +23.9            +23.9           0           n/a       n/a   n/a        n/a
+r26   ECO 1 sign-off            32       +23.9            +23.9           0           +12.1     0     0          9,766
 ====  ========================  =======  ===============  ==============  ==========  ========  ====  =========  ===========
 
 Cell counts by run (standard cells without taps, macros aside):
@@ -66,6 +71,7 @@ r18   49,244              62,248        1,998   14,424
 r19   49,244              57,416        1,998   14,424
 r20   49,244              57,416        1,998   14,424
 r21   49,244              57,416        1,998   14,424
+r26   49,137 (patched)    57,431        1,998   14,427
 ====  ==================  ============  ======  =========
 
 Area is the standard-cell area that the placer reports, macros excluded,
@@ -90,3 +96,11 @@ signoff.csv, written by r20 with ``--record``; the sign-off command compares
 each run with it, and the release run r21 matched it on all 21 items (the
 command records no figures in a release run). r16 wrote the record that
 the release 1.0 run r17 matched.
+
+Runs r22 to r26 belong to ECO 1 on the release 1.1 layout. r22 is the review
+of the planned change, r23 stopped at the ECO's placement check, and r24 and
+r25 ran the ECO's sign-off without decks (``--only logic,timing,layout``), so
+their DRC is not given. Their hold is not given either, because 15 nets
+lacked parasitics in both. Their figures are the ECO's sign-off run's, and the
+cell counts of r26 count the patched RTL's synthesis and the ECO layout.
+
