@@ -26,6 +26,15 @@ done
     --remove-port scan_out --findings "$work/in/ref.findings" \
     -o "$work/in/ref.v" $RTL_FILES 2> "$work/ref.log"
 
+# A gate netlist may stand in for the RTL (EQUIV_GOLDEN), such as the
+# synthesis of a changed RTL against the layout patched to it; the reference
+# run above then gives only the list of macros.
+if [ -n "${EQUIV_GOLDEN:-}" ]; then
+    [ -f "$EQUIV_GOLDEN" ] || { echo "equiv: no golden netlist at $EQUIV_GOLDEN" >&2; exit 1; }
+    python3 "$(dirname "$0")/remove_port.py" scan_out < "$EQUIV_GOLDEN" > "$work/in/ref.v"
+    SYNTH_STAGES=""
+fi
+
 # ----------------------------------------------------------------------------
 # Candidate
 # ----------------------------------------------------------------------------
@@ -33,7 +42,7 @@ done
 # Scan outputs are compared by the scan shift simulation, not here.
 python3 "$(dirname "$0")/remove_port.py" scan_out < "$netlist" > "$work/in/netlist.v"
 
-if [ -d "$SYNTH_STAGES" ]; then
+if [ -n "$SYNTH_STAGES" ] && [ -d "$SYNTH_STAGES" ]; then
     cp -r "$SYNTH_STAGES" "$work/in/stages"
     hints="hints: ['in/stages']"
 else

@@ -94,6 +94,12 @@ equiv: $(SYNTH_NETLIST)
 	@echo "equivalence of $(EQUIV_NETLIST) with the RTL, in $(EQUIV_DIR)"
 	@$(EQUIV_ENV) bash tools/equiv.sh $(EQUIV_NETLIST)
 
+# One gate netlist against another (EQUIV_GOLDEN, EQUIV_CANDIDATE)
+.PHONY: equiv-netlist
+equiv-netlist:
+	@echo "equivalence of $(EQUIV_CANDIDATE) with $(EQUIV_GOLDEN), in $(EQUIV_DIR)"
+	@$(EQUIV_ENV) EQUIV_GOLDEN='$(EQUIV_GOLDEN)' bash tools/equiv.sh $(EQUIV_CANDIDATE)
+
 # The synthesized netlist against the RTL, to try the job before a layout
 .PHONY: equiv-synth
 equiv-synth: $(SYNTH_NETLIST)
