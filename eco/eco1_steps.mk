@@ -14,7 +14,7 @@ ECO1_MEASURE_VARS := MEASURE_DIR=$(ECO1_DIR)/measure MEASURE_DEF=$(ECO1_DEF)
 ECO1_NETLIST_VARS := SCAN_NETLIST=$(ECO1_NETLIST) SCAN_CHAINS=$(ECO1_CHAINS) \
                      SCAN_DIR=$(ECO1_DIR)/scan
 
-ECO1_SIGNOFF_STEPS := eco1-build eco1-signoff-run eco1-views-checks eco1-lef-check eco1-netlist-checks eco1-measure \
+ECO1_SIGNOFF_STEPS := eco1-build eco1-signoff-run eco1-views-checks eco1-lef-check eco1-netlist-checks eco1-equiv eco1-measure \
                       eco1-bench-checks
 
 .PHONY: views eco1-build eco1-gds eco1-signoff-run eco1-views eco1-views-files eco1-views-checks \
@@ -89,3 +89,28 @@ eco1-lef-check:
 	awk '/RECT/ && !done { $$2 = $$2 + 0.001; done = 1 } { print }' $(ECO1_LEF) > $(ECO1_DIR)/views/moved_pin.lef
 	! cmp -s $(HANDOFF_LEF) $(ECO1_DIR)/views/moved_pin.lef
 	echo "eco1-lef-check: an abstract with one moved pin caught"
+
+# The ECO netlist against the patched RTL, in two proofs: the patched
+# synthesis against the patched RTL, then the ECO netlist against that
+# synthesis. A direct proof ended undecided (run r27): the layout's netlist
+# comes from the release 1.1 synthesis, and the patched synthesis's stages
+# do not describe it. The synthesized netlist is taken as it stands (-o), so
+# that the ECO layout built from it stays current. A copy of the ECO netlist
+# with ID bit 1 taken through an AND gate must fail the second proof.
+ECO1_EQUIV_VARS := SYNTH_DIR=$(ECO1_SYNTH_DIR) RTL_FILES="$(ECO1_RTL)"
+
+.PHONY: eco1-equiv
+eco1-equiv:
+	$(call eco1_files,$(ECO1_NETLIST) $(ECO1_SYNTH))
+	$(MAKE) --no-print-directory -o $(ECO1_SYNTH) equiv-synth EQUIV_DIR=$(ECO1_DIR)/equiv $(ECO1_EQUIV_VARS)
+	$(MAKE) --no-print-directory equiv-netlist EQUIV_DIR=$(ECO1_DIR)/equiv-layout \
+	  EQUIV_GOLDEN=$(ECO1_SYNTH) EQUIV_CANDIDATE=$(ECO1_NETLIST) $(ECO1_EQUIV_VARS)
+	sed 's/^ OR2x2_ASAP7_75t_R eco1_cell14 / AND2x2_ASAP7_75t_R eco1_cell14 /' $(ECO1_NETLIST) > $(ECO1_DIR)/equiv_bad_id.v
+	! cmp -s $(ECO1_NETLIST) $(ECO1_DIR)/equiv_bad_id.v
+	if $(MAKE) --no-print-directory equiv-netlist EQUIV_DIR=$(ECO1_DIR)/equiv-bad-id \
+	     EQUIV_GOLDEN=$(ECO1_SYNTH) EQUIV_CANDIDATE=$(ECO1_DIR)/equiv_bad_id.v $(ECO1_EQUIV_VARS) \
+	     > $(ECO1_DIR)/equiv_bad_id.log 2>&1; then \
+	  echo "eco1-equiv: a netlist with ID bit 1 through an AND gate passed"; exit 1; \
+	fi
+	grep -m 1 "Verdict" $(ECO1_DIR)/equiv_bad_id.log
+	echo "eco1-equiv: ECO netlist equal to the patched RTL; a wrong ID gate caught"
