@@ -92,7 +92,7 @@ eco1-lef-check:
 
 # The ECO netlist against the patched RTL, in two proofs: the patched
 # synthesis against the patched RTL, then the ECO netlist against that
-# synthesis. A direct proof ended undecided (run r27): the layout's netlist
+# synthesis. A direct proof ended undecided (run r26): the layout's netlist
 # comes from the release 1.1 synthesis, and the patched synthesis's stages
 # do not describe it. The synthesized netlist is taken as it stands (-o), so
 # that the ECO layout built from it stays current. A copy of the ECO netlist
