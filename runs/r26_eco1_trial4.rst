@@ -67,3 +67,22 @@ three added registers move every later register's random start value, so
 release 1.1's netlist had drawn another state. The bench now times no
 pulse before core_rst_n first rises (bench patch), and ``signoff run
 --only gatesim`` then passed. The record row comes with the record run r27.
+
+Equivalence with the equivalence checker
+----------------------------------------
+
+The checker's proof of the ECO netlist against the patched RTL, which the
+sign-off's own equivalence does not replace, ended undecided three times
+("no relation between the registers was found", exit 2): with the stages of
+the patched synthesis as hints (8.5 min), with those of the release 1.1
+synthesis (10 min), and with both (10.4 min). Its diagnosis named 12 bits of
+ring_out_data and 93 reference registers without a partner, among them the
+scheduler's wrap_same, parts that the patch does not touch. The release 1.1
+final netlist against its own RTL was proved in 25 s, and the patched
+synthesis against the patched RTL in 21 s: the layout's netlist comes from
+the release 1.1 synthesis, whose register merges neither set of stages
+describes for the patched RTL. The ECO netlist against the patched
+synthesis, register by register, was proved in under a minute. The two
+proofs together are ``make eco1-equiv``, and a copy of the ECO netlist that
+takes ID bit 1 through an AND gate fails the second one (exit 2, with a
+difference at u_csr_block.local_data[1]).
