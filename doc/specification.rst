@@ -1349,6 +1349,8 @@ the following steps.
    router routes them incrementally.
 4. Hold is repaired on extracted wires at the fast corner alone, first in
    shift and then in func, with the base's margin of 15 ps (section 6.11).
+   The routed release 1.1 database already meets that margin, so only new
+   paths can take cells here.
 5. Fill, DEF, netlist and GDS are written. The chain report gives the new
    chain lengths.
 
@@ -1356,6 +1358,12 @@ The base flow is not changed by the ECO, and its final DEF is the same file
 as release 1.1's. The ECO has its own sign-off configuration with the same
 limits, whose frozen table starts from the release 1.1 final DEF and keeps
 ports, pins, pin order, outline, placement and clock tree, except for the
-added registers and the gates removed. Its own targets are at most 40 cells
+three added registers, which are new sinks of the clock tree. No start cell
+is removed. Its own targets are at most 40 cells
 added, at most 20 removed, none moved and at most 500 nets rerouted, and
 every release 1.1 target holds on the ECO layout.
+
+The netlist of the ECO layout is proved equal to the patched RTL in two
+steps, because the layout's netlist descends from the release 1.1 synthesis:
+the patched synthesis against the patched RTL, and the ECO netlist against
+the patched synthesis.
