@@ -448,7 +448,7 @@ class Formula:
             name, output = driver
             _, pins = self.model.netlist.instances[name]
             expression = dict(self.model.functions[name])[output]
-            waiting = [pins[pin] for pin in expression.inputs() if pins[pin] not in self.defined]
+            waiting = [pins[pin] for pin in sorted(expression.inputs()) if pins[pin] not in self.defined]
             if waiting:
                 stack.extend(waiting)
                 continue
@@ -637,7 +637,7 @@ class Patch:
         name, _ = driver
         _, pins = self.new.netlist.instances[name]
         total = 1
-        for pin in {pin for _, expression in self.new.functions[name] for pin in expression.inputs()}:
+        for pin in sorted({pin for _, expression in self.new.functions[name] for pin in expression.inputs()}):
             total += self.cone_cost(pins[pin], seen)
         seen[net] = total
         return total
@@ -650,7 +650,7 @@ class Patch:
         name, output = self.new.drivers[net]
         cell, pins = self.new.netlist.instances[name]
         connections = {}
-        for pin in {pin for _, expression in self.new.functions[name] for pin in expression.inputs()}:
+        for pin in sorted({pin for _, expression in self.new.functions[name] for pin in expression.inputs()}):
             connections[pin] = self.copy_cone(pins[pin])
         made = self.new_net()
         connections[output] = made
