@@ -46,6 +46,7 @@ r23   ECO 1 trial (placement)   32       n/a              n/a             n/a   
 r24   ECO 1 trial (sign-off)    32       -19.6            -19.6           -0.086      n/a       n/a   n/a        n/a
 r25   ECO 1 trial (sign-off)    32       +23.9            +23.9           0           n/a       n/a   n/a        n/a
 r26   ECO 1 sign-off            32       +23.9            +23.9           0           +12.1     0     0          9,766
+r27   record 1.2 (PASS)         32       +23.9            +23.9           0           +12.1     0     0          9,766
 ====  ========================  =======  ===============  ==============  ==========  ========  ====  =========  ===========
 
 Cell counts by run (standard cells without taps, macros aside):
@@ -72,6 +73,7 @@ r19   49,244              57,416        1,998   14,424
 r20   49,244              57,416        1,998   14,424
 r21   49,244              57,416        1,998   14,424
 r26   49,137 (patched)    57,431        1,998   14,427
+r27   49,137 (patched)    57,431        1,998   14,427
 ====  ==================  ============  ======  =========
 
 Area is the standard-cell area that the placer reports, macros excluded,
