@@ -146,11 +146,11 @@ ID     Failing case                              Sev  Fix                       
 =====  ========================================  ===  ==========================================  ====================================
 E1     tx_clk leaves the divider's register, so  S    The enable is loaded into a holding_enable  make eco1-enable-cycle (CONTROL
        zero-delay simulation samples CONTROL          register with the holding word and          changed in each of the 15 core
-       after a shared edge and the layout before      launched with word 0, so CONTROL crosses    cycles of the calendar on every
-       it. A write at the launch edge of word 0       only core-to-core paths (section 10.2).     port, word 0 checked against CONTROL
-       reached that word 0 in simulation, and one                                                 before its holding load), with a
-       two cycles earlier reached port 0 a                                                        copy that samples at the launch
-       calendar late.                                                                             edge caught; bench run test=enable
+       after a shared edge and the layout             launched with word 0, so CONTROL crosses    cycles of the calendar on every
+       before it. A write at the launch edge of       only core-to-core paths (section 10.2).     port, word 0 checked against CONTROL
+       word 0 reached that word 0 in                                                              before its holding load), with a
+       simulation, and one two cycles earlier                                                     copy that samples at the launch edge
+       reached port 0 a calendar late.                                                            caught; bench run test=enable
 E2     The interface's rules for a register      M    Interface sections 1.2, 5.2 and 6 give      bench runs test=enable and the
        write during traffic and the ID still          both revisions.                             others (ID 32'h5058_4302 read)
        described release 1.1.

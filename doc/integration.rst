@@ -76,7 +76,7 @@ func   SS      setup  core_clk    23.9         23.9
 func   SS      hold   core_clk    40.3         40.3
 func   FF      hold   tx_clk      12.1         12.1
 func   FF      hold   core_clk    13.8         13.8
-shift  SS      setup  scan_clk    681.2        681.2
+shift  SS      setup  scan_clk    682.4        682.4
 shift  FF      hold   scan_clk    12.5         12.5
 =====  ======  =====  ==========  ===========  ===========
 
@@ -140,7 +140,7 @@ from build/eco1/views/logs/model_check.rst.
 Clock     Figure        SS netlist  SS model  TT netlist  TT model  FF netlist  FF model
 ========  ============  ==========  ========  ==========  ========  ==========  ========
 core_clk  output late        430.1     429.0       313.2     312.9       249.3     249.1
-core_clk  output early       310.6     310.8       231.5     231.6       186.3     186.4
+core_clk  output early       310.6     310.8       231.5     231.6       186.4     186.4
 ring_clk  input setup       4741.7    4741.9      4815.7    4815.8      4857.2    4857.3
 ring_clk  input hold          33.9      34.6        19.9      20.3         9.3       9.5
 ring_clk  output late        409.0     408.7       280.8     280.8       210.5     210.1
@@ -150,7 +150,7 @@ rx_clk0   input hold         596.5     597.4       662.5     662.9       700.8  
 rx_clk1   input setup       1810.5    1810.6      1776.8    1776.9      1759.8    1759.8
 rx_clk1   input hold         613.5     614.2       674.3     674.8       709.8     710.1
 rx_clk2   input setup       1813.7    1813.8      1781.6    1781.7      1765.1    1765.1
-rx_clk2   input hold         603.1     604.3       664.6     665.1       701.0     701.5
+rx_clk2   input hold         603.1     604.3       664.6     665.2       701.0     701.5
 ========  ============  ==========  ========  ==========  ========  ==========  ========
 
 The model lies within 1.2 ps of the netlist everywhere (rx_clk2 input hold at
@@ -227,7 +227,7 @@ core_clk    func   267.6         165.9         278.3 to 308.9   30.6
 ring_clk    func   127.9         81.5          not measured     1.3
 scan_clk    shift  323.6         197.3         not measured     200.4
 rx_clk0     func   216.2         129.7         228.0 to 251.6   23.6
-rx_clk1     func   212.5         128.1         226.3 to 244.9   18.6
+rx_clk1     func   212.5         128.1         226.3 to 244.5   18.2
 rx_clk2     func   220.1         133.7         237.8 to 253.2   15.4
 tx_clk      func   284.7         172.2         307.0 to 318.4   11.4
 ==========  =====  ============  ============  ===============  ========
@@ -270,7 +270,7 @@ rx_rst_nN is held low, for at least 10.24 ns.
 The sign-off run timed the receive inputs against those budgets at both duty
 extremes and passed at SS, TT and FF. No receive input is among the five
 worst paths of its clock at any corner, so each keeps more than the worst
-figures of its clock (setup 498.8 ps at SS and hold 14.9 ps at FF, both on
+figures of its clock (setup 498.7 ps at SS and hold 14.9 ps at FF, both on
 paths inside the port). The block's share of the skew, data arrival less
 clock arrival at the capture flops, spreads 20.8 ps at most against the
 80 ps limit (section 1.4).
@@ -498,27 +498,28 @@ following table.
 View                            Change against release 1.1
 ==============================  ============================================================
 LEF                             none: the same file (``make eco1-lef-check``)
-GDS                             15 added cells and the metal of the 119 nets routed again
-                                (sign-off's frozen check, section 3 of the run record r26)
+GDS                             15 added cells and the metal of the 114 nets routed again
+                                (sign-off's frozen check, run record r28)
 Netlist                         three holding_enable scan flops, 12 gates, the rewired
                                 txN_valid and ID logic, chains 8 and 9 longer (section 6)
-SPEF                            the 119 rerouted nets and their neighbours' coupling
+SPEF                            the 114 rerouted nets and their neighbours' coupling
 SDC                             the ring and scan reference pins at each corner may name
                                 another register whose arrival is as near the mean (at SS
                                 u_ring_node.stage_data[30] instead of result_register[21],
                                 0.01 ps from the mean); budgets unchanged
-Liberty                         tables and slew indices within 0.4 ps of release 1.1; the
-                                model lies within 1.2 ps of the netlist, as before
+Liberty                         the same arcs, with table values moved slightly (the model
+                                check's figures lie within 0.4 ps of release 1.1's, and
+                                within 1.2 ps of the netlist, as before)
 Skew reports                    receive spread and transmit window within 0.1 ps of
                                 release 1.1 (rx0 at SS 20.8 ps, tx1 at SS -36.4 ps)
 ==============================  ============================================================
 
-The standalone timing of the hand-off files moved by at most 1.7 ps in every
+The standalone timing of the hand-off files moved by at most 2.4 ps in every
 path group but one. The transmit group (tx_clk) lost setup slack, from 416.7
-to 171.2 ps at SS, because txN_valid's new gate takes the core reset, whose
+to 171.3 ps at SS, because txN_valid's new gate takes the core reset, whose
 buffer tree is long, on a core-to-transmit path of one core cycle. The
-block's worst setup and hold figures are unchanged: +23.9 ps at SS in
-core_clk and +12.1 ps of hold at FF (section 5).
+block's worst setup and hold figures are unchanged to 0.1 ps: +23.9 ps at SS
+in core_clk and +12.1 ps of hold at FF (section 5).
 
 The behaviour at the pins changed as the Panay-XC interface, section 1.2,
 gives for revision 02. The chip's software tells the revisions apart by the

@@ -11,23 +11,23 @@ release 1.1 from the RTL, signed it off, built ECO 1 on its final database
 and signed that off. It took 93 minutes on 15 cores, beside a CI run and
 other work. Its last line was ``signoff: 12 passed, 0 failed``.
 
-===================  ==========================================================
-Step                 Outcome
-===================  ==========================================================
-signoff-run          SIGNOFF PASS panay_xc: 28 passed (frozen, antenna,
-                     rebuilt, levels, faults and record not applicable)
-views-checks,        passed (release 1.1 layout)
+====================  ==========================================================
+Step                  Outcome
+====================  ==========================================================
+signoff-run           SIGNOFF PASS panay_xc: 28 passed (frozen, antenna,
+                      rebuilt, levels, faults and record not applicable)
+views-checks,         passed (release 1.1 layout)
 netlist-checks,
 measure, sweep
-eco1-build           ECO layout, GDS, pictures and hand-off files
-eco1-signoff-run     SIGNOFF PASS panay_xc_eco1: 29 passed (antenna, rebuilt,
-                     levels, faults and record not applicable)
-eco1-views-checks,   passed (ECO layout)
+eco1-build            ECO layout, GDS, pictures and hand-off files
+eco1-signoff-run      SIGNOFF PASS panay_xc_eco1: 29 passed (antenna, rebuilt,
+                      levels, faults and record not applicable)
+eco1-views-checks,    passed (ECO layout)
 eco1-lef-check,
 eco1-netlist-checks,
 eco1-measure,
 eco1-bench-checks
-===================  ==========================================================
+====================  ==========================================================
 
 The release 1.1 final DEF was byte-identical to that of a build of
 ``585d2a4`` (MD5 ``4c26ce7f774f7769696d723d4176fca8``), and the rows of

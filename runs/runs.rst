@@ -47,6 +47,7 @@ r24   ECO 1 trial (sign-off)    32       -19.6            -19.6           -0.086
 r25   ECO 1 trial (sign-off)    32       +23.9            +23.9           0           n/a       n/a   n/a        n/a
 r26   ECO 1 sign-off            32       +23.9            +23.9           0           +12.1     0     0          9,766
 r27   record 1.2 (PASS)         32       +23.9            +23.9           0           +12.1     0     0          9,766
+r28   release 1.2 (PASS)        32       +23.9            +23.9           0           +12.1     0     0          9,766
 ====  ========================  =======  ===============  ==============  ==========  ========  ====  =========  ===========
 
 Cell counts by run (standard cells without taps, macros aside):
@@ -74,6 +75,7 @@ r20   49,244              57,416        1,998   14,424
 r21   49,244              57,416        1,998   14,424
 r26   49,137 (patched)    57,431        1,998   14,427
 r27   49,137 (patched)    57,431        1,998   14,427
+r28   49,137 (patched)    57,431        1,998   14,427
 ====  ==================  ============  ======  =========
 
 Area is the standard-cell area that the placer reports, macros excluded,
@@ -99,10 +101,12 @@ each run with it, and the release run r21 matched it on all 21 items (the
 command records no figures in a release run). r16 wrote the record that
 the release 1.0 run r17 matched.
 
-Runs r22 to r26 belong to ECO 1 on the release 1.1 layout. r22 is the review
+Runs r22 to r28 belong to ECO 1 on the release 1.1 layout. r22 is the review
 of the planned change, r23 stopped at the ECO's placement check, and r24 and
 r25 ran the ECO's sign-off without decks (``--only logic,timing,layout``), so
 their DRC is not given. Their hold is not given either, because 15 nets
 lacked parasitics in both. Their figures are the ECO's sign-off run's, and the
-cell counts of r26 count the patched RTL's synthesis and the ECO layout.
+cell counts of r26 to r28 count the patched RTL's synthesis and the ECO
+layout. r27 wrote the record of panay_xc_eco1, and the release run r28
+matched both records.
 
