@@ -585,8 +585,17 @@ single-cycle paths.
 In the layout the divider's three registers are clocked from the net at the
 output of the core root mux, ahead of the first tree buffer. Its output
 register, the inverter behind it and the tx root mux are fast cells
-(SDFHx4, INVx4 and AO22x2 of the LVT flavour), because that path sets how far
-the tx tree lags the core tree. The trees are built from SLVT buffers, which
+(SDFHx4, INVx4 and AO22x2 of the SLVT flavour), because that path sets how far
+the tx tree lags the core tree. With them the mean tx sink lands -4 to 40 ps
+after the mean core sink from one build to the next (run r33), against about
+34 ps with the same cells in LVT. On placement estimates the flow then sets
+the mean offset between 18 and 32 ps, aiming at 22 ps, since the tx tree
+spreads about 12 ps either side of its mean and extraction moved the mean 3
+to 6 ps earlier: delay cells ahead of the divider raise a smaller offset, and
+delay cells ahead of the core tree's first buffer, behind the divider's tap,
+lower a larger one. The delay cells are of the trees' own SLVT flavour
+(BUFx2, HB2xp67, HB3xp67), and at each step the one that lands nearest the
+aim is kept. The trees are built from SLVT buffers, which
 keep the core insertion under 350 ps with room for routing. Once a tree is
 built, its leaf buffers move to LVT, for their leakage and internal power,
 except the transmit tree's and those of registers in the port islands. A
@@ -597,10 +606,28 @@ the whole core tree.
 
 The macros are not sinks of the tree builder, which would give them a tree of
 their own. After the tree is built each macro gets a buffer of its own
-(BUFx16f) beside its clock pins, fed from the ungated core tree net within
+(BUFx12f) beside its clock pins, fed from the ungated core tree net within
 60 um whose arrival lies nearest 100 ps ahead of the mean core sink. The
 macros are therefore clocked early, which keeps hold at their inputs without
 padding and costs the read path, which has room, the same amount.
+
+Each transmit port's holding registers sit behind the port's holding clock
+gate, whose branch the tree builder lands about 20 ps ahead of the port's
+launch flops on the transmit tree (run r33). The holding-to-launch paths are
+short, and with that lead hundreds of them needed hold cells at FF (339 in
+run r32). After the tree is built, delay cells of the same SLVT kinds go
+ahead of each holding gate's clock pin until the mean holding sink lies
+within 9 ps of the mean launch sink of its port, or no cell brings it
+nearer. The check stage into the holding registers gains the same time.
+
+In map_derive, 300 slot_list registers are fed over one NOR2 from the
+slot_q registers behind 60 small clock gates, a path shorter than the hold
+uncertainty and the repair's margin (25 ps together at FF), and they took 90
+to 346 hold cells from build to build (run r33). The tree gathers those gates
+on leaf nets of their own. Where such a leaf's registers land less than 6 ps
+after the slot_list registers, a delay cell of the same kinds goes ahead of
+its leaf buffer, aiming at 14 ps. The core tree's skew then counts these
+registers and the holding registers, which are clocked late on purpose.
 
 Within each port, the receive capture flops hang on one local subtree with at
 most 50 ps of skew. The transmit launch flops and the forwarded-clock cell
@@ -917,9 +944,11 @@ drives into four root muxes, 116 um apart, reaches 143.2 ps at SS and stays
 over the limit at TT and FF.
 
 The flow builds the trees to the limit with the following measures. The tree
-builder aims at 33 ps at the register clock pins, the pace of the libraries,
-rather than at the limit, which as an aim cost about 100 ps of core
-insertion. Each forwarded-clock driver becomes a BUFx2, and an HB1xp67 ahead
+builder aims at 40 ps at the register clock pins, rather than at the limit,
+which as an aim cost about 100 ps of core insertion. Up to release 2.0 the
+aim was 33 ps, the pace of the libraries; at 40 ps the leaves drive more
+registers each, and the clock power fell by 0.39 mW at TT with the sinks'
+worst slew at SS 56 ps (run r33). Each forwarded-clock driver becomes a BUFx2, and an HB1xp67 ahead
 of it restores the HB3xp67's delay (within 2 ps on the layout of run r11),
 so the transmit window keeps its balance. scan_clk reaches the six root
 muxes through a BUFx12f hub and three BUFx8 leaves, one for each pair of

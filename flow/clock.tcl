@@ -36,6 +36,32 @@ proc tx_offset {} {
   return [list [expr {$tx - $core}] $core $tx]
 }
 
+# Tries each of the delay cells in the place of cell, and keeps the one whose
+# figure, which the command measure returns, lies nearest the target. One cell
+# of a single kind moved the tx sinks by about 25 ps. Returns the kept master
+# and its figure's distance from the target.
+proc choose_delay_cell {cell measure target} {
+  global delay_cells
+  set best_master ""
+  set best_error  ""
+  foreach master $delay_cells {
+    replace_cell $cell $master
+    estimate_parasitics -placement
+    set error [expr {abs([uplevel #0 $measure] - $target)}]
+    if {$best_master eq "" || $error < $best_error} {
+      set best_master $master
+      set best_error  $error
+    }
+  }
+  replace_cell $cell $best_master
+  estimate_parasitics -placement
+  return [list $best_master $best_error]
+}
+
+proc tx_offset_only {} {
+  return [lindex [tx_offset] 0]
+}
+
 # ----------------------------------------------------------------------------
 # Macro clock pins
 # ----------------------------------------------------------------------------
@@ -137,14 +163,43 @@ lassign [$divider_inst getLocation] divider_x divider_y
 set delay_count 0
 lassign [tx_offset] offset core_mean tx_mean
 puts "divider on the trunk: tx sinks [format %.1f $offset] ps after the core mean"
+
+# Where the tx tree lands too late, delay cells go ahead of the core tree's
+# first buffer instead, behind the divider's tap, and hold the core sinks back.
+set core_root_pins {}
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal] && ![string match $divider_pattern [[$iterm getInst] getName]]} {
+    lappend core_root_pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+}
+set core_delay_count 0
+while {$offset > $tx_offset_max && $core_delay_count < $delay_cells_max} {
+  set cell [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins $core_root_pins \
+              -location [list [expr {$divider_x / 1000.0}] [expr {$divider_y / 1000.0}]] \
+              -buffer_name core_delay -net_name core_delayed_clock]
+  incr core_delay_count
+  lassign [choose_delay_cell $cell tx_offset_only $tx_offset_target] master error
+  if {$error >= abs($offset - $tx_offset_target)} {
+    remove_buffers [get_full_name $cell]
+    estimate_parasitics -placement
+    lassign [tx_offset] offset core_mean tx_mean
+    break
+  }
+  set_dont_touch $cell
+  lassign [tx_offset] offset core_mean tx_mean
+  puts [format "core delay cell %d as %s: tx sinks %.1f ps after the core mean" $core_delay_count $master $offset]
+  set core_root_pins [list [get_pins [get_full_name $cell]/A]]
+}
+puts "core delay cells: $core_delay_count, tx sinks [format %.1f $offset] ps after the core mean"
 while {$offset < $tx_offset_min && $delay_count < $delay_cells_max} {
-  set cell [insert_buffer -buffer_cell $delay_cell -load_pins $divider_pins \
+  set cell [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins $divider_pins \
               -location [list [expr {$divider_x / 1000.0}] [expr {$divider_y / 1000.0}]] \
               -buffer_name divider_delay -net_name divider_clock]
-  set_dont_touch $cell
   incr delay_count
-  estimate_parasitics -placement
+  lassign [choose_delay_cell $cell tx_offset_only $tx_offset_target] master error
+  set_dont_touch $cell
   lassign [tx_offset] offset core_mean tx_mean
+  puts [format "divider delay cell %d as %s: tx sinks %.1f ps after the core mean" $delay_count $master $offset]
 }
 puts "divider delay cells: $delay_count, tx sinks [format %.1f $offset] ps after the core mean"
 if {$offset < 0 || $offset > 40} {
@@ -247,6 +302,146 @@ for {set i 0} {$i < $index} {incr i} {
 }
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Holding registers
+# ----------------------------------------------------------------------------
+# A port's holding registers sit behind its holding clock gate, which the
+# tree builder clocks early, while the launch flops that they feed hang on
+# the transmit tree, which lands after the core mean. Those short paths then
+# need hold cells by the hundred. Delay cells ahead of the gate's clock pin
+# bring the holding registers to the launch flops; the check stage into the
+# holding registers gains the same time.
+proc clock_pins_of {pattern} {
+  set pins {}
+  foreach cell [get_cells -quiet $pattern] {
+    lappend pins [get_pins [get_full_name $cell]/CLK]
+  }
+  return $pins
+}
+
+proc holding_gap {port} {
+  global holding_registers launch_registers
+  set holding [mean_arrival [clock_pins_of [format $holding_registers $port]]]
+  set launch  [mean_arrival [clock_pins_of [format $launch_registers $port]]]
+  return [expr {$holding - $launch}]
+}
+
+foreach port {0 1 2} {
+  set gate [format $holding_gate $port]
+  if {[llength [get_cells -quiet $gate]] != 1
+      || ![llength [clock_pins_of [format $holding_registers $port]]]
+      || ![llength [clock_pins_of [format $launch_registers $port]]]} {
+    fail "port $port: holding gate or registers not found"
+  }
+  set gap [holding_gap $port]
+  puts [format "port %d: holding registers %.1f ps after the launch flops" $port $gap]
+  set count 0
+  while {$gap < -$holding_gap_tolerance && $count < $delay_cells_max} {
+    lassign [[sta::sta_to_db_inst [get_cells $gate]] getLocation] gate_x gate_y
+    set cell [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [get_pins $gate/CLK] \
+                -location [list [expr {$gate_x / 1000.0}] [expr {$gate_y / 1000.0}]] \
+                -buffer_name holding_delay_$port -net_name holding_clock_$port]
+    incr count
+    lassign [choose_delay_cell $cell [list holding_gap $port] 0.0] master error
+    # A cell that brings the gap no nearer zero is taken out again.
+    if {$error >= abs($gap)} {
+      remove_buffers [get_full_name $cell]
+      estimate_parasitics -placement
+      puts [format "port %d: no delay cell brings the gap nearer zero" $port]
+      break
+    }
+    set_dont_touch $cell
+    set gap [holding_gap $port]
+    puts [format "port %d: holding delay cell %d as %s, holding registers %.1f ps after the launch flops" \
+            $port $count $master $gap]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Gated launch leaves
+# ----------------------------------------------------------------------------
+# Some registers behind small clock gates feed registers of the same clock
+# over a single gate, a path shorter than the hold uncertainty and margin.
+# Where the tree gathered such gates on leaf nets of their own, a delay cell
+# ahead of the leaf buffer lets those registers launch after the registers
+# that they feed, and the paths need no hold cells (run r33: the 300
+# slot_list registers of map_derive took 90 to 346 of them).
+proc gated_lead {launch_pins capture_pins} {
+  return [expr {[mean_arrival $launch_pins] - [mean_arrival $capture_pins]}]
+}
+
+proc registers_below {net} {
+  set pins {}
+  walk_nets $net iterm {
+    set reached {}
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$iterm isInputSignal]} {
+      if {[string match ICG* [$master getName]] || [string match BUF* [$master getName]]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend reached [$out getNet]
+          }
+        }
+      } elseif {[$master isSequential] && [$iterm isClocked]} {
+        lappend pins [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    set reached
+  }
+  return $pins
+}
+
+foreach {gate_pattern capture_pattern} $gated_launch_groups {
+  set capture_pins [clock_pins_of $capture_pattern]
+  set gates [get_cells -quiet $gate_pattern]
+  if {![llength $capture_pins] || ![llength $gates]} {
+    fail "gated launch group $gate_pattern: no gates or no capture registers"
+  }
+  # Leaf nets whose loads are all gates of the group
+  set leaf_nets {}
+  foreach gate $gates {
+    set net [[[sta::sta_to_db_inst $gate] findITerm CLK] getNet]
+    if {[lsearch -exact $leaf_nets $net] >= 0} {
+      continue
+    }
+    set own 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![string match $gate_pattern [[$iterm getInst] getName]]} {
+        set own 0
+      }
+    }
+    if {$own} {
+      lappend leaf_nets $net
+    }
+  }
+  foreach net $leaf_nets {
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set launch_pins [registers_below $net]
+    if {![llength $launch_pins]} {
+      continue
+    }
+    set lead [gated_lead $launch_pins $capture_pins]
+    if {$lead >= $gated_launch_lead_min} {
+      continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    set cell [insert_buffer -buffer_cell [lindex $delay_cells 0] \
+                -load_pins [get_pins [string map {\\ {}} [$driver getName]]/A] \
+                -location [list [expr {$driver_x / 1000.0}] [expr {$driver_y / 1000.0}]] \
+                -buffer_name gated_launch_delay -net_name gated_launch_clock]
+    lassign [choose_delay_cell $cell [list gated_lead $launch_pins $capture_pins] $gated_launch_lead] \
+      master error
+    set_dont_touch $cell
+    puts [format "leaf %s: %d gated registers %.1f ps after the capture registers, now %.1f with %s" \
+            [$net getName] [llength $launch_pins] $lead \
+            [gated_lead $launch_pins $capture_pins] $master]
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Clock-path slew

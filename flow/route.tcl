@@ -19,7 +19,19 @@ global_route -congestion_report_file [file join $report_dir 8_route.congestion.r
 
 estimate_parasitics -global_routing
 repair_design_with_scan_enable
-repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -setup -setup_margin $route_setup_margin {*}$::route_repair_options
+# A repair kept to the failing paths may leave some of them failing; the
+# whole design is then repaired as well.
+if {[llength $::route_repair_options]} {
+  set worst 1e9
+  foreach end [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [get_property $end slack])}]
+  }
+  puts [format "setup after the repair of failing paths: %.1f ps" $worst]
+  if {$worst < $route_setup_margin} {
+    repair_timing -setup -setup_margin $route_setup_margin
+  }
+}
 remove_series_repairs
 estimate_parasitics -global_routing
 repair_design_with_scan_enable

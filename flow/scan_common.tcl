@@ -71,7 +71,8 @@ proc remove_dead_net {net} {
   if {$driver ne "NULL"} {
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {![string match TIE* $master] && ![string match BUF* $master] && ![string match INV* $master]} {
+    if {![string match TIE* $master] && ![string match BUF* $master] && ![string match INV* $master]
+        && ![string match HB* $master]} {
       return 0
     }
     foreach iterm [$inst getITerms] {

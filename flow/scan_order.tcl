@@ -62,7 +62,7 @@ proc next_in_chain {net} {
         if {$pin eq "D" && $master eq $lockup_master} {
           return $inst
         }
-        if {[string match BUF* $master] || [string match INV* $master]} {
+        if {[string match BUF* $master] || [string match INV* $master] || [string match HB* $master]} {
           lappend next_nets [[$inst findITerm Y] getNet]
         }
       }
@@ -84,7 +84,7 @@ proc reaches_port {net port} {
       }
       foreach iterm [$current getITerms] {
         set master [[[$iterm getInst] getMaster] getName]
-        if {[$iterm isInputSignal] && ([string match BUF* $master] || [string match INV* $master])} {
+        if {[$iterm isInputSignal] && ([string match BUF* $master] || [string match INV* $master] || [string match HB* $master])} {
           lappend next_nets [[[$iterm getInst] findITerm Y] getNet]
         }
       }

@@ -166,6 +166,7 @@ if {[[ord::get_db_block] getTrackGrids] ne ""} {
 }
 
 set ::hold_repair_options {}
+set ::route_repair_options {}
 if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
   source $::env(PNR_HOOKS)
 }

@@ -52,6 +52,7 @@ r29   release 2.0 trials        32       n/a              n/a             n/a   
 r30   record 2.0 (FAIL)         32       n/a              +14.5           0           +10.1     0     0          9,781
 r31   record 2.0 (OPEN)         32       +36.3            +20.8           0           +11.9     0     0          9,728
 r32   release 2.0 (FAIL)        32       +36.3            +20.8           0           +11.9     0     0          9,728
+r33   release 2.0 goal trials   32       n/a              +16.3 (flow)    n/a         n/a       n/a   n/a        9,691 (x)
 ====  ========================  =======  ===============  ==============  ==========  ========  ====  =========  ===========
 
 Cell counts by run (standard cells without taps, macros aside):

@@ -13,22 +13,46 @@ set cts_wire_layer        M5
 set cts_max_skew          40
 
 # Slew aimed at the register clock pins. The SDC's 80 ps is a limit; aimed
-# at, it cost about 100 ps of core insertion.
-set cts_max_slew          33
+# at, it cost about 100 ps of core insertion. 40 ps in place of the earlier
+# 33 ps lets each leaf drive more registers: 0.39 mW less clock power at TT,
+# sinks' worst slew 56 ps at SS (run r33).
+set cts_max_slew          40
 
 # Root muxes and the divider, by instance name
 set core_mux_pin          u_core_clock_mux.u_mux/Y
 set divider_pattern       u_clock_divider.*
 set tx_mux_instance       u_tx_clock_mux.u_mux
-set tx_mux_master         AO22x2_ASAP7_75t_L
-set divider_flop_master   SDFHx4_ASAP7_75t_L
-set divider_inverter      INVx4_ASAP7_75t_L
+set tx_mux_master         AO22x2_ASAP7_75t_SL
+set divider_flop_master   SDFHx4_ASAP7_75t_SL
+set divider_inverter      INVx4_ASAP7_75t_SL
 
-# Transmit sinks land this far after the mean core sink (window 0 to 40 ps)
-set tx_offset_min         10
-set tx_offset_target      20
+# The mean transmit sink lands this far after the mean core sink on placement
+# estimates. The plan's window is 0 to 40 ps for every tx sink; the tx tree
+# spreads about 12 ps either side of its mean, and extraction moved the mean
+# 3 to 6 ps earlier than the estimate (run r33). Delay cells ahead of the
+# divider raise an offset under the minimum, and ahead of the core tree lower
+# one over the maximum; of the delay cells, the one nearest the target stays.
+set tx_offset_min         18
+set tx_offset_target      22
+set tx_offset_max         32
+set delay_cells           {BUFx2_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL}
 set delay_cell            BUFx2_ASAP7_75t_L
 set delay_cells_max       16
+
+# Each port's holding registers are brought within this much of its launch
+# flops by delay cells ahead of their clock gate.
+set holding_gate          {g_tx?%d?.u_tx_port.u_hold_gate.u_icg}
+set holding_registers     {g_tx?%d?.u_tx_port.holding_data*}
+set launch_registers      {g_tx?%d?.u_tx_port.tx_data*}
+set holding_gap_tolerance 9
+
+# Gate patterns whose registers launch into capture registers over one gate,
+# and how far after the capture registers they are to land
+set gated_launch_groups   {
+  {u_map_tables.u_derive.g_list_port?*?.g_list_entry?*?.u_gate.u_icg} {u_map_tables.u_derive.slot_list*}
+}
+set gated_launch_lead     14
+set gated_launch_lead_min 6
 
 # Each macro's clock buffer hangs on the core tree net within reach whose
 # arrival lies nearest this lead ahead of the mean core sink. The reach grows
@@ -37,9 +61,11 @@ set delay_cells_max       16
 set macro_clock_lead      100
 set macro_tap_reach       60
 
-# Seven macro buffers on one upper-level net took its slew to 96 ps.
+# Seven macro buffers on one upper-level net took its slew to 96 ps. A
+# BUFx12f drives a macro's two 25 fF clock pins with less internal power than
+# the BUFx16f before it; a BUFx8 took them to 94.5 ps at SS (run r33).
 set macro_taps_per_net    2
-set macro_clock_buffer    BUFx16f_ASAP7_75t_L
+set macro_clock_buffer    BUFx12f_ASAP7_75t_L
 set macro_buffer_delay    40
 set macro_buffer_offset   1.5
 
