@@ -12,16 +12,14 @@ the release 1.1 layout. The outline, the pins and the abstract are those of
 release 1.2. What changed for the chip team is given in section 8, and the
 spare cells for later metal-only changes in section 9.
 
-Every figure below comes from the record run r31 unless another run is
-named. Run r31 is ``make signoff SIGNOFF_FLAGS=--record`` on a clean
+Every figure below comes from the record run r34 unless another run is
+named. Run r34 is ``make signoff SIGNOFF_FLAGS=--record`` on a clean
 checkout with an empty build folder, which builds the block from the RTL to
-GDS and its views and signs it off; the release run r32 rebuilt the same
-final DEF (runs/r32_release.rst). Release 2.0 is not signed off: the
-release bars failed it on its cell area and power goals (section 7), so the
-signed-off hand-off stays release 1.2 (commit eac665e), whose notes that
-commit holds, and these views serve trial integration until the goals are
-met. The limits that the sign-off command does
-not judge, and what it leaves out, are listed in section 7.
+GDS and its views and signs it off (runs/r34_record.rst); the release run
+r35 rebuilt the same final DEF under the release bars (runs/r35_release.rst).
+Release 1.2's notes stand in its own commit (eac665e). The limits that the
+sign-off command does not judge, and what it leaves out, are listed in
+section 7.
 
 1 Views
 =======
@@ -142,22 +140,22 @@ from build/views/logs/model_check.rst.
 ========  ============  ==========  ========  ==========  ========  ==========  ========
 Clock     Figure        SS netlist  SS model  TT netlist  TT model  FF netlist  FF model
 ========  ============  ==========  ========  ==========  ========  ==========  ========
-core_clk  output late        454.0     452.9       330.3     330.0       262.2     262.2
-core_clk  output early       339.4     339.5       252.7     252.6       200.8     200.9
-ring_clk  input setup       4731.2    4731.4      4811.7    4811.8      4854.1    4854.1
-ring_clk  input hold          27.2      27.7        21.0      21.3         9.4       9.5
-ring_clk  output late        338.5     337.4       237.6     236.6       181.3     180.8
-ring_clk  output early       239.0     238.6       172.9     172.7       135.2     135.1
-rx_clk0   input setup       1793.1    1793.2      1761.8    1761.9      1746.2    1746.3
-rx_clk0   input hold         613.2     613.9       675.5     675.9       711.7     712.0
-rx_clk1   input setup       1819.4    1819.5      1780.9    1780.9      1761.2    1761.3
-rx_clk1   input hold         602.0     602.2       669.0     669.3       707.9     708.1
-rx_clk2   input setup       1797.1    1797.2      1767.1    1767.2      1751.9    1752.0
-rx_clk2   input hold         614.8     615.5       675.3     675.9       710.6     711.1
+core_clk  output late        440.8     439.4       324.4     324.2       261.5     261.4
+core_clk  output early       320.3     320.2       238.7     238.7       192.8     192.7
+ring_clk  input setup       4739.5    4739.7      4821.4    4821.5      4857.4    4857.5
+ring_clk  input hold          35.3      35.7        22.3      22.5        10.5      10.6
+ring_clk  output late        329.0     327.9       231.6     231.0       177.8     177.5
+ring_clk  output early       239.3     238.9       173.7     173.4       136.2     136.1
+rx_clk0   input setup       1796.3    1796.4      1765.6    1765.6      1750.7    1750.7
+rx_clk0   input hold         610.1     611.1       672.7     673.2       708.7     709.0
+rx_clk1   input setup       1798.3    1798.3      1767.8    1767.8      1752.2    1752.2
+rx_clk1   input hold         626.6     626.6       684.2     684.2       717.8     717.8
+rx_clk2   input setup       1802.4    1802.5      1769.7    1769.7      1752.8    1752.9
+rx_clk2   input hold         605.0     605.6       670.5     670.9       709.1     709.4
 ========  ============  ==========  ========  ==========  ========  ==========  ========
 
-The model lies within 1.2 ps of the netlist everywhere (core_clk output late
-at SS), as in release 1.2. The check fails on a missing row or arc and
+The model lies within 1.4 ps of the netlist everywhere (core_clk output late
+at SS; 1.2 ps in release 1.2). The check fails on a missing row or arc and
 reports the largest difference without a limit of its own. A port map without
 the ring inputs' checks failed as it must on all 34 of them.
 
@@ -172,11 +170,11 @@ west twin. The south pins must stand outward from core_clk on their layers,
 VDD and VSS must be on M9, and obstructions must cover the whole outline on
 every layer from M1 to M9.
 
-In r31 the check passed, with 1,712 signal pins and the two supplies
+In r34 the check passed, with 1,712 signal pins and the two supplies
 checked on a die of 238.788 x 120.960 um. A second check compares the LEF
 with a committed table of release 1.2's pins (flow/abstract/, written from
 release 1.2's LEF by flow/views_pin_table.py): the size, every pin in
-order, its direction, use and every shape. In r31 all 1,714 pins and 1,910
+order, its direction, use and every shape. In r34 all 1,714 pins and 1,910
 shapes were equal, and a copy with one pin moved by a grid step failed. In run r13 it had failed
 because each east ring pin stood one pin pitch (0.432 um) north of its west
 twin. The floorplan now places the east pins at the heights of their west
@@ -201,17 +199,17 @@ figures are given in the following table, in ps.
 ====  ==========  ==========  =========  ==========  ==========  =========  ============
 Port  SS minimum  SS maximum  SS spread  FF minimum  FF maximum  FF spread  Limit
 ====  ==========  ==========  =========  ==========  ==========  =========  ============
-rx0   -213.2      -144.4      38.2       -125.5      -84.8       24.8       spread 80
-rx1   -227.3      -174.8      15.5       -130.6      -100.2      11.0       spread 80
-rx2   -209.3      -147.3      31.4       -126.1      -89.6       20.4       spread 80
-tx0   -8.2        30.6        38.8       -1.1        20.4        21.5       window +/-80
-tx1   -16.9       33.0        49.9       -14.7       20.4        35.1       window +/-80
-tx2   -13.6       25.4        39.0       -6.6        15.0        21.6       window +/-80
+rx0   -212.8      -148.2      36.0       -127.5      -89.0       23.2       spread 80
+rx1   -202.7      -155.3      16.7       -120.6      -91.8       11.9       spread 80
+rx2   -219.1      -155.0      29.2       -127.3      -91.2       18.3       spread 80
+tx0   -19.5       37.3        55.1       -8.9        20.8        29.7       window +/-80
+tx1   -24.2       34.6        58.0       -19.6       19.0        38.6       window +/-80
+tx2   -22.0       35.2        54.8       -15.3       20.0        35.3       window +/-80
 ====  ==========  ==========  =========  ==========  ==========  =========  ============
 
 The receive offsets are negative because the capture clock reaches CLK later
 than the data reach D. A copy of the SS receive report with one bit of rx1
-made 100 ps late failed as it must, with a spread of 109.0 ps. The reports
+made 100 ps late failed as it must, with a spread of 111.4 ps. The reports
 rest on the measurement's own extraction, which can differ from the sign-off
 run's parasitics by a few ps. They are generated into
 build/views/handoff/skew/ and are not committed.
@@ -230,31 +228,34 @@ derate, so it reads above the sign-off mean. Every figure is in ps.
 Clock       Mode   Mean arrival  Mean arrival  Sinks at SS      Skew at
                    at SS         at FF         (min to max)     SS
 ==========  =====  ============  ============  ===============  ========
-core_clk    func   268.6         163.8         280.3 to 315.9   35.7
-ring_clk    func   125.7         78.6          not measured     0.8
-scan_clk    shift  330.3         198.5         not measured     206.7
-rx_clk0     func   207.6         124.7         225.5 to 236.5   11.0
-rx_clk1     func   212.8         122.5         224.0 to 250.5   26.6
-rx_clk2     func   204.8         124.2         222.1 to 234.3   12.2
-tx_clk      func   298.8         180.7         313.4 to 340.3   26.8
+core_clk    func   266.0         161.6         263.1 to 336.8   73.7
+ring_clk    func   130.0         81.1          not measured     1.1
+scan_clk    shift  327.8         196.9         not measured     180.8
+rx_clk0     func   212.7         129.6         221.3 to 245.6   24.3
+rx_clk1     func   185.1         111.0         195.2 to 223.4   28.2
+rx_clk2     func   215.4         127.9         233.0 to 246.6   13.6
+tx_clk      func   282.4         174.7         298.4 to 318.2   19.8
 ==========  =====  ============  ============  ===============  ========
 
 core_clk, ring_clk and scan_clk are the clocks that the chip must balance
-against its own registers. The skew of ring_clk and scan_clk is the sign-off
+against its own registers. The core_clk skew counts the holding registers of
+the transmit ports and the slot_q registers of map_derive, which are clocked
+late on purpose (the Panay-XC specification, section 6.1); the mean arrival
+is the figure to balance against. The skew of ring_clk and scan_clk is the sign-off
 run's spread at the registers behind the ports. For scan_clk it is set by
 the clock divider's registers, which are clocked ahead of the tree
-(123.6 ps at SS against a mean of 330.3 ps), and the shift SDC counts the scan
+(147.0 ps at SS against a mean of 327.8 ps), and the shift SDC counts the scan
 port budgets from the mean (section 1.1). In shift, scan_clk reaches every
 register through the root muxes, and the receive and ring registers also
 through delay cells on their muxes' scan_clk inputs (section 6).
 
 The receive and transmit clocks travel with their data and need no balancing
 at the chip. They are given for reference. tx_clk is the divided core clock,
-and its tree insertion counts from core_clk. The tx sinks arrive 14.9 to
-41.8 ps after the mean core sink at SS, in the project's measurement with
+and its tree insertion counts from core_clk. The tx sinks arrive 3.3 to
+23.0 ps after the mean core sink at SS, in the project's measurement with
 late arrivals. The forwarded clocks leave at tx_clk0, tx_clk1 and tx_clk2
-436.8, 450.2 and 440.7 ps after core_clk at SS (late) and 255.7, 260.0 and
-257.4 ps at FF.
+420.9, 430.8 and 423.2 ps after core_clk at SS (late) and 249.1, 258.3 and
+251.6 ps at FF.
 
 3 Timing at the ports
 =====================
@@ -278,9 +279,9 @@ rx_rst_nN is held low, for at least 10.24 ns.
 The sign-off run timed the receive inputs against those budgets at both duty
 extremes and passed at SS, TT and FF. No receive input is among the five
 worst paths of its clock at any corner, so each keeps more than the worst
-figures of its clock (setup 498.9 ps at SS and hold 14.1 ps at FF, both on
+figures of its clock (setup 504.4 ps at SS and hold 14.5 ps at FF, both on
 paths inside the port). The block's share of the skew, data arrival less
-clock arrival at the capture flops, spreads 38.2 ps at most against the
+clock arrival at the capture flops, spreads 36.0 ps at most against the
 80 ps limit (section 1.4).
 
 3.2 Transmit
@@ -296,29 +297,29 @@ clock edge taken on the same derate side.
 ====  ===============  ===============  ============
 Port  SS               FF               Limit
 ====  ===============  ===============  ============
-tx0   -8.2 to +30.6    -1.1 to +20.4    +/-80
-tx1   -16.9 to +33.0   -14.7 to +20.4   +/-80
-tx2   -13.6 to +25.4   -6.6 to +15.0    +/-80
+tx0   -19.5 to +37.3   -8.9 to +20.8    +/-80
+tx1   -24.2 to +34.6   -19.6 to +19.0   +/-80
+tx2   -22.0 to +35.2   -15.3 to +20.0   +/-80
 ====  ===============  ===============  ============
 
 The sign-off run checks the same window with the data late against the clock
-early, 5 ps of uncertainty and the 5% derates. It leaves 20.8 ps on the late
-side at SS (tx0_data[219]) and 26.8 ps on the early side at SS (port 1),
-and 41.5 ps and 47.6 ps at FF. tx_clkN stops low while the
+early, 5 ps of uncertainty and the 5% derates. It leaves 17.0 ps on the late
+side at SS (tx0_data[176]) and 22.3 ps on the early side at SS (port 1),
+and 40.8 ps and 44.6 ps at FF. tx_clkN stops low while the
 core is in reset and restarts one core cycle before the core leaves it.
 
 3.3 Register ring
 -----------------
 
 The ring ports are timed against ring_clk (200 MHz), counted from the mean
-arrival of ring_clk at the ring registers (125.7 ps at SS and 78.6 ps at FF).
+arrival of ring_clk at the ring registers (130.0 ps at SS and 81.1 ps at FF).
 The budgets in the following table are those of the Panay-XC interface,
 section 1.3.
 
 ===================================  ======  ====================  ===================
 Ports                                Dir     Budget                Worst slack
 ===================================  ======  ====================  ===================
-ring_in_data, ring_in_valid,         in      input delay 0 to      setup 2382.7 ps at
+ring_in_data, ring_in_valid,         in      input delay 0 to      setup 2395.3 ps at
 ring_in_sop                                  2.2 ns                SS (ring_clk group)
 ring_out_data, ring_out_valid,       out     output delay 0 to     above the worst five
 ring_out_sop                                 2.0 ns                ring_clk paths
@@ -350,8 +351,8 @@ table, from the sign-off run's drop analysis (build/signoff/panay_xc/ir).
 ====  =========  ================  ===============================================
 Rail  Drop       Limit             Worst point
 ====  =========  ================  ===============================================
-VDD   1.19%      2% (14 mV)        8.33 mV at the macro clock buffer of the second
-      (8.33 mV)                    copy group, at (101.57, 37.53) um
+VDD   1.17%      2% (14 mV)        8.17 mV at the macro clock buffer of the second
+      (8.17 mV)                    copy group, at (101.47, 37.53) um
 VSS   1.81%      2% (14 mV)        12.7 mV under register file g_copy[0] macro 0,
       (12.7 mV)                    at (10.07, 17.66) um
 ====  =========  ================  ===============================================
@@ -359,11 +360,11 @@ VSS   1.81%      2% (14 mV)        12.7 mV under register file g_copy[0] macro 0
 The block is one flat level and spends the whole 2% itself. The chip's drop
 down to the bumps adds to these figures.
 
-The workload run of the testbench draws 46.74 mW at the typical corner. Of
+The workload run of the testbench draws 46.33 mW at the typical corner. Of
 that, 32.68 mW is in the twenty register files, which the analysis takes at
-the specification's 1.5 mW each, 5.78 mW in the clock trees, 6.13 mW in the
+the specification's 1.5 mW each, 5.40 mW in the clock trees, 6.11 mW in the
 flops and 2.66 mW in leakage, of which 2.58 mW is the register files' and
-0.069 mW the standard cells' (make measure-leakage, 0.528 mW at SS). The
+0.068 mW the standard cells' (make measure-leakage, 0.519 mW at SS). The
 power and the drop are estimates, because they rest on the register file's
 typical view and the specification's 1.5 mW a macro.
 
@@ -373,17 +374,18 @@ typical view and the specification's 1.5 mW a macro.
 The Panay-XC specification, section 6.11, asks the block to leave at least
 10 ps of hold slack at FF in both modes, so that flat timing of the chip does
 not need to pad paths inside it. The worst hold slack of each mode and corner
-is given in the following table, in ps, from run r31.
+is given in the following table, in ps, from run r34.
 
 =====  ======  ======  ======
 Mode   SS      TT      FF
 =====  ======  ======  ======
-func   26.8    22.6    11.9
-shift  36.4    21.7    13.6
+func   22.3    21.6    13.5
+shift  27.7    21.6    13.5
 =====  ======  ======  ======
 
-Both modes keep the margin at FF. The worst functional path at FF runs from
-a holding register (core_clk) to its launch flop (tx_clk). The functional
+Both modes keep the margin at FF. The worst path at FF in both modes is the
+scan hop from u_egress_scheduler.test_epoch[36] to the scan input of
+loop_row[32]; the functional mode times the scan inputs too. The functional
 figure at SS is the early side of the transmit window (section 3.2).
 
 Hold is repaired last on the routed database. The flow writes the extracted
@@ -393,7 +395,7 @@ That margin is the specification's 10 ps plus the largest excess of the
 flow's slack over sign-off's on the endpoints that sign-off reads under
 25 ps (4.5 ps in run r18), rounded up (the Panay-XC specification, section
 6.11). A chip team that times the block flat must still pad paths inside it
-if its own wiring and derates take more than the 11.9 ps left at FF.
+if its own wiring and derates take more than the 13.5 ps left at FF.
 
 6 Test
 ======
@@ -426,13 +428,13 @@ Chains     Flops      Domain        scan_out
 
 Chain 9 ends on the three clock divider registers. In the receive chains the
 falling-edge capture flops come first. The scan shift test on the final
-netlist shifted all sixteen chains through and passed (run r31, 1,538
+netlist shifted all sixteen chains through and passed (run r34, 1,538
 cycles), and a chain that skips a flop failed it as it must.
 
-In shift, the scan_clk inputs of the three receive root muxes carry two delay
-cells (BUFx2) each, and that of the ring root mux nine. They bring the
-receive and ring registers to within 7 ps of the mean core register at the
-flow's clock stage, so that the scan hops across the receive FIFOs and the
+In shift, the scan_clk inputs of the three receive root muxes carry three,
+four and three delay cells (BUFx2), and that of the ring root mux nine. They
+bring the receive and ring registers to within 9 ps of the mean core register
+at the flow's clock stage, so that the scan hops across the receive FIFOs and the
 ring node need little hold repair. The cells sit on the shift path alone and
 change no functional clock. The mean scan_clk arrival of section 2 includes
 them.
@@ -444,31 +446,26 @@ written after that reset (the Panay-XC specification, section 3.3).
 7 Known limitations
 ===================
 
-signoff/pending lists two open items, the cell area and power goals of
-release 2.0. The limits and gaps that a chip team should know are given in
-the following table, each with its figure.
+signoff/pending is empty. The limits and gaps that a chip team should know
+are given in the following table, each with its figure.
 
 =============================================  ==============================================
 Item                                           Figure
 =============================================  ==============================================
-Cell area goal of release 2.0 (9,700 um2)      9,727.6 um2 (r31), spare cells included
-Power goal of release 2.0 (46.5 mW at TT)      46.74 mW (r31)
-Placed-cell target of release 2.0 (55,000)     55,051 (r31), spares, fill, decap and taps
-                                               left out
 Surviving mutant: the reset term of port 2's   19 of 20 control mutants caught (30 of 30 in
 holding-register clock-gate enable             all)
 rtl check: compare points resting on random    54 of 47,065 (the swap derivation's
 simulation rather than proof                   connection counts, in 64 random runs of
                                                20,000 cycles)
-drc on a sample of the die                     63 of the die's 312 windows. 46,253 markers
-                                               lie in 16 rules that stock blocks break too
+drc on a sample of the die                     63 of the die's 312 windows. 46,355 markers
+                                               lie in 17 rules that stock blocks break too
                                                and are not judged
 equiv and rtl with scan_en = 0 only            the scan path and scan_out[15:0] are left to
                                                the scan shift test
 lvs without device extraction                  metal and vias traced to the cells' pins, the
                                                register files taken as black boxes at their
                                                LEF pins
-Power and drop on the macro's typical view     46.74 mW, 1.19% and 1.81%, estimates
+Power and drop on the macro's typical view     46.33 mW, 1.17% and 1.81%, estimates
 Timing model                                   functional mode only, without the transmit
                                                multicycles, so no transmit check from it
 Spare flops                                    core_clk only: a change to a port's capture
@@ -487,10 +484,11 @@ single sample, shorter than the minimum of the specification (section 7.3),
 in each of the 15 positions of the egress sequence (run reset_min), where a
 bit left set would show first; the mutant survives that run too.
 
-The block holds 55,051 placed cells (r31) because the placed count stays above
+The block holds 54,701 placed cells (r34) because the placed count stays above
 50,000 even at 32 clients (the Panay-XC specification, section 9.2). The
 shared ties, the setup repair cells taken back and the spares' clusters are
-described in runs/r29_recovery.rst.
+described in runs/r29_recovery.rst, the clock and hold changes that met the
+release's area and power goals in runs/r33_goal_trials.rst.
 
 Paths that touch the register files are timed on the macro's typical view
 with a 10% derate, so their slacks are estimates as well.
@@ -507,23 +505,25 @@ View                            Change against release 1.2
 LEF                             none: the same size, pins, pin shapes and order (checked
                                 against a table of release 1.2's pins, section 1.3)
 GDS                             a new placement and routing; 38 spare clusters, 94 shared
-                                tie cells instead of 1,564, LVT leaves on most of the trees
+                                tie cells instead of 1,564, LVT leaves on most of the trees,
+                                delay cells ahead of the holding gates and some gated leaves
 Netlist                         the same function; spare cells (spare_*), new scan chain
                                 order with the spare flops in the core chains (section 6)
 SPEF                            new
 SDC                             the same budgets; the ring and scan reference pins name the
                                 registers nearest this layout's mean arrivals
-Liberty                         the same arcs; clock-to-output 24 ps later at SS on core_clk
-                                (454.0 against 430.1 ps) and the clock latencies of
+Liberty                         the same arcs; clock-to-output 11 ps later at SS on core_clk
+                                (440.8 against 430.1 ps) and the clock latencies of
                                 section 2, because the trees' leaves are LVT
-Skew reports                    receive spread up to 38.2 ps at SS (20.8 in release 1.2),
-                                transmit window -16.9 to +33.0 ps at SS (-36.4 to +28.8)
+Skew reports                    receive spread up to 36.0 ps at SS (20.8 in release 1.2),
+                                transmit window -24.2 to +37.3 ps at SS (-36.4 to +28.8)
 ==============================  ============================================================
 
-The clock insertion grew with the LVT leaves (core_clk up to 315.9 ps at SS
-in the tree measurement, 308.9 in release 1.2) and stays under 350 ps. The
-worst setup slack at SS is +20.8 ps (release 1.2: +23.9) and the worst hold
-slack at FF +11.9 ps (12.1). A chip that was balanced against release 1.2's
+The clock insertion grew with the LVT leaves and the late holding and slot_q
+registers (core_clk up to 336.8 ps at SS in the tree measurement, 308.9 in
+release 1.2) and stays under 350 ps; the core tree's skew is 73.7 ps against
+80. The worst setup slack at SS is +17.0 ps (release 1.2: +23.9) and the
+worst hold slack at FF +13.5 ps (12.1). A chip that was balanced against release 1.2's
 clock latencies must take the figures of section 2.
 
 9 Spare cells
@@ -533,7 +533,7 @@ The layout holds 38 clusters of ten spare cells for metal-only changes: one
 scan flop (SDFHx1), two inverters, an AO21, an OA21, a NAND2, a NOR2, two
 buffers and a delay cell (HB1xp67), all RVT (the Panay-XC specification,
 section 9.5). Every point of the core band and of each port island lies
-within 20 um of a cluster (18.67 um at most in run r31). Each cell is named
+within 20 um of a cluster (18.67 um at most in run r34). Each cell is named
 spare_<cluster>_<kind><n>, and build/pnr/panay_xc.spares.tsv (make
 spare-table) lists every one with its master, its place and its cluster.
 

@@ -945,10 +945,11 @@ over the limit at TT and FF.
 
 The flow builds the trees to the limit with the following measures. The tree
 builder aims at 40 ps at the register clock pins, rather than at the limit,
-which as an aim cost about 100 ps of core insertion. Up to release 2.0 the
-aim was 33 ps, the pace of the libraries; at 40 ps the leaves drive more
-registers each, and the clock power fell by 0.39 mW at TT with the sinks'
-worst slew at SS 56 ps (run r33). Each forwarded-clock driver becomes a BUFx2, and an HB1xp67 ahead
+which as an aim cost about 100 ps of core insertion. Releases 1.0 to 1.2
+and run r32 aimed at 33 ps, the pace of the libraries; at 40 ps the leaves
+drive more registers each, and the clock power fell by 0.39 mW at TT (trial
+d of run r33), with the sinks' worst slew at SS 57.5 ps in run r34. Each
+forwarded-clock driver becomes a BUFx2, and an HB1xp67 ahead
 of it restores the HB3xp67's delay (within 2 ps on the layout of run r11),
 so the transmit window keeps its balance. scan_clk reaches the six root
 muxes through a BUFx12f hub and three BUFx8 leaves, one for each pair of

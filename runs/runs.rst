@@ -54,6 +54,7 @@ r31   record 2.0 (OPEN)         32       +36.3            +20.8           0     
 r32   release 2.0 (FAIL)        32       +36.3            +20.8           0           +11.9     0     0          9,728
 r33   release 2.0 goal trials   32       n/a              +16.3 (flow)    n/a         n/a       n/a   n/a        9,691 (x)
 r34   record 2.0 (PASS)         32       +33.1            +17.0           0           +13.5     0     0          9,691
+r35   release 2.0 (PASS)        32       +33.1            +17.0           0           +13.5     0     0          9,691
 ====  ========================  =======  ===============  ==============  ==========  ========  ====  =========  ===========
 
 Cell counts by run (standard cells without taps, macros aside):
