@@ -101,8 +101,8 @@ x     w without the input port buffers of m                      54,701  9,691.3
 y     w without the route-stage hook                             55,017  9,695.8    620     +23.3     no
 ====  ========================================================  ======  =========  ======  ========  ====
 
-The cell area moved by up to 70 um2 and the hold cells by up to 1,300
-between builds that differed in one setting, most of it in the setup
+The cell area moved by up to 67 um2 (d to e) and the hold cells by up to 970
+(m to o) between builds that differed in one setting, most of it in the setup
 repair's rebuilt logic (0 to 90 um2) and in the hold cells of short paths
 that miss the 25 ps of hold uncertainty and margin by a few picoseconds.
 Trials e and f (slower tree buffers, 0.09 and 0.16 mW less clock power by
