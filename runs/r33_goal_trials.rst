@@ -107,7 +107,8 @@ repair's rebuilt logic (0 to 90 um2) and in the hold cells of short paths
 that miss the 25 ps of hold uncertainty and margin by a few picoseconds.
 Trials e and f (slower tree buffers, 0.09 and 0.16 mW less clock power by
 the flow's own estimate) and h, k, l (repair settings) were not kept, since
-each lost area or setup against g. The input port buffers of m and w saved
+each lost area or setup against the trial it changed (d for e, g for h, k and
+l; f changed e). The input port buffers of m and w saved
 12.2 um2 as cells, but in trial w the scan_clk port buffer drove the 92 um net to
 the scan-clock hub at 93.4 ps in shift at SS, over the 80 ps limit. The
 larger scan flops of n and o went to the transmit launch flops, whose faster
