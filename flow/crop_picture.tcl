@@ -10,8 +10,9 @@ foreach control {Nets/Power Nets/Ground Nets/Signal Nets/Clock Nets/Reset Layers
   lappend options -display_option [list $control false]
 }
 # The area is in microns (x0 y0 x1 y1). The outlines of the cells that match
-# MARK_CELLS go to a list of rectangles in the picture's pixels, which the
-# caller draws.
+# MARK_CELLS go to a list of rectangles in the picture's pixels, and the wires
+# of the nets named in MARK_NETS (if any) to a second list; the caller draws
+# both.
 lassign $::env(PICTURE_AREA) x0 y0 x1 y1
 set width 1200
 save_image -width $width -area $::env(PICTURE_AREA) {*}$options $::env(PICTURE)
@@ -20,6 +21,14 @@ set height [expr {round(($y1 - $y0) * $scale)}]
 set draw {}
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
+
+proc pixels {xmin ymin xmax ymax} {
+  global x0 y0 scale height units
+  return [format "rectangle %.0f,%.0f %.0f,%.0f" \
+    [expr {($xmin / double($units) - $x0) * $scale}] [expr {$height - ($ymax / double($units) - $y0) * $scale}] \
+    [expr {($xmax / double($units) - $x0) * $scale}] [expr {$height - ($ymin / double($units) - $y0) * $scale}]]
+}
+
 foreach inst [$block getInsts] {
   set marked 0
   foreach pattern $::env(MARK_CELLS) {
@@ -31,12 +40,30 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
-  set px0 [expr {([$box xMin] / double($units) - $x0) * $scale}]
-  set px1 [expr {([$box xMax] / double($units) - $x0) * $scale}]
-  set py0 [expr {$height - ([$box yMax] / double($units) - $y0) * $scale}]
-  set py1 [expr {$height - ([$box yMin] / double($units) - $y0) * $scale}]
-  lappend draw [format "rectangle %.0f,%.0f %.0f,%.0f" $px0 $py0 $px1 $py1]
+  lappend draw [pixels [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 set out [open $::env(PICTURE).draw w]
 puts $out [join $draw \n]
 close $out
+
+if {[info exists ::env(MARK_NETS)] && $::env(MARK_NETS) ne ""} {
+  set wires {}
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  foreach name $::env(MARK_NETS) {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      puts "crop: net $name has no wires"
+      exit 1
+    }
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+      if {![$shape isVia]} {
+        lappend wires [pixels [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  set out [open $::env(PICTURE).nets.draw w]
+  puts $out [join $wires \n]
+  close $out
+}

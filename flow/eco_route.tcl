@@ -1,0 +1,133 @@
+# ----------------------------------------------------------------------------
+# eco_route.tcl : pin moves and routing of the changed nets alone
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] read_layout.tcl]
+source [file join [file dirname [info script]] settings eco.tcl]
+
+set block [ord::get_db_block]
+set results_dir $::env(RESULTS_DIR)
+file mkdir $results_dir
+
+proc fail {message} {
+  puts "ECO ROUTE FAIL: $message"
+  exit 1
+}
+
+# ----------------------------------------------------------------------------
+# Pin moves
+# ----------------------------------------------------------------------------
+set changed [dict create]
+set channel [open $::env(ECO_MOVES)]
+set moves 0
+while {[gets $channel line] >= 0} {
+  if {[string match "#*" $line] || [string match "instance\t*" $line]} {
+    continue
+  }
+  lassign [split $line \t] name pin from to
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    fail "no instance $name"
+  }
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  set now [expr {$net eq "NULL" ? "-" : [$net getName]}]
+  if {$now ne $from} {
+    fail "$name/$pin is on $now, the patch expects $from"
+  }
+  if {$net ne "NULL"} {
+    dict set changed $from 1
+    $iterm disconnect
+  }
+  set target [$block findNet $to]
+  if {$target eq "NULL"} {
+    set target [odb::dbNet_create $block $to]
+    $target setSigType SIGNAL
+  }
+  $iterm connect $target
+  dict set changed $to 1
+  incr moves
+}
+close $channel
+puts "pin moves: $moves, nets changed: [dict size $changed]"
+
+# ----------------------------------------------------------------------------
+# Held wires
+# ----------------------------------------------------------------------------
+# Every other net becomes special, its shapes special wires, so that the
+# router neither moves nor rips it. Only the changed nets lose their wires.
+set held 0
+set shape [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {[dict exists $changed [$net getName]]} {
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    continue
+  }
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        fail "[$net getName] has a block via, which the conversion does not take"
+      }
+      set box [$via getBBox]
+      odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$box xMin]}] \
+        [expr {[$shape yMin] - [$box yMin]}] NONE
+    } else {
+      odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+        [$shape xMax] [$shape yMax] NONE
+    }
+  }
+  odb::dbWire_destroy $wire
+  $net setSpecial
+  incr held
+}
+puts "nets held as special wires: $held"
+
+# ----------------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------------
+set_routing_layers -signal [lindex $eco_route_layers 0]-[lindex $eco_route_layers end]
+global_route -verbose
+detailed_route \
+  -output_drc [file join $results_dir eco_route.drc.rpt] \
+  -bottom_routing_layer [lindex $eco_route_layers 0] \
+  -top_routing_layer [lindex $eco_route_layers end] \
+  -droute_end_iter $eco_route_iterations
+
+set open {}
+dict for {name _} $changed {
+  set net [$block findNet $name]
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    lappend open $name
+  }
+}
+if {[llength $open]} {
+  fail "nets left unrouted: $open"
+}
+set markers 0
+if {[file exists [file join $results_dir eco_route.drc.rpt]]} {
+  set markers [regexp -all -line {^violation type} [read [open [file join $results_dir eco_route.drc.rpt]]]]
+}
+if {$markers} {
+  fail "the router left $markers violations (eco_route.drc.rpt)"
+}
+
+set channel [open [file join $results_dir eco_route.nets] w]
+puts $channel [join [lsort [dict keys $changed]] \n]
+close $channel
+write_def [file join $results_dir eco_route.def]
