@@ -10,9 +10,8 @@ foreach control {Nets/Power Nets/Ground Nets/Signal Nets/Clock Nets/Reset Layers
   lappend options -display_option [list $control false]
 }
 # The area is in microns (x0 y0 x1 y1). The outlines of the cells that match
-# MARK_CELLS go to a list of rectangles in the picture's pixels, and the wires
-# of the nets named in MARK_NETS (if any) to a second list; the caller draws
-# both.
+# MARK_CELLS go to a list of rectangles in the picture's pixels, and the
+# rectangles of MARK_SHAPES (if any) to a second list; the caller draws both.
 lassign $::env(PICTURE_AREA) x0 y0 x1 y1
 set width 1200
 save_image -width $width -area $::env(PICTURE_AREA) {*}$options $::env(PICTURE)
@@ -46,24 +45,15 @@ set out [open $::env(PICTURE).draw w]
 puts $out [join $draw \n]
 close $out
 
-if {[info exists ::env(MARK_NETS)] && $::env(MARK_NETS) ne ""} {
+# MARK_SHAPES names a file of rectangles in database units, one a line.
+if {[info exists ::env(MARK_SHAPES)] && $::env(MARK_SHAPES) ne ""} {
   set wires {}
-  set shape [odb::dbShape]
-  set shapes [odb::dbWireShapeItr]
-  foreach name $::env(MARK_NETS) {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-      puts "crop: net $name has no wires"
-      exit 1
-    }
-    $shapes begin [$net getWire]
-    while {[$shapes next $shape]} {
-      if {![$shape isVia]} {
-        lappend wires [pixels [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      }
-    }
+  set channel [open $::env(MARK_SHAPES)]
+  while {[gets $channel line] >= 0} {
+    lappend wires [pixels {*}$line]
   }
-  set out [open $::env(PICTURE).nets.draw w]
+  close $channel
+  set out [open $::env(PICTURE).wires.draw w]
   puts $out [join $wires \n]
   close $out
 }

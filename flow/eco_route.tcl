@@ -130,4 +130,20 @@ if {$markers} {
 set channel [open [file join $results_dir eco_route.nets] w]
 puts $channel [join [lsort [dict keys $changed]] \n]
 close $channel
+
+# Wire rectangles of the changed nets other than ties, for the crop picture
+set channel [open [file join $results_dir eco_route.shapes] w]
+dict for {name _} $changed {
+  set wire [[$block findNet $name] getWire]
+  if {$wire eq "NULL" || [string match "tie_*" $name]} {
+    continue
+  }
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {![$shape isVia]} {
+      puts $channel "[$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
+    }
+  }
+}
+close $channel
 write_def [file join $results_dir eco_route.def]

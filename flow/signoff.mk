@@ -16,4 +16,4 @@ $(MACRO_RUNTIME_LIB): $(MACRO_KIT_LIB) flow/macro_view.tcl
 	MACRO_LIB_IN=$< MACRO_LIB_OUT=$@ $(LAYOUT_TOOL) -no_init -no_splash -exit flow/macro_view.tcl
 
 # Every sign-off run in CI reads the run-time view.
-ci-function ci-early: signoff-inputs
+ci-function ci-eco2 ci-early: signoff-inputs

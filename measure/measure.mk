@@ -12,6 +12,7 @@ MEASURE_PARASITICS ?= extracted
 MEASURE_SDC        ?= $(FUNC_SDC)
 MEASURE_SHIFT_SDC  ?= $(SHIFT_SDC)
 MEASURE_FLOORPLAN  ?= flow/settings/floorplan.tcl
+MEASURE_SPARES_USED ?=
 MEASURE_THREADS    := 4
 HOLD_CELL_LIMIT    ?= 2500
 PLACED_CELL_LIMIT  ?= 55000
@@ -29,7 +30,7 @@ MEASURE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) MEASURE_DEF=$(MEASURE_DEF) \
               MEASURE_PARASITICS=$(MEASURE_PARASITICS) \
               MEASURE_FLOORPLAN=$(MEASURE_FLOORPLAN) MEASURE_THREADS=$(MEASURE_THREADS) \
               HOLD_CELL_LIMIT=$(HOLD_CELL_LIMIT) PLACED_CELL_LIMIT=$(PLACED_CELL_LIMIT) \
-              TIE_CELL_LIMIT=$(TIE_CELL_LIMIT) \
+              TIE_CELL_LIMIT=$(TIE_CELL_LIMIT) MEASURE_SPARES_USED=$(MEASURE_SPARES_USED) \
               DESIGN_TOP=$(DESIGN_TOP) MEASURE_NETLIST=$(MEASURE_NETLIST) \
               LEAKAGE_LIMIT_MW=$(LEAKAGE_LIMIT_MW) LEAKAGE_LIMIT_CORNER=$(firstword $(LEAKAGE_CORNERS))
 
@@ -106,7 +107,8 @@ $(LEAKAGE_RUNS): measure-leakage-%:
 # ----------------------------------------------------------------------------
 # Each case script writes into its own folder a bad copy of the layout
 # (bad.def) or of the netlist (bad.v), an extra SDC for each mode (extra.sdc,
-# extra_shift.sdc) or a frozen floorplan (floorplan.tcl), and prints the
+# extra_shift.sdc), a frozen floorplan (floorplan.tcl) or a table of used
+# spares (spares_used.tsv), and prints the
 # report line that its step must miss or fail on. The second word of the case
 # name is the step. Cases move and add cells without routing them, so they
 # are timed on placement estimates.
@@ -127,10 +129,11 @@ measure-cases:
 	  sdc="$(MEASURE_SDC)"; test -e $$dir/extra.sdc && sdc="$$sdc $$dir/extra.sdc"; \
 	  shift_sdc="$(MEASURE_SHIFT_SDC)"; test -e $$dir/extra_shift.sdc && shift_sdc="$$shift_sdc $$dir/extra_shift.sdc"; \
 	  floorplan=$(MEASURE_FLOORPLAN); test -e $$dir/floorplan.tcl && floorplan=$$dir/floorplan.tcl; \
+	  used=$(MEASURE_SPARES_USED); test -e $$dir/spares_used.tsv && used=$$dir/spares_used.tsv; \
 	  if $(MAKE) --no-print-directory -k measure-$$step MEASURE_DIR=$$dir MEASURE_DEF=$$def \
 	       MEASURE_NETLIST=$$netlist \
 	       MEASURE_PARASITICS=placement MEASURE_SDC="$$sdc" MEASURE_SHIFT_SDC="$$shift_sdc" \
-	       MEASURE_FLOORPLAN=$$floorplan \
+	       MEASURE_FLOORPLAN=$$floorplan MEASURE_SPARES_USED=$$used \
 	       > $$dir/measure.log 2>&1; then \
 	    echo "$$case: measure-$$step passed a bad input"; exit 1; \
 	  fi; \

@@ -104,6 +104,15 @@ foreach cluster [array names centre] {
   lappend served([area_of {*}$centre($cluster)]) $centre($cluster)
 }
 
+proc nearest_distance {x y points} {
+  set nearest 1e9
+  foreach point $points {
+    lassign $point px py
+    set nearest [expr {min($nearest, hypot($x - $px, $y - $py))}]
+  }
+  return $nearest
+}
+
 # Each point keeps the distance to the nearest cluster of its area.
 set steps_x [expr {int(ceil(($core_x1 - $core_x0) / $spare_sample_step))}]
 set steps_y [expr {int(ceil(($core_y1 - $core_y0) / $spare_sample_step))}]
@@ -112,13 +121,7 @@ for {set i 0} {$i <= $steps_x} {incr i} {
   for {set j 0} {$j <= $steps_y} {incr j} {
     set y [expr {min($core_y0 + $j * $spare_sample_step, $core_y1)}]
     set area [area_of $x $y]
-    set nearest 1e9
-    if {[info exists served($area)]} {
-      foreach point $served($area) {
-        lassign $point cx cy
-        set nearest [expr {min($nearest, hypot($x - $cx, $y - $cy))}]
-      }
-    }
+    set nearest [expr {[info exists served($area)] ? [nearest_distance $x $y $served($area)] : 1e9}]
     if {![info exists farthest($area)] || $nearest > [lindex $farthest($area) 0]} {
       set farthest($area) [list $nearest $x $y]
     }
@@ -173,8 +176,39 @@ proc driver_master {net} {
   return ""
 }
 
+# After a metal-only change, the spares that it used are listed with the net
+# that each now drives, and keep only their clock and scan pins' rules.
+set used [dict create]
+if {[info exists ::env(MEASURE_SPARES_USED)] && $::env(MEASURE_SPARES_USED) ne ""} {
+  set channel [open $::env(MEASURE_SPARES_USED)]
+  gets $channel header
+  if {[lrange [split $header \t] 0 6] ne {name master x y cluster used drives}} {
+    cannot "$::env(MEASURE_SPARES_USED) is not a spare table with used spares"
+  }
+  while {[gets $channel line] >= 0} {
+    lassign [split $line \t] spare_name - - - - in_use drives
+    if {$in_use eq "yes"} {
+      dict set used $spare_name $drives
+    }
+  }
+  close $channel
+}
+
 set pin_faults 0
 foreach inst $spares {
+  if {[dict exists $used [$inst getName]]} {
+    set output NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output [$iterm getNet]
+      }
+    }
+    set drives [dict get $used [$inst getName]]
+    if {$output eq "NULL" || [$output getName] ne $drives} {
+      miss "used spare %s does not drive %s" [$inst getName] $drives
+    }
+    continue
+  }
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
     set net [$iterm getNet]
@@ -207,6 +241,45 @@ foreach inst $spares {
   }
 }
 report "pins        %d faults (inputs tied low, clock driven, outputs open)" $pin_faults
+if {[dict size $used]} {
+  report "used        %d spares: %s" [dict size $used] [join [lsort [dict keys $used]] {, }]
+  foreach spare_name [dict keys $used] {
+    if {[$block findInst $spare_name] eq "NULL"} {
+      miss "used spare %s is not in the layout" $spare_name
+    }
+  }
+
+  # Farthest point of the core band from an unused spare, of any kind and
+  # of each kind, as figures on a grid of twice the reach check's step
+  set step [expr {2 * $spare_sample_step}]
+  set figure_x [expr {int(ceil(($core_x1 - $core_x0) / $step))}]
+  set figure_y [expr {int(ceil(($core_y1 - $core_y0) / $step))}]
+  report ""
+  report "%-8s %8s %22s" kind unused "farthest point (um)"
+  foreach {kind master count} [concat {any * 0} $spare_cells] {
+    set places {}
+    foreach inst $spares {
+      if {![dict exists $used [$inst getName]] && [string match $master [[$inst getMaster] getName]]} {
+        set box [$inst getBBox]
+        lappend places [list [expr {[um [$box xMin]] + [um [$box dx]] / 2.0}] \
+                             [expr {[um [$box yMin]] + [um [$box dy]] / 2.0}]]
+      }
+    }
+    set far [list 0.0 0 0]
+    for {set i 0} {$i <= $figure_x} {incr i} {
+      set x [expr {min($core_x0 + $i * $step, $core_x1)}]
+      for {set j 0} {$j <= $figure_y} {incr j} {
+        set y [expr {min($core_y0 + $j * $step, $core_y1)}]
+        set nearest [nearest_distance $x $y $places]
+        if {$nearest > [lindex $far 0]} {
+          set far [list $nearest $x $y]
+        }
+      }
+    }
+    report "%-8s %8d %22s" $kind [llength $places] \
+      [format "%.2f at (%.2f, %.2f)" {*}$far]
+  }
+}
 if {$pin_faults > 10} {
   miss "spare pins: %d faults in all" $pin_faults
 }
