@@ -160,10 +160,12 @@ E3     txN_valid stayed 1 at the pins through a  M    Interface section 1.2 stat
        that the reset cut was partly valid.           the cut calendar is the only partly valid   after the next enable)
                                                       one.
 E4     A request reaching the node in the first  M    Interface sections 4.2 and 6: such a        bench run test=enable_reset (writes
-       ring cycles of a core reset was answered       request may be answered accepted and is     during long core resets answered
-       accepted and not performed.                    never performed. The ring node is frozen    busy, CONTROL and the map read 0
-                                                      and not changed by the ECO.                 afterwards); the accepted answer in
-                                                                                                  the first cycles is not tested
+       ring cycles of a core reset was answered       request may be answered accepted and        during long core resets answered
+       accepted and not performed.                    leaves no lasting effect. ECO 1 left the    busy, CONTROL and the map read 0
+                                                      ring node as it was. From revision 03       afterwards); from revision 03 bench
+                                                      (ECO 2, section 5) NODE_STATUS[14]          run test=core_drop (requests in each
+                                                      reports the drop; the accepted answer       of the first ring cycles of a core
+                                                      stays.                                      reset, reported and never performed)
 =====  ========================================  ===  ==========================================  ====================================
 
 4 Release 2.0 review
@@ -220,4 +222,60 @@ V8     The kit has no OA21x1, HB1xp67 is under   M    OA21x2 and HB1xp67 are nam
        spare flop cannot serve the capture or         launch flops of a port needs a flop on      changes is not covered.
        launch flops of a port island.                 that port's clock, which the clusters do
                                                       not hold.
+=====  ========================================  ===  ==========================================  ====================================
+
+5 ECO 2 review
+==============
+
+ECO 2 (specification, section 11) was reviewed before its patch was written,
+with the requirements, the specification and the planned change to hand. The
+plan then gave the completion priority over the drop in refused_register and
+took every repair source from nets without wires on V4 or above. The
+findings are listed in the following table, each with the test or run that
+covers it.
+
+=====  ========================================  ===  ==========================================  ====================================
+ID     Failing case                              Sev  Fix                                         Covered by
+=====  ========================================  ===  ==========================================  ====================================
+D1     The planned RTL gave a completion         S    The drop comes first in the RTL             Sign-off equiv and rtl on the ECO
+       priority over a drop, but the two-gate         (specification, section 11.2). The two      layout; the patch script's SMT proof
+       repair gives the drop priority. They           terms never meet on a reachable state,      of each repair (patch report); bench
+       differ only in a state that cannot be          which a bench assertion checks.             assertion DROP_WITH_COMPLETION in
+       reached (a completion and a drop in one                                                    run test=core_drop
+       cycle), but every equivalence check
+       compares next states over all states, so
+       the patch could not be proved.
+D2     Both changed flops are nearest cluster    S    The patch script may go in at the input of  Patch report (used spares, nets of
+       13, which holds one AO21. The ID term          an inverter that drives the D pin alone.    each pin); make eco2-measure (used
+       exists as one net, but it has wires on         local_data[0] is mended ahead of its        spares drive their nets, farthest
+       M5, so from nets on M1 to M4 alone the         inverter by one OA21 and two inverters,     point from an unused spare); sign-off
+       ID repair needed a second AO21.                and both repairs fit in cluster 13.         slack on the ECO layout
+D3     A header without its data word is         M    Not reported, as in revision 02: interface  Interface, section 4.1; not tested
+       answered accepted, dropped and leaves          section 4.1 says that a request must
+       NODE_STATUS[14] at 0, which the plan's         always carry its data word.
+       procedure reads as a completed write.
+D4     A ring reset after a drop clears bit 14,  M    Interface sections 5.1 and 6: a ring reset  Bench run test=core_drop (a drop
+       and the plan's procedure had no rule for       clears bit 14, and accesses accepted        followed by a ring reset)
+       it.                                            before it are unknown.
+D5     A dropped write can have been performed:  M    Interface section 5.1 words the drop as     Bench run test=core_drop (core reset
+       a core reset 14.25 to 21 ns after the          leaving no lasting effect, and says that    swept across the access, CONTROL read
+       header let CONTROL act for 1 to 8 core         the write may have acted before the reset.  back 0 after every case)
+       cycles before the reset cleared it.
+D6     A write that completes as the core reset  M    Interface section 5.1: bit 14 at 0 means    Bench run test=core_drop (the
+       starts is reported completed, and the          only that the access completed; a core      completed cases are listed)
+       reset then clears it.                          reset clears every register it wrote.
+D7     Whole ring-cycle steps miss the core      M    The bench sweeps the reset in steps finer   Bench run test=core_drop; mutants on
+       phase, and a mutant that removes the           than a ring cycle, with reads and writes.   the patched copy
+       ring reset from the set term cannot be         The ring-reset gating of the set term is
+       seen, since the ring reset clears the          needed for the equivalence, not for the
+       bit a cycle later.                             function.
+D8     The plan misstated the distances to the   M    Corrected in the specification and the      Patch report
+       spares and the next cluster.                   run record.
+D9     The read procedure cleared bit 14 by a    M    Interface section 5.2: a write to a         Bench run test=core_drop (clearing
+       write to ID, which no rule allowed.            read-only register is accepted, completes   writes to ID)
+                                                      unrefused and changes nothing.
+D10    The plan listed no document changes.      M    Interface sections 1.2, 4.1, 4.2, 5.1, 5.2  This review
+                                                      and 6, specification sections 7.2 and 11,
+                                                      this section, integration notes section
+                                                      10 and the README.
 =====  ========================================  ===  ==========================================  ====================================

@@ -60,7 +60,8 @@ tx_clk. Port N's holding register loads each word 3, 2 and 1 core cycles
 (ports 0, 1 and 2) before the tx_clk edge that launches it.
 
 txN_valid depends on the revision, which the ID register gives (section 5.2).
-The two revisions are compared in the following table.
+The revisions are compared in the following table. Revision 03 changes only
+the ring node's report of a dropped core access (section 5.1).
 
 ========  ==============  ==========================================================
 Revision  ID              txN_valid
@@ -69,9 +70,11 @@ Revision  ID              txN_valid
 (1.1)                     tx_clk, whatever the word of the calendar
 02        32'h5058_4302   changes only at the launch of word 0, so that every
 (1.2)                     calendar is sent wholly valid or wholly invalid
+03        32'h5058_4303   as revision 02
+(2.1)
 ========  ==============  ==========================================================
 
-In revision 02 a calendar is valid when CONTROL.tx_enable[N] is 1 before the
+From revision 02 a calendar is valid when CONTROL.tx_enable[N] is 1 before the
 core_clk edge at which port N's holding register loads the calendar's word 0.
 A CONTROL write that changes the register at that same edge, so that it
 meets word 0 in the same core cycle, is taken with the next calendar, 15
@@ -84,10 +87,10 @@ before the core leaves reset. While it is stopped, txN_data, txN_valid and
 txN_cal keep the values of the last word launched. At the first rising edge
 of tx_clkN after the reset, txN_valid and txN_cal are 0, and txN_data is
 defined from the first word launched after it. CONTROL resets to 0, so in
-revision 02 txN_valid then stays 0 until the first word 0 loaded after
+revisions 02 and 03 txN_valid then stays 0 until the first word 0 loaded after
 software enables the port again. A core reset cuts the calendar that the
 port is sending at the word that it has reached. That calendar is the only
-one that revision 02 sends partly valid.
+one that revisions 02 and 03 send partly valid.
 
 1.3 Register ring ports
 -----------------------
@@ -264,7 +267,9 @@ For a read of a core register it passes unchanged, and the value is read
 later from RESULT. For an accepted read of a node-local register it is
 replaced by the register's value. The data word is the next valid word after
 the header. If that word is another header, an accepted core access is
-dropped, although its header was marked accepted.
+dropped, although its header was marked accepted. NODE_STATUS does not
+report this drop in any revision, so a request must always carry its data
+word.
 
 4.2 Accept and busy rules
 -------------------------
@@ -290,8 +295,10 @@ NODE_STATUS                                             always accepted
 
 The node learns of a core reset from the core's ready level, which crosses a
 synchronizer. A request that reaches it in the first three ring cycles of a
-core reset may therefore still be answered accepted, and is not performed
-(section 6).
+core reset may therefore still be answered accepted, and leaves no effect in
+the core (section 6). From revision 03 the node reports such an access, and
+every other accepted access that a core reset drops, in NODE_STATUS[14]
+(section 5.1). The accepted answer itself stays.
 
 Otherwise a write to RESULT or NODE_STATUS is accepted and changes nothing.
 An accepted core access completes after its data word has passed, the request
@@ -317,8 +324,7 @@ Address  Name         Access  Reset    Fields
                                        [7:5] connection swap pending, ports 0 to 2;
                                        [10:8] active ingress bank, ports 0 to 2;
                                        [13:11] active connection bank, ports 0 to 2;
-                                       [14] the last completed core write was refused by
-                                       the core;
+                                       [14] access failed (see below);
                                        [31:15] 0
 =======  ===========  ======  =======  ==========================================================
 
@@ -328,19 +334,58 @@ Panay-XC specification, section 5.6, and the active banks as synchronized from
 the core, and they follow the core from the first ring cycles after the
 reset.
 
+NODE_STATUS[14] depends on the revision, as the following table gives. A
+dropped access is one that the node answered accepted and that was still
+outstanding when a core reset closed the link.
+
+========  ===============================================  =======================================
+Revision  Set by                                           Cleared by
+========  ===============================================  =======================================
+01, 02    a core write that completes refused              a core write that completes unrefused,
+                                                           the ring reset
+03        a core write that completes refused, or a        a core write that completes unrefused,
+          dropped core access (read or write)              the ring reset
+========  ===============================================  =======================================
+
+A completed read leaves bit 14 as it was. A drop sets bit 14 at the ring
+edge that clears bit 0, so NODE_STATUS never shows a dropped access as
+finished without bit 14 set. In revision 03 software learns the outcome of a
+core access as follows.
+
+1. Read the ID once: the drop report exists only where it reads
+   32'h5058_4303.
+2. Before a read, if NODE_STATUS[14] is 1, clear it by writing any value to
+   ID, and repeat until bit 14 reads 0, since the clearing write can itself
+   be dropped.
+3. After the request is answered accepted, wait until NODE_STATUS[0] is 0.
+4. Bit 14 at 1 means that the write did not take effect (refused, or
+   dropped) or that the read was dropped and RESULT is stale. Repeat the
+   access once bit 1 reads 0, the link being open again.
+
+A dropped write may have been performed in the core before the reset cleared
+its register, and may have acted in the cycles before the reset (a CONTROL
+enable that reached a holding load, for example, within the calendar that
+the reset cuts, section 1.2). Bit 14 at 0 means only that the access
+completed: a core reset that starts up to about three ring cycles before the
+node sees the completion still clears the register that it wrote, as any
+core reset clears every core register. A ring reset clears bit 14 and says
+nothing about accesses accepted before it, which must be taken as unknown.
+
 5.2 Core registers
 ------------------
 
 The core registers use a 16-bit word address and 32-bit data. They are listed
 in the following table. All reset with core_rst_n. An undecoded address reads
-0 and ignores writes. Counters saturate at their maximum, and a write of any
+0 and ignores writes, and a write to a read-only register is accepted,
+completes unrefused and changes nothing. Counters saturate at their maximum, and a write of any
 value clears them.
 
 ==============================  ==========  =======  ===============  ================================================
 Address                         Name        Access   Reset            Fields
 ==============================  ==========  =======  ===============  ================================================
-0x0000                          ID          RO       32'h5058_4302    [31:0] identification; 32'h5058_4301 in
-                                                                      revision 01 (section 1.2)
+0x0000                          ID          RO       32'h5058_4303    [31:0] identification; 32'h5058_4302 in
+                                                                      revision 02, 32'h5058_4301 in revision 01
+                                                                      (section 1.2)
 0x0001                          CONTROL     RW       0                [2:0] tx_enable of ports 0 to 2
 0x0002                          MARKS       RW       0x1C08           [7:0] low mark (8), [15:8] high mark (28), in
                                                                       slot positions
@@ -410,16 +455,20 @@ Swap request while one is pending       Merged with the pending swap if it reach
                                         the commit cycle it starts a second swap.
 Ring reset during an access             Words inside the node are dropped and RESULT returns to 0. The
                                         access is performed once or not at all. The node answers busy
-                                        until the link opens again.
-Core reset during an access             Every core register resets, so the access leaves no effect.
-                                        The node closes the link, clears its outstanding access, keeps
-                                        RESULT, and answers busy until the link opens again. A request
-                                        that reaches the node before it has seen the core leave the
-                                        link, up to three ring cycles after core_rst_n falls, may be
-                                        answered accepted. It is not performed either, and CONTROL reads
-                                        0 once the link is open again.
+                                        until the link opens again. NODE_STATUS[14] clears, so it says
+                                        nothing about that access (section 5.1).
+Core reset during an access             Every core register resets, so the access leaves no lasting
+                                        effect. The node closes the link, clears its outstanding access,
+                                        keeps RESULT, and answers busy until the link opens again. A
+                                        request that reaches the node before it has seen the core leave
+                                        the link, up to three ring cycles after core_rst_n falls, may be
+                                        answered accepted. It leaves no lasting effect either, and
+                                        CONTROL reads 0 once the link is open again. From revision 03
+                                        NODE_STATUS[14] is set for every access that the reset drops
+                                        while it is outstanding (section 5.1).
 Both resets during an access            As the two rows above. The link opens after both resets have
-                                        ended.
+                                        ended. The ring reset clears NODE_STATUS[14] and wins over a drop
+                                        in the same ring cycle.
 Map change during traffic               Clients whose ingress slots on the swapped port do not change
                                         are not disturbed. A client whose ingress slot set changes is
                                         re-centred and sends generated idles until its new blocks are

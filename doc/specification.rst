@@ -1055,7 +1055,9 @@ core_rst_n     Every core register returns to its reset value: CONTROL 0 (transm
                take one tx_clk edge inside the reset, and txN_valid and txN_cal are 0
                at its end. The core side of the handshake drops core ready, so the
                node closes the link, clears its outstanding access and answers busy
-               until the link is open again. RESULT keeps its value.
+               until the link is open again. RESULT keeps its value. From revision
+               03 an access that the node had accepted and that was still
+               outstanding sets NODE_STATUS[14] (section 11).
 rx_rst_nN      The port's FIFO write side is reset, and the read side and the writer
                follow through the core's synchronizer. Words arriving during the reset
                are dropped. The port shows in reset in STATUS and is down, so a
@@ -1517,3 +1519,97 @@ The netlist of the ECO layout is proved equal to the patched RTL in two
 steps, because the layout's netlist descends from the release 1.1 synthesis:
 the patched synthesis against the patched RTL, and the ECO netlist against
 the patched synthesis.
+
+11 ECO 2
+========
+
+11.1 Change
+-----------
+
+Release 2.1 is release 2.0 with one functional change, revision 03, made as
+a metal-only ECO on the routed release 2.0 database with the spare cells of
+section 9.5. No cell is added, removed, moved, resized or given another
+threshold flavor, and the wires and vias from V4 up stay as built, so the
+change costs the masks of M1 to M4 and V1 to V3.
+
+* Drop report (interface, sections 4.2, 5.1 and 6). A core access that the
+  node answered accepted and that a core reset dropped while it was
+  outstanding now sets NODE_STATUS[14], for reads and writes. The accepted
+  answer in the first ring cycles of a core reset stays: ending it needs a
+  ring-domain flag that the core reset sets asynchronously, a flop that no
+  spare provides.
+* ID revision. The ID register reads 32'h5058_4303 (release 2.0 reads
+  32'h5058_4302). Only bit 0 changes.
+
+11.2 Drop report
+----------------
+
+refused_register, which holds NODE_STATUS[14], gains a set term. A drop is a
+ring cycle in which access_outstanding is high while the link is not open.
+access_outstanding clears at the next edge, so the drop lasts exactly one
+cycle, and bit 14 rises at the edge that clears bit 0. The set term comes
+ahead of the load from a completed write. The two never meet, because a
+completion needs core ready seen high while the link closes only a ring
+cycle after the node has seen it low, and core ready cannot rise again while
+the core still sees link up high. With the drop first, the next state of the
+register is the old one ORed with ring_sync_rst_n, access_outstanding and
+not link_open, which two spare gates build. The completion first would have
+needed a fourth input that the spares cannot give in one cluster.
+
+The link closes only when the node sees core ready low, which the core side
+drives low only in its reset or after it saw node ready low, and node ready
+falls only in the ring reset or after the node saw core ready low. With the
+ring reset, the reset has priority and clears the bit. The set term
+therefore fires only when a core reset catches an accepted access. The
+header without its data word, which also drops an accepted access
+(interface, section 4.1), is not reported, as in revision 02.
+
+11.3 Build
+----------
+
+The locked revision 02 RTL, model and testbench are not edited. The changes
+to them are patches in the eco folder, which make applies to a copy under
+build/eco2 with a design file that names the copy and adds the bench run
+core_drop. The ECO is built from the release 2.0 final DEF, as the base flow
+builds it, in the following steps.
+
+1. The patched RTL is synthesized with the base's script and settings. Its
+   netlist is the ECO's synthesized netlist for sign-off.
+2. The layout's netlist and the new netlist are simulated on shared random
+   words at every register output, input port and macro output, with
+   registers matched by name and the spare flops left out. A changed
+   register is mended where its new next state sets or clears the old one
+   under a condition, either at its D pin or at the input of an inverter or
+   buffer that drives the D pin alone. The condition is an AND of one to
+   three signals that the layout already has, each taken from a net or its
+   complement within 25 um of the point, on a net with no wire on V4 or
+   above and at most 16 pins, and no clock, tie or spare net. The gates are
+   an AO21 (set) or OA21 (clear) with the old net on its B input, with a
+   NOR2, NAND2, OA21 or AO21 for a third signal and an inverter for a
+   polarity that no net carries. Every repair is proved equal to the new
+   function by an SMT solver over both cones, and one that is not proved is
+   not taken.
+3. Clusters are given out so that the sum of the wire lengths from each
+   cluster to the pins that its gates join is least, with no spare used
+   twice. The result is a list of pin moves: spare inputs off their tie
+   nets, spare outputs onto new nets, and the mended pins off their old
+   nets.
+4. In a session from the DEF, the pins are moved, the changed nets lose
+   their wires, and every other net is made special with its wire shapes
+   as special wires, so that the router can neither move nor rip it. The
+   changed nets are routed on M2 to M4, reaching their pins on M1, and must
+   route with no violation. Their wiring is then spliced into the start
+   DEF, which is otherwise kept line for line, with the components and pins
+   checked unchanged.
+5. The netlist is written from the spliced DEF, with every moved pin checked
+   on its new net, and the GDS is streamed from it. No hold repair runs,
+   since no cell may be added. The ECO's spare table marks each used spare
+   and the net that it drives.
+
+The base flow is not changed by the ECO, and its final DEF is the same file
+as release 2.0's. The ECO has its own sign-off configuration with the same
+limits, whose frozen table starts from the release 2.0 final DEF and keeps
+ports, pins, pin order, outline, placement, base layers and clock tree, and
+every wire and via layer from V4 up. Its own targets are no cell added,
+removed, moved or resized, at most 40 nets rerouted, and release 2.0's cell
+area and power goals. Every release 2.0 target holds on the ECO layout.
