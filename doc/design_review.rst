@@ -239,9 +239,11 @@ ID     Failing case                              Sev  Fix                       
 =====  ========================================  ===  ==========================================  ====================================
 D1     The planned RTL gave a completion         S    The drop comes first in the RTL             Sign-off equiv and rtl on the ECO
        priority over a drop, but the two-gate         (specification, section 11.2). The two      layout; the patch script's SMT proof
-       repair gives the drop priority. They           terms never meet on a reachable state,      of each repair (patch report); bench
-       differ only in a state that cannot be          which a bench assertion checks.             assertion DROP_WITH_COMPLETION in
-       reached (a completion and a drop in one                                                    run test=core_drop
+       repair gives the drop priority. They           terms never meet on a reachable state,      of each repair (patch report); make
+       differ only in a state that cannot be          which a checker bound into the ring node    eco2-drop-check (run test=core_drop,
+       reached (a completion and a drop in one        checks.                                     46 drops, 142 completions, none
+                                                                                                  together; a copy that completes in
+                                                                                                  the closing cycle caught)
        cycle), but every equivalence check
        compares next states over all states, so
        the patch could not be proved.

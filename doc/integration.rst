@@ -4,30 +4,38 @@ Panay-XC integration notes
 
 Panay-XC is handed to chip integration as one hard block, ``panay_xc``, with
 the ports and pin order of the Panay-XC interface and the clocks and modes of
-the Panay-XC specification, section 6. These notes describe release 2.0,
-the block's second layout, built from the revision 02 RTL: txN_valid changes
-only at word 0 and the ID reads 32'h5058_4302 (the Panay-XC specification,
-section 10), as in release 1.2, which built the same function as a patch on
-the release 1.1 layout. The outline, the pins and the abstract are those of
-release 1.2. What changed for the chip team is given in section 8, and the
-spare cells for later metal-only changes in section 9.
+the Panay-XC specification, section 6. These notes describe release 2.1,
+which is release 2.0's layout with ECO 2, a metal-only change to revision 03
+of the RTL: the ring node reports a core access that a core reset dropped in
+NODE_STATUS[14], and the ID reads 32'h5058_4303 (the Panay-XC
+specification, section 11). Release 2.0 is the block's second layout, built
+from the revision 02 RTL, in which txN_valid changes only at word 0
+(specification, section 10). The outline, the pins and the abstract are
+those of release 1.2. What release 2.0 changed for the chip team is given in
+section 8, the spare cells in section 9, and what release 2.1 changed in
+section 10.
 
-Every figure below comes from the record run r34 unless another run is
-named. Run r34 is ``make signoff SIGNOFF_FLAGS=--record`` on a clean
-checkout with an empty build folder, which builds the block from the RTL to
-GDS and its views and signs it off (runs/r34_record.rst); the release run
-r35 rebuilt the same final DEF under the release bars (runs/r35_release.rst).
-Release 1.2's notes stand in its own commit (eac665e). The limits that the
-sign-off command does not judge, and what it leaves out, are listed in
-section 7.
+Every figure in sections 1 to 9 comes from the record run r34 of release
+2.0 unless another run is named. Run r34 is ``make signoff
+SIGNOFF_FLAGS=--record`` on a clean checkout with an empty build folder,
+which builds the block from the RTL to GDS and its views and signs it off
+(runs/r34_record.rst). ECO 2 changes five spare cells and 13 nets on M1 to M4
+and leaves every figure of these sections as it was, except those that
+section 10 gives, which come from the release 2.1 record run r38
+(runs/r38_record.rst). Release 1.2's notes stand in its own commit
+(eac665e). The limits that the sign-off command does not judge, and what it
+leaves out, are listed in section 7.
 
 1 Views
 =======
 
 The views are built from the final layout by the targets in the following
-table. ``make views-files`` writes the hand-off files, and ``make views``
-writes them with the GDS and runs the checks of this section, which also
-need the sign-off run's timing reports (build/signoff/panay_xc).
+table. ``make views-files`` writes the release 2.0 files under build/views,
+and ``make eco2-views-files`` the hand-off files of release 2.1 from the ECO
+layout under build/eco2/views, with the same names. ``make views`` writes
+the release 2.1 files with the ECO's GDS and runs the checks of this section
+on them, which also need the ECO sign-off run's timing reports
+(build/signoff/panay_xc_eco2). The table gives the release 2.0 paths.
 
 ==========================================  ==========================================  ===========
 File                                        Content                                     Target
@@ -543,3 +551,74 @@ scan enable on scan_en and its scan input and output in a core chain, and
 only its D is tied. A change that uses spares keeps the cells and rewires
 their pins in metal. The spares other than the flops carry dont_touch, so a
 change script must lift it before it connects them.
+
+10 Changes in release 2.1
+=========================
+
+Release 2.1 changes the function in the ring node alone (revision 03). A
+core access that the node answered accepted and that a core reset dropped
+while it was outstanding sets NODE_STATUS[14], for reads and writes, and the
+ID reads 32'h5058_4303; software that uses the report reads the ID first
+(the Panay-XC interface, section 5.1). Nothing at the ports changes: the
+ring packets, the accept and busy rules and every port's timing are as in
+release 2.0.
+
+Release 2.1 keeps every cell of release 2.0 in its place, with its size and
+threshold flavor, and changes connections only. Five spare cells of cluster
+13, beside the ring node, now serve the two registers that revision 03
+changes, as the following table gives (build/eco2/pnr/panay_xc.spares.tsv
+marks them used, with the net that each drives).
+
+==============  ==========  ====================================================
+Spare           Register    Function
+==============  ==========  ====================================================
+spare_13_nor0   NODE_STATUS ring reset released and the link not open
+spare_13_ao0    bit 14      sets refused_register when access_outstanding is
+                            high as well (a dropped access)
+spare_13_inv0   ID bit 0    the next state of local_data[19], 1 in an ID read,
+spare_13_inv1               and access_valid, each inverted
+spare_13_oa0                clears the input of the inverter that drives
+                            local_data[0], so that bit 0 of an ID read is 1
+==============  ==========  ====================================================
+
+The frozen check of the sign-off command compares the ECO layout with the
+release 2.0 final DEF. In run r38 it found no change in the ports, the pin
+shapes and order, the outline, the placement, the cells and fill of the base
+layers, the clock tree, and the wires, vias and fill of V4 and every layer
+above it, with no cell added, removed, moved or resized and 13 nets
+rerouted. The masks that change are therefore M1 to M4 and V1 to V3. The
+views compare with release 2.0's as the following table gives.
+
+==============================  ============================================================
+View                            Change against release 2.0
+==============================  ============================================================
+LEF                             none: the same file (make eco2-lef-check)
+GDS                             M1 to M4 and V1 to V3: the wires of 13 nets, 121 um and
+                                192 vias of new routing
+Netlist                         five spare cells connected and one inverter input moved,
+                                17 pin moves in all; five new nets eco2_net1 to eco2_net5
+SPEF                            rebuilt; the 13 nets and the coupling of their neighbours
+SDC                             rebuilt with the same budgets; at SS the ring budgets count
+                                from another ring_out_data register, whose arrival is
+                                0.01 ps from the new mean (130.2 ps)
+Liberty                         rebuilt; the port arcs move by fractions of a picosecond
+Skew reports                    the same figures (receive spread 36.0 ps at SS, transmit
+                                window 37.3 ps at SS)
+==============================  ============================================================
+
+Timing, power and the measured figures are those of release 2.0 to the
+precision given in these notes. The two changed endpoints lost some setup
+slack and gained hold slack, as the following table gives, from the
+sign-off runs r35 and r38.
+
+====================================  ============  ============  ============  ============
+Endpoint                              Setup SS 2.0  Setup SS 2.1  Hold FF 2.0   Hold FF 2.1
+====================================  ============  ============  ============  ============
+u_csr_block.local_data[0]/D           +177.6 ps     +117.3 ps     +47.2 ps      +72.7 ps
+u_ring_node.refused_register/D        +584.0 ps     +551.8 ps     +42.3 ps      +54.4 ps
+====================================  ============  ============  ============  ============
+
+Cluster 13 now holds only its flop, NAND2, two buffers and delay cell. The
+farthest point of the core band from an unused AO21, OA21, NOR2 or inverter
+is 27.9 to 28.0 um, beside cluster 13; from an unused spare of any kind it
+stays 17.3 um (make eco2-measure).

@@ -55,6 +55,9 @@ r32   release 2.0 (FAIL)        32       +36.3            +20.8           0     
 r33   release 2.0 goal trials   32       n/a              +16.3 (flow)    n/a         n/a       n/a   n/a        9,691 (x)
 r34   record 2.0 (PASS)         32       +33.1            +17.0           0           +13.5     0     0          9,691
 r35   release 2.0 (PASS)        32       +33.1            +17.0           0           +13.5     0     0          9,691
+r36   ECO 2 review              32       n/a              n/a             n/a         n/a       n/a   n/a        n/a
+r37   ECO 2 trial (sign-off)    32       +33.1            +17.0           0           +13.5     0     0          9,691
+r38   record 2.1 (PASS)         32       +33.1            +17.0           0           +13.5     0     0          9,691
 ====  ========================  =======  ===============  ==============  ==========  ========  ====  =========  ===========
 
 Cell counts by run (standard cells without taps, macros aside):
@@ -130,3 +133,10 @@ on signoff/pending) and r32 the release run, which the release bars failed
 on those two goals (SIGNOFF FAIL, 28 passed, record matched on 21 items). From r29 on the placed
 cells leave out the spare cells (380 from trial p on) and the registers
 count the 38 spare flops. The cell area counts the spares.
+
+Runs r36 to r39 belong to ECO 2 on the release 2.0 layout. r36 is the review
+of the planned change and r37 the patch, routing and sign-off trials on a
+copy of the r35 build, with the ECO's sign-off run without its function
+checks (so its goals failed on the bench's figures alone). r38 wrote the
+record of panay_xc_eco2. Their figures are the ECO's sign-off run's; the
+placed cells and registers are release 2.0's, since the ECO adds no cell.

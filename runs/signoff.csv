@@ -18,3 +18,22 @@ panay_xc,setup_slack_ns,0.017016
 panay_xc,synth_cells,49137
 panay_xc,timed_endpoints,63118
 panay_xc,wire_length_um,704918
+panay_xc_eco2,bench_cycles,10474
+panay_xc_eco2,bench_egress_blocks_per_cycle,4
+panay_xc_eco2,bench_ingress_blocks_per_cycle,4
+panay_xc_eco2,bench_workload_end_ns,8854.6
+panay_xc_eco2,bench_workload_start_ns,7575.1
+panay_xc_eco2,cell_area_um2,9691.3
+panay_xc_eco2,core_area_um2,19550.2
+panay_xc_eco2,die_area_um2,28883.8
+panay_xc_eco2,excepted_endpoints,3472
+panay_xc_eco2,exceptions,20
+panay_xc_eco2,hold_slack_ns,0.013476
+panay_xc_eco2,max_delays_ns,11.6533
+panay_xc_eco2,multicycles,-1
+panay_xc_eco2,period_ns,0.853333
+panay_xc_eco2,power_mw,46.3294
+panay_xc_eco2,setup_slack_ns,0.017016
+panay_xc_eco2,synth_cells,49885
+panay_xc_eco2,timed_endpoints,63118
+panay_xc_eco2,wire_length_um,704975
