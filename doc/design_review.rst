@@ -267,12 +267,14 @@ D6     A write that completes as the core reset  M    Interface section 5.1: bit
        starts is reported completed, and the          only that the access completed; a core      completed cases are listed)
        reset then clears it.                          reset clears every register it wrote.
 D7     Whole ring-cycle steps miss the core      M    The bench sweeps the reset in steps finer   Bench run test=core_drop; mutants on
-       phase, and a mutant that removes the           than a ring cycle, with reads and writes.   the patched copy
+       phase, and a mutant that removes the           than a ring cycle, with reads and writes.   the patched copy (none fell in the
+                                                                                                  new logic in run r38)
        ring reset from the set term cannot be         The ring-reset gating of the set term is
        seen, since the ring reset clears the          needed for the equivalence, not for the
        bit a cycle later.                             function.
-D8     The plan misstated the distances to the   M    Corrected in the specification and the      Patch report
-       spares and the next cluster.                   run record.
+D8     The plan misstated the distances to the   M    The documents give no such distance; the    Patch report (run r37)
+       spares and the next cluster.                   patch report gives the chosen spares and
+                                                      the estimated wire of each repair.
 D9     The read procedure cleared bit 14 by a    M    Interface section 5.2: a write to a         Bench run test=core_drop (clearing
        write to ID, which no rule allowed.            read-only register is accepted, completes   writes to ID)
                                                       unrefused and changes nothing.

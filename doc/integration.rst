@@ -569,17 +569,17 @@ threshold flavor, and changes connections only. Five spare cells of cluster
 changes, as the following table gives (build/eco2/pnr/panay_xc.spares.tsv
 marks them used, with the net that each drives).
 
-==============  ==========  ====================================================
-Spare           Register    Function
-==============  ==========  ====================================================
-spare_13_nor0   NODE_STATUS ring reset released and the link not open
-spare_13_ao0    bit 14      sets refused_register when access_outstanding is
-                            high as well (a dropped access)
-spare_13_inv0   ID bit 0    the next state of local_data[19], 1 in an ID read,
-spare_13_inv1               and access_valid, each inverted
-spare_13_oa0                clears the input of the inverter that drives
-                            local_data[0], so that bit 0 of an ID read is 1
-==============  ==========  ====================================================
+==============  ============  ====================================================
+Spare           Register      Function
+==============  ============  ====================================================
+spare_13_nor0   NODE_STATUS   ring reset released and the link not open
+spare_13_ao0    bit 14        sets refused_register when access_outstanding is
+                              high as well (a dropped access)
+spare_13_inv0   ID bit 0      the next state of local_data[19], 1 in an ID read,
+spare_13_inv1                 and access_valid, each inverted
+spare_13_oa0                  clears the input of the inverter that drives
+                              local_data[0], so that bit 0 of an ID read is 1
+==============  ============  ====================================================
 
 The frozen check of the sign-off command compares the ECO layout with the
 release 2.0 final DEF. In run r38 it found no change in the ports, the pin

@@ -1612,4 +1612,6 @@ limits, whose frozen table starts from the release 2.0 final DEF and keeps
 ports, pins, pin order, outline, placement, base layers and clock tree, and
 every wire and via layer from V4 up. Its own targets are no cell added,
 removed, moved or resized, at most 40 nets rerouted, and release 2.0's cell
-area and power goals. Every release 2.0 target holds on the ECO layout.
+area and power goals. Every release 2.0 target held on the ECO layout in
+the record run r38, and the two changed registers' paths kept at least
+117 ps of setup slack at SS and 54 ps of hold slack at FF.
