@@ -620,5 +620,5 @@ u_ring_node.refused_register/D        +584.0 ps     +551.8 ps     +42.3 ps      
 
 Cluster 13 now holds only its flop, NAND2, two buffers and delay cell. The
 farthest point of the core band from an unused AO21, OA21, NOR2 or inverter
-is 27.9 to 28.0 um, beside cluster 13; from an unused spare of any kind it
+is 27.85 to 27.95 um, beside cluster 13; from an unused spare of any kind it
 stays 17.3 um (make eco2-measure).

@@ -108,4 +108,4 @@ Spares after the change
 make measure-spares on the ECO layout, with the ECO's spare table, passed
 with five used spares, each driving its net. The farthest point of the core
 band from an unused spare of any kind is 17.29 um; from an unused AO21,
-OA21, NOR2 or inverter it is 27.9 to 28.0 um, at cluster 13.
+OA21, NOR2 or inverter it is 27.85 to 27.95 um, at cluster 13.

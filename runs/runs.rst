@@ -58,6 +58,7 @@ r35   release 2.0 (PASS)        32       +33.1            +17.0           0     
 r36   ECO 2 review              32       n/a              n/a             n/a         n/a       n/a   n/a        n/a
 r37   ECO 2 trial (sign-off)    32       +33.1            +17.0           0           +13.5     0     0          9,691
 r38   record 2.1 (PASS)         32       +33.1            +17.0           0           +13.5     0     0          9,691
+r39   release 2.1 (PASS)        32       +33.1            +17.0           0           +13.5     0     0          9,691
 ====  ========================  =======  ===============  ==============  ==========  ========  ====  =========  ===========
 
 Cell counts by run (standard cells without taps, macros aside):
@@ -138,5 +139,6 @@ Runs r36 to r39 belong to ECO 2 on the release 2.0 layout. r36 is the review
 of the planned change and r37 the patch, routing and sign-off trials on a
 copy of the r35 build, with the ECO's sign-off run without its function
 checks (so its goals failed on the bench's figures alone). r38 wrote the
-record of panay_xc_eco2. Their figures are the ECO's sign-off run's; the
+record of panay_xc_eco2, and the release run r39 matched both records on
+21 items each. Their figures are the ECO's sign-off run's; the
 placed cells and registers are release 2.0's, since the ECO adds no cell.
