@@ -164,8 +164,9 @@ E4     A request reaching the node in the first  M    Interface sections 4.2 and
        accepted and not performed.                    leaves no lasting effect. ECO 1 left the    busy, CONTROL and the map read 0
                                                       ring node as it was. From revision 03       afterwards); from revision 03 bench
                                                       (ECO 2, section 5) NODE_STATUS[14]          run test=core_drop (requests in each
-                                                      reports the drop; the accepted answer       of the first ring cycles of a core
-                                                      stays.                                      reset, reported and never performed)
+                                                      reports the drop. Revision 04 (ECO 3,       of the first ring cycles of a core
+                                                      section 6) ends the accepted answer.        reset, reported and never performed);
+                                                                                                  from revision 04 section 6
 =====  ========================================  ===  ==========================================  ====================================
 
 4 Release 2.0 review
@@ -283,3 +284,84 @@ D10    The plan listed no document changes.      M    Interface sections 1.2, 4.
                                                       this section, integration notes section
                                                       10 and the README.
 =====  ========================================  ===  ==========================================  ====================================
+
+6 ECO 3 review
+==============
+
+The plan of revision 04 (specification, section 12) was reviewed twice. The
+first review, of the plan alone, found F1 to F3. The plan then had the node
+sample core_rst_n through a synchronizer of its own and wait for core ready
+to fall, with a longer minimum length of the pin. The detailed design was
+reviewed before its patch was written, with the requirements, the
+specification, the interface and the draft RTL to hand, and with short
+simulations of the draft, which found G1 to G10. The findings are listed in
+the following table, each with the test or run that covers it.
+
+=====  ========================================  ===  ==========================================  ====================================
+ID     Failing case                              Sev  Fix                                         Covered by
+=====  ========================================  ===  ==========================================  ====================================
+F1     core_rst_n and ring_rst_n low together    S    The node's busy answer follows              Bench run test=core_drop (both
+       for 15 ns: the ring reset drops node           reset_pending, a core level that stays      resets at their minimum lengths in
+       ready, the core drops core ready, the          high from the first low sample until core   either order and overlapping, with
+       node reopens the link at 46 ns and             ready rises after the delayed reset, so a   requests in every ring cycle); make
+       accepts a header, and the core enters          core-ready fall that the reset did not      eco3-reset-check
+       reset at 56 ns without taking it.              cause ends nothing (section 12.5).
+F2     No fixed delay covers a data word that    S    N is derived for the data word in the       Bench run test=core_drop (gaps
+       comes after idle ring cycles: a header         ring cycle after its header; a later word   between header and data word across
+       accepted at 6 ns with nine idle ring           that meets the reset drops the access,      a core reset, reported in
+       cycles before its data word moves the          which NODE_STATUS[14] reports (interface,   NODE_STATUS[14])
+       toggle at 61 ns, after the core entered        sections 4.1 and 5.1).
+       reset at 56 ns.
+F3     A pin glitch from 0.10 to 0.60 ns that    S    The node does not sample the pin. The core  Bench run test=core_drop (a pulse
+       only the node samples held it busy             raises reset_pending only on a low sample   shorter than a core cycle, then an
+       forever, waiting for a core-ready fall.        of its own synchronizer, and core_rst_n     accepted and performed request)
+                                                      keeps its minimum of three core cycles.
+G1     With core_rst_n low from time zero, a     S    The counter cannot resolve an unknown       make eco3-reset-known on the RTL and
+       four-state simulation leaves the count,        start without a load term, so every         the ECO netlist, with the pin low
+       reset_active and the core reset unknown,       four-state run drives the pin high for      from time zero as the case that must
+       and the node busy for good: the                three core cycles before its first fall,    fail
+       project's reset run reported 900               and the interface (section 1.4) states
+       unknown samples.                               the rule for integrators.
+G2     The revision 03 bench and model fail on   S    Revision 04 bench and model patches: the    Every bench run on the patched copy
+       revision 04 (16, 40 and 10 errors in           ID, the model's delayed reset and reset     (sign-off bench group); make
+       runs ring, reset_min and reset_alone):         checks timed from the delayed reset.        eco3-bench-frozen (the patched bench
+       ID 32'h5058_4303 expected, the model                                                       fails on revision 03)
+       resets at the pin, and the reset checks
+       run before the delayed reset.
+G3     The node's busy answer was stated as      M    Interface sections 4.2 and 6 and            Bench run test=core_drop (answers
+       starting 2 ns after the pin falls; it          specification 7.2: about 7 to 14 ns.        checked against the pin's fall)
+       starts one to two ring cycles after
+       reset_pending rises, 7 to 14 ns.
+G4     Interface 5.2 still gave the ID as        M    Reset value 32'h5058_4304, with the         Bench ID check (all runs)
+       32'h5058_4303.                                 earlier revisions' values in the fields.
+G5     The window in which a completed access    M    Interface 5.1 gives 40 ns before the        Bench run test=core_drop (a CONTROL
+       is still cleared by a reset was stated         completion, and bit 1 at 1 at a             write accepted just after the fall,
+       as 20 ns after it; a pin that fell             completion as the sign of a pending reset.  completed with bit 14 at 0 and then
+       4.9 ns before a header lets the write                                                      cleared)
+       complete and be cleared about 20 ns
+       later, about 40 ns after the fall.
+G6     The reset-entry edges were not exact      M    Interface 1.4 and specification 12.2 give   Bench run test=core_drop (tx_clk
+       enough to verify from: tx_clk stops at         the edges once: F+65 for the divider, F+67  stopped and CONTROL cleared at the
+       F+65 and the core resets at F+67.              for the other registers.                    stated edges)
+G7     A pin sampled high once every 50 ns       M    The restart stays, since it is what makes   Interface section 1.4; bench run
+       restarts the delay each time, so the           the counter known in a four-state run,      test=core_drop (a pin sampled high
+       core never enters reset while the node         and interface 1.4 states it: the reset      every 50 ns, node busy, core not in
+       answers busy.                                  takes effect 66 cycles after the last       reset)
+                                                      fall seen.
+G8     Wording: step 1 of the delay table, the   M    Specification 12.2, 12.3 and 12.6           This review
+       real margin (23.6 ns by the logic's own        rewritten; the margin by the logic's own
+       condition), the gap limit, the times           condition and the gap of about 20 ns are
+       from the pin in 12.6.                          stated beside the plan's rule.
+G9     Section 12 gave no build: area, cells,    M    Specification 12.7 (build), with the        Sign-off goals cells_added and
+       scan positions, placement, hold.               figures of the ECO run.                     cell_area_um2; scan shift on the ECO
+                                                                                                  netlist
+G10    A random start state (after power-up or   M    Interface 1.4: core_rst_n must be applied   Interface section 1.4; not tested
+       a scan test) with the count running and        and its reset ended before the ring is      beyond the bench's random start
+       reset_pending low resets the core              used.
+       without the node's warning.
+=====  ========================================  ===  ==========================================  ====================================
+
+Row E4 of section 3 is closed by revision 04: no request is answered
+accepted while the core logic is in reset, and every accepted access is
+performed before a core reset, except one whose data word comes later than
+the next ring cycle, which NODE_STATUS[14] reports.

@@ -61,7 +61,9 @@ tx_clk. Port N's holding register loads each word 3, 2 and 1 core cycles
 
 txN_valid depends on the revision, which the ID register gives (section 5.2).
 The revisions are compared in the following table. Revision 03 changes only
-the ring node's report of a dropped core access (section 5.1).
+the ring node's report of a dropped core access (section 5.1), and revision
+04 the order of a core reset and the node's busy answer (sections 1.4 and
+4.2).
 
 ========  ==============  ==========================================================
 Revision  ID              txN_valid
@@ -72,6 +74,8 @@ Revision  ID              txN_valid
 (1.2)                     calendar is sent wholly valid or wholly invalid
 03        32'h5058_4303   as revision 02
 (2.1)
+04        32'h5058_4304   as revision 02
+(2.2)
 ========  ==============  ==========================================================
 
 From revision 02 a calendar is valid when CONTROL.tx_enable[N] is 1 before the
@@ -87,10 +91,11 @@ before the core leaves reset. While it is stopped, txN_data, txN_valid and
 txN_cal keep the values of the last word launched. At the first rising edge
 of tx_clkN after the reset, txN_valid and txN_cal are 0, and txN_data is
 defined from the first word launched after it. CONTROL resets to 0, so in
-revisions 02 and 03 txN_valid then stays 0 until the first word 0 loaded after
+revisions 02 to 04 txN_valid then stays 0 until the first word 0 loaded after
 software enables the port again. A core reset cuts the calendar that the
 port is sending at the word that it has reached. That calendar is the only
-one that revisions 02 and 03 send partly valid.
+one that revisions 02 to 04 send partly valid. In revision 04 tx_clkN stops
+64 core cycles after the core has seen core_rst_n fall (section 1.4).
 
 1.3 Register ring ports
 -----------------------
@@ -124,13 +129,36 @@ Port           Dir  Width  Clock      Budget
 =============  ===  =====  =========  ==============================================================
 core_clk       in   1                 1.171875 GHz from the chip PLL
 core_rst_n     in   1      none       asynchronous, active low, at least 2.56 ns with core_clk
-                                      running; resets the core and the transmit ports
+                                      running; resets the core and the transmit ports,
+                                      from revision 04 after a delay (see below)
 scan_clk       in   1                 100 MHz in shift, unused in func
 test_mode      in   1      none       0 in func, 1 in shift, static in each mode
 scan_en        in   1      none       0 in func, 1 in shift, static in each mode
 scan_in        in   16     scan_clk   in shift, input delay 1.0 to 4.0 ns
 scan_out       out  16     scan_clk   in shift, output delay 3.5 to 4.0 ns; 0 in the RTL
 =============  ===  =====  =========  ==============================================================
+
+From revision 04 a core reset is delayed. The core's synchronizer sees
+core_rst_n low one to three core cycles after the pin falls, at a core edge
+F. The divider takes the reset at edge F+65, so tx_clkN stops from there,
+and the other core registers at F+67. The reset lasts at least four core
+cycles and until the synchronizer has seen the pin high again, and the core
+registers leave it at most seven core cycles after that. A pulse that the
+synchronizer never samples has no effect. Each fall that the synchronizer
+sees before F+65 starts the delay again, so the core enters reset 66 core
+cycles after the last such fall, and a pin that is sampled high at least
+once every 64 core cycles keeps the core out of reset while the node answers
+busy. In revisions 01 to 03 the core enters reset two to three core cycles
+after the pin falls.
+
+The delay is a counter without a reset of its own. A four-state simulation
+of revision 04 must therefore drive core_rst_n high for at least three core
+cycles, with core_clk running, before its first fall. With the pin low from
+time zero the core stays unknown and the node answers busy. After power-up
+and after a scan test the counter holds whatever it started with or was
+shifted into, so core_rst_n must be applied, and its reset must have ended,
+before the ring is used. The first reset may then come earlier than 64 core
+cycles after the fall, without the node's busy answer ahead of it.
 
 Every input is taken as driven by a BUFx4 cell (LVT) and every output as
 loaded with 4 fF. In shift the receive, transmit and ring ports take the same
@@ -269,7 +297,11 @@ replaced by the register's value. The data word is the next valid word after
 the header. If that word is another header, an accepted core access is
 dropped, although its header was marked accepted. NODE_STATUS does not
 report this drop in any revision, so a request must always carry its data
-word.
+word. In revision 04 a data word that follows its header in the next ring
+cycle guarantees that an accepted access is performed even when a core reset
+starts just after the header (section 4.2). A data word that comes later
+can meet the reset, and the access is then dropped and reported in
+NODE_STATUS[14].
 
 4.2 Accept and busy rules
 -------------------------
@@ -284,6 +316,8 @@ Case                                                    Answer
 ======================================================  ==========================
 Core register, link to the core not open (after either  busy until the link opens
 reset, or while the core is in reset)
+Core register, core reset pending as the node sees it   busy until the core has
+(revision 04)                                           left its reset
 Core register, a core access outstanding                busy
 Map write into the active bank of that map and port,    busy
 as the node sees it
@@ -293,12 +327,23 @@ RESULT, a core access outstanding                       busy
 NODE_STATUS                                             always accepted
 ======================================================  ==========================
 
-The node learns of a core reset from the core's ready level, which crosses a
-synchronizer. A request that reaches it in the first three ring cycles of a
-core reset may therefore still be answered accepted, and leaves no effect in
-the core (section 6). From revision 03 the node reports such an access, and
-every other accepted access that a core reset drops, in NODE_STATUS[14]
-(section 5.1). The accepted answer itself stays.
+In revisions 01 to 03 the node learns of a core reset from the core's ready
+level, which crosses a synchronizer. A request that reaches it in the first
+three ring cycles of a core reset may therefore still be answered accepted,
+and leaves no effect in the core (section 6). From revision 03 the node
+reports such an access, and every other accepted access that a core reset
+drops, in NODE_STATUS[14] (section 5.1).
+
+In revision 04 the core announces a reset before it enters it. The core
+raises a reset-pending level when its synchronizer sees core_rst_n low and
+enters reset 64 core cycles later. The node sees the level through a
+synchronizer and answers every
+core-register request busy from about 7 to 14 ns after the pin falls until
+the core has left its reset and raised core ready again. The last request that the node accepts before it
+sees the level is performed before the core enters reset, provided that its
+data word follows in the next ring cycle. The reset then clears what that
+access wrote, as it clears every core register. The link reopens about
+100 ns after the pin falls at the earliest.
 
 Otherwise a write to RESULT or NODE_STATUS is accepted and changes nothing.
 An accepted core access completes after its data word has passed, the request
@@ -319,7 +364,8 @@ Address  Name         Access  Reset    Fields
 =======  ===========  ======  =======  ==========================================================
 0xFFFF   RESULT       RO      0        [31:0] data of the last completed core read
 0xFFFE   NODE_STATUS  RO      see      [0] core access outstanding;
-                              text     [1] link to the core not open;
+                              text     [1] link to the core not open
+                                       (revision 04: or core reset pending);
                                        [4:2] ingress swap pending, ports 0 to 2;
                                        [7:5] connection swap pending, ports 0 to 2;
                                        [10:8] active ingress bank, ports 0 to 2;
@@ -343,17 +389,19 @@ Revision  Set by                                           Cleared by
 ========  ===============================================  =======================================
 01, 02    a core write that completes refused              a core write that completes unrefused,
                                                            the ring reset
-03        a core write that completes refused, or a        a core write that completes unrefused,
+03, 04    a core write that completes refused, or a        a core write that completes unrefused,
           dropped core access (read or write)              the ring reset
 ========  ===============================================  =======================================
 
 A completed read leaves bit 14 as it was. A drop sets bit 14 at the ring
 edge that clears bit 0, so NODE_STATUS never shows a dropped access as
-finished without bit 14 set. In revision 03 software learns the outcome of a
-core access as follows.
+finished without bit 14 set. In revision 04 a core reset drops only an
+access whose data word came later than the ring cycle after its header
+(section 4.1). In revisions 03 and 04 software learns the outcome of a core
+access as follows.
 
 1. Read the ID once: the drop report exists only where it reads
-   32'h5058_4303.
+   32'h5058_4303 or 32'h5058_4304.
 2. Before a read, if NODE_STATUS[14] is 1, clear it by writing any value to
    ID, and repeat until bit 14 reads 0, since the clearing write can itself
    be dropped.
@@ -366,9 +414,12 @@ A dropped write may have been performed in the core before the reset cleared
 its register, and may have acted in the cycles before the reset (a CONTROL
 enable that reached a holding load, for example, within the calendar that
 the reset cuts, section 1.2). Bit 14 at 0 means only that the access
-completed: a core reset that starts up to about three ring cycles before the
-node sees the completion still clears the register that it wrote, as any
-core reset clears every core register. A ring reset clears bit 14 and says
+completed. A core reset still clears the register that the access wrote, as
+any core reset clears every core register: in revision 03 one that starts up
+to about three ring cycles before the node sees the completion, and in
+revision 04 one whose pin fell up to about 40 ns before it. In revision 04
+NODE_STATUS[1] reads 1 at such a completion, so bit 14 at 0 with bit 1 at 1
+means that a core reset is pending and will clear what was written. A ring reset clears bit 14 and says
 nothing about accesses accepted before it, which must be taken as unknown.
 
 5.2 Core registers
@@ -383,9 +434,9 @@ value clears them.
 ==============================  ==========  =======  ===============  ================================================
 Address                         Name        Access   Reset            Fields
 ==============================  ==========  =======  ===============  ================================================
-0x0000                          ID          RO       32'h5058_4303    [31:0] identification; 32'h5058_4302 in
-                                                                      revision 02, 32'h5058_4301 in revision 01
-                                                                      (section 1.2)
+0x0000                          ID          RO       32'h5058_4304    [31:0] identification; 32'h5058_4303 in
+                                                                      revision 03, 32'h5058_4302 in revision 02,
+                                                                      32'h5058_4301 in revision 01 (section 1.2)
 0x0001                          CONTROL     RW       0                [2:0] tx_enable of ports 0 to 2
 0x0002                          MARKS       RW       0x1C08           [7:0] low mark (8), [15:8] high mark (28), in
                                                                       slot positions
@@ -459,15 +510,20 @@ Ring reset during an access             Words inside the node are dropped and RE
                                         nothing about that access (section 5.1).
 Core reset during an access             Every core register resets, so the access leaves no lasting
                                         effect. The node closes the link, clears its outstanding access,
-                                        keeps RESULT, and answers busy until the link opens again. A
-                                        request that reaches the node before it has seen the core leave
-                                        the link, up to three ring cycles after core_rst_n falls, may be
-                                        answered accepted. It leaves no lasting effect either, and
-                                        CONTROL reads 0 once the link is open again. From revision 03
-                                        NODE_STATUS[14] is set for every access that the reset drops
-                                        while it is outstanding (section 5.1).
+                                        keeps RESULT, and answers busy until the link opens again. In
+                                        revisions 01 to 03 a request that reaches the node before it has
+                                        seen the core leave the link, up to three ring cycles after
+                                        core_rst_n falls, may be answered accepted. It leaves no lasting
+                                        effect either, and CONTROL reads 0 once the link is open again.
+                                        From revision 03 NODE_STATUS[14] is set for every access that
+                                        the reset drops while it is outstanding (section 5.1). In
+                                        revision 04 the node answers busy from about 7 to 14 ns after
+                                        core_rst_n falls, and an access that it accepted before is
+                                        performed before the core enters reset, unless its data word
+                                        came later than the next ring cycle (section 4.2).
 Both resets during an access            As the two rows above. The link opens after both resets have
-                                        ended. The ring reset clears NODE_STATUS[14] and wins over a drop
+                                        ended, and in revision 04 the node answers busy until the core
+                                        has left its reset, even where the ring reset ends first. The ring reset clears NODE_STATUS[14] and wins over a drop
                                         in the same ring cycle.
 Map change during traffic               Clients whose ingress slots on the swapped port do not change
                                         are not disturbed. A client whose ingress slot set changes is

@@ -534,6 +534,11 @@ cleared request toggle can arrive. No reset therefore creates a request or an
 acknowledge, and no access is performed twice. Each ready level is held until
 the other side has answered, so a reset of any length closes the link.
 
+From revision 04 the node also sees the core's reset-pending level through a
+synchronizer of its own, and answers every core-register request busy while
+it is high (section 12.4). The level rises 64 core cycles before the core
+enters reset, so the node stops accepting before the core leaves the link.
+
 5.6 Swap-pending copy
 ---------------------
 
@@ -1028,7 +1033,9 @@ shift, test_mode holds every synchronized reset inactive.
 Reset           Synchronizers                Logic reset
 ==============  ===========================  ==============================================
 core_rst_n      two in series on core_clk    the divider by the first, the rest of the core
-                                             and the transmit launch flops by the second
+                                             and the transmit launch flops by the second;
+                                             from revision 04 with the delay of section 12.2
+                                             between the two
 rx_rst_nN       one on rx_clkN, one on       capture side and FIFO write side by the
                 core_clk                     first, FIFO read side and writer by the second
 ring_rst_n      one on ring_clk              the ring node
@@ -1057,7 +1064,12 @@ core_rst_n     Every core register returns to its reset value: CONTROL 0 (transm
                node closes the link, clears its outstanding access and answers busy
                until the link is open again. RESULT keeps its value. From revision
                03 an access that the node had accepted and that was still
-               outstanding sets NODE_STATUS[14] (section 11).
+               outstanding sets NODE_STATUS[14] (section 11). In revision 04
+               all of this starts 64 core cycles after the core's synchronizer
+               has seen the pin fall. The node answers busy from about 7 to
+               14 ns after the fall, an access that it accepted before is
+               performed first, and the node stays busy until core ready rises
+               after the reset (section 12).
 rx_rst_nN      The port's FIFO write side is reset, and the read side and the writer
                follow through the core's synchronizer. Words arriving during the reset
                are dropped. The port shows in reset in STATUS and is down, so a
@@ -1105,10 +1117,18 @@ ring_rst_n      two clean samples on ring_clk, for    3 ring_clk cycles (15 ns)
                 the request toggle and link state
 ==============  ====================================  ===========================
 
+In revision 04 the same minimum holds for core_rst_n. A pulse that the
+synchronizer sees at all gives a core reset of at least four core cycles,
+since the delay of section 12.2 sets its length, and a shorter pulse that it
+never samples has no effect.
+
 The resets may be applied together, in any order and from any state. A
 request sent in the first ring cycle after a reset ends is answered busy
 until the link is open, which takes about four ring cycles after the later
-of the two releases, and is accepted after that.
+of the two releases, and is accepted after that. In revision 04 the core
+reset ends only 64 core cycles after the pin has been seen low, so after a
+pin pulse at its minimum length the link reopens about 100 ns after the pin
+fell (section 12.6).
 
 8 Test
 ======
@@ -1615,3 +1635,178 @@ removed, moved or resized, at most 40 nets rerouted, and release 2.0's cell
 area and power goals. Every release 2.0 target held on the ECO layout in
 the record run r38, and the two changed registers' paths kept at least
 117 ps of setup slack at SS and 54 ps of hold slack at FF.
+
+12 ECO 3
+========
+
+12.1 Change
+-----------
+
+Release 2.2 is release 2.1 with one functional change, revision 04, made as
+an all-layer ECO on the routed release 2.1 database. It ends the accepted
+answer in the first ring cycles of a core reset (section 11.1). In revision
+03 the node learns of a core reset only when core ready falls, which happens
+after the core logic is already in reset and then crosses a synchronizer.
+Revision 04 changes the order of events: the core announces the reset first
+and enters it a fixed time later. The reset style stays, with synchronous
+resets on scan flops and no asynchronous set or reset.
+
+* Reset delay. The core logic, the divider included, enters reset N = 64
+  core cycles after the core's synchronizer first sees core_rst_n low, and
+  every pin pulse that the synchronizer sees gives a core reset of at least
+  four core cycles.
+* Reset pending. A core register is set when the synchronizer sees the pin
+  low and is held through the delayed reset until core ready rises again. It
+  crosses to the node through a two-flop synchronizer, and the node answers
+  every core-register request busy while it reads it high. NODE_STATUS[1]
+  reads 1 (link not open) for as long.
+* The node does not sample core_rst_n, so a pulse that the core's
+  synchronizer never sees holds nothing busy.
+* ID revision. The ID register reads 32'h5058_4304.
+
+An accepted core access is therefore performed before the reset, which then
+clears what it wrote, and NODE_STATUS[14] stays 0. The one exception is an
+access whose data word comes later than the ring cycle after its header
+(interface, section 4.1): it can still meet the reset, and is then dropped
+and reported in NODE_STATUS[14] as in revision 03.
+
+12.2 Reset delay
+----------------
+
+The delay sits between the core's reset synchronizer and its two users, the
+divider and the second synchronizer of section 7.1. It is built from a
+6-bit counter and a reset flag, because a 64-flop line would take about
+23 um2 and the cell-area goal leaves less than 9 um2. Its registers are
+given in the following table, each with its next state. low_seen is the
+synchronizer's output inverted (test_mode forces it to 0), and running is
+reset_active or a non-zero count.
+
+================  ============================================================
+Register          Next state
+================  ============================================================
+low_seen_last     low_seen
+count[5:0]        1 on a start; 0 on a finish; count + 1 (modulo 64) while
+                  running; 0 otherwise
+reset_active      0 on a finish; 1 when count is 63 without a start; unchanged
+                  otherwise
+reset_pending     1 while low_seen; 0 when core ready is high and the delay is
+                  not running; unchanged otherwise
+================  ============================================================
+
+A start is a cycle in which low_seen is high and either low_seen_last is low
+(the synchronizer has just seen the pin fall) or the delay is not running. A
+finish is a cycle in which reset_active is high, low_seen is low and the count's two low bits are 11. The divider and the second synchronizer
+take the inverse of reset_active, forced high by test_mode, in place of the
+synchronizer's output. The node takes reset_pending, forced low by
+test_mode. In the RTL the register reset_pending is the flop pending of
+reset_delay, and reset_pending is its gated output.
+
+The core logic therefore sees the following sequence. The synchronizer sees
+the pin fall at edge F, one to three core cycles after the fall. At F+1
+reset_pending rises and the count starts at 1. At F+64 the count wraps and
+reset_active rises, so the divider takes its reset at F+65, when tx_clk
+stops, and the other core registers at F+67, after the second
+synchronizer. reset_active falls
+at the first edge with the pin seen high and the count at 3, 7, 11 and so on
+from the wrap, so it lasts at least four core cycles and ends at most four
+cycles after the pin is seen high, so the core registers leave the reset at
+most seven cycles after it. A fall of the pin while the delay runs starts the
+count again at 1, so a pin that is sampled high at least once every 64
+cycles holds the core out of reset, with the node busy. Before the wrap this delays the reset, which
+keeps the node's margin, even where the fall meets count 63, and after the
+wrap it only lengthens the reset, since reset_active is left as it was. reset_pending falls one core cycle
+after core ready first rises with the delay idle, so never before the core
+has left its reset, and core ready cannot then be high from before it.
+
+The counter has no reset of its own. A start clears it, and the start that
+follows a fall of the pin makes it known in a four-state simulation, which
+must therefore see the pin high before the reset. With an unknown
+reset_active, the carry out of count 63 makes it known. In silicon any start
+state ends in the idle state within 68 core cycles of the pin being seen
+high, and a pin held low from power-up starts the count from the idle state
+or continues one that runs. A start state with the count running and
+reset_pending low, after power-up or after a scan test, gives a core reset
+that the node was not warned of, so the interface (section 1.4) requires a
+core reset before the ring is used.
+
+12.3 Delay length
+-----------------
+
+N is set by the last core access that the node can accept before it sees
+reset_pending. The delay must let that access complete, and the node must
+see its acknowledge at least a synchronizer depth (two ring cycles) before
+it can see core ready fall, since the two cross in separate synchronizers.
+The following table adds up the worst case, with the data word in the ring
+cycle after its header and every crossing at its worst phase. The times
+count from the edge at which reset_pending rises (F+1).
+
+=====================================================  ================  ==========
+Step                                                   Worst time        Running
+=====================================================  ================  ==========
+the node's first stage loses the sample taken just      10 ns             10.0 ns
+after the rise, so the last header accepted is in the
+stage register one ring cycle later and sets
+core_data_pending at the edge after that
+data word in the next ring cycle, request armed and     10 ns             20.0 ns
+request toggle moved at the two edges after it
+toggle seen by the core (two stages, one sample lost)   3 core cycles     22.6 ns
+access presented, four cycles in the register block,    6 core cycles     27.7 ns
+acknowledge toggle moves
+acknowledge seen by the node (two stages, one sample    2 ring cycles     37.7 ns
+lost at the edge)
+margin of a synchronizer depth                          2 ring cycles     47.7 ns
+=====================================================  ================  ==========
+
+Core ready falls one edge after the second synchronizer has taken the delayed
+reset, at F+67, which is N + 2 core cycles after reset_pending rises. The
+condition N + 2 >= 47.7 ns / 853.33 ps = 55.9 gives N >= 54. With N = 64
+core ready falls at 56.3 ns, so the margin over the table is 8.6 ns, ten
+core cycles. The logic itself needs less: the node takes the acknowledge at
+any edge at which it still sees core ready high, and it sees core ready fall
+no earlier than a ring cycle after the fall, so the acknowledge must move
+only about 5 ns before core ready falls. That condition gives N >= 37, and
+N = 64 leaves it 23.6 ns.
+
+A data word that comes later than the ring cycle after its header delays
+the request toggle by the gap. A gap of more than about 20 ns, four ring
+cycles, can let the reset come first: the access is then dropped when the
+link closes and reported in NODE_STATUS[14].
+
+12.4 Node
+---------
+
+The node samples reset_pending through a two-flop synchronizer on ring_clk,
+whose output pending_seen gates only the acceptance of core requests and the
+link bit of NODE_STATUS:
+
+* a core-register header is accepted only with pending_seen low, in addition
+  to the rules of section 5.5 and the interface, section 4.2;
+* NODE_STATUS[1] reads 1 while the link is not open or pending_seen is high.
+
+The link state machine, the outstanding access and the drop report of
+section 11.2 are unchanged, so an access accepted before pending_seen rose
+completes while the link stays open. Node-local registers are still served
+while pending_seen is high.
+
+12.5 Resets together
+--------------------
+
+A ring reset during the delay resets the node, whose falling node ready
+drops core ready although the core is not yet in reset. The node then sees
+core ready low, steps its link state and may reopen the link before the core
+enters reset. The link being open, the node still answers busy, because
+pending_seen follows reset_pending, which stays high until core ready rises
+after the delayed reset. A ring reset that ends while the core reset or
+reset_pending is still up therefore leaves the node busy until both have
+ended.
+
+12.6 Reopening
+--------------
+
+With a pin pulse at its minimum length, the core leaves reset about 62 ns
+after the pin falls. The node sees core ready fall at about 63 to 70 ns,
+closes the link and raises node ready again one to two ring cycles later,
+and the core raises core ready once it sees node ready high and is out of
+reset. The node then opens the link and sees reset_pending fall, about two
+ring cycles after core ready rises. The link therefore reopens about 100 ns
+after the pin falls at the earliest.
