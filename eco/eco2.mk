@@ -130,5 +130,6 @@ $(ECO2_CROP): $(ECO2_DEF) $(ECO2_SPARES) flow/crop_picture.tcl flow/read_layout.
 	  lines=(); for wire in "$${wires[@]}"; do lines+=(-draw "$$wire"); done; \
 	  convert $@ -fill none -stroke cyan -strokewidth 3 "$${lines[@]}" \
 	    -stroke red -strokewidth 5 "$${cells[@]}" -resize 600x -colors 32 PNG8:$(basename $@).small.png
+include eco/eco_steps.mk
 include eco/eco2_bench.mk
 include eco/eco2_steps.mk
