@@ -9,23 +9,14 @@ ECO2_DESIGN := $(ECO2_SRC)/design.json
 ECO2_CONFIG := signoff/$(DESIGN_TOP)_eco2.toml
 ECO2_RUNS   := core_drop
 
-.PHONY: eco2-source
+include eco/eco_steps.mk
 
 # ----------------------------------------------------------------------------
 # Patched copy
 # ----------------------------------------------------------------------------
 # The locked RTL, model and bench are copied and patched under build/, and
 # the copy's design file names the copied files.
-eco2-source: $(ECO2_DESIGN)
-
-$(ECO2_DESIGN): design.json $(ECO2_PATCH) $(wildcard rtl/*.sv tb/* model/*.sv) eco/eco2.mk eco/design_copy.py
-	rm -rf $(ECO2_SRC)
-	mkdir -p $(ECO2_SRC)
-	cp -r rtl tb model design.json $(ECO2_SRC)/
-	for patch in $(ECO2_PATCH); do \
-	  patch -s -p1 -d $(ECO2_SRC) < $$patch || { echo "eco2-source: $$patch does not apply"; exit 1; }; \
-	done
-	python3 eco/design_copy.py $(ECO2_SRC)/design.json $@ $(ECO2_SRC) $(ECO2_RUNS)
+$(eval $(call eco_source,eco2,ECO2))
 
 # ----------------------------------------------------------------------------
 # Synthesis of the patched RTL
@@ -49,7 +40,8 @@ endif
 # ----------------------------------------------------------------------------
 # Patch from spare cells
 # ----------------------------------------------------------------------------
-# Functional mode holds scan_en at 0, and scan rewires the scan outputs.
+# Functional mode holds scan_en at 0, and scan rewires the scan outputs. The
+# hash seed is fixed, since the search walks sets of nets and must repeat.
 ECO2_PATCH_DIR := $(ECO2_DIR)/patch
 ECO2_MOVES     := $(ECO2_PATCH_DIR)/moves.tsv
 
@@ -58,7 +50,7 @@ eco2-patch: $(ECO2_MOVES)
 
 $(ECO2_MOVES): $(FLOW_NETLIST) $(FLOW_DEF) $(SPARE_TABLE) $(ECO2_SYNTH) flow/eco_spares.py flow/eco_netlist.py
 	mkdir -p $(@D)
-	python3 flow/eco_spares.py --layout $(FLOW_NETLIST) --layout-def $(FLOW_DEF) --changed $(ECO2_SYNTH) \
+	PYTHONHASHSEED=0 python3 flow/eco_spares.py --layout $(FLOW_NETLIST) --layout-def $(FLOW_DEF) --changed $(ECO2_SYNTH) \
 	  --spares $(SPARE_TABLE) --liberty $(SYNTH_LIBS) --hold scan_en=0 --ignore 'scan_out*' --tag eco2 \
 	  --moves $@.new --table $(ECO2_PATCH_DIR)/spares.tsv --report $(ECO2_PATCH_DIR)/patch.rpt \
 	  > $(ECO2_PATCH_DIR)/patch.log 2>&1 || { tail -n 20 $(ECO2_PATCH_DIR)/patch.log; exit 1; }
@@ -125,11 +117,6 @@ $(ECO2_CROP): $(ECO2_DEF) $(ECO2_SPARES) flow/crop_picture.tcl flow/read_layout.
 	    $(LAYOUT_TOOL) -no_init -exit flow/crop_picture.tcl > $(ECO2_PNR)/logs/crop.log 2>&1 \
 	  || { tail -n 20 $(ECO2_PNR)/logs/crop.log; exit 1; }
 	test -s $@.draw || { echo "eco2 crop: no used spare in the crop"; exit 1; }
-	mapfile -t rectangles < $@.draw; mapfile -t wires < $@.wires.draw; \
-	  cells=(); for rectangle in "$${rectangles[@]}"; do cells+=(-draw "$$rectangle"); done; \
-	  lines=(); for wire in "$${wires[@]}"; do lines+=(-draw "$$wire"); done; \
-	  convert $@ -fill none -stroke cyan -strokewidth 3 "$${lines[@]}" \
-	    -stroke red -strokewidth 5 "$${cells[@]}" -resize 600x -colors 32 PNG8:$(basename $@).small.png
-include eco/eco_steps.mk
+	$(call eco_crop_marks,3,5,600x)
 include eco/eco2_bench.mk
 include eco/eco2_steps.mk

@@ -2,6 +2,7 @@
 # eco_netlist.py : netlist functions, random simulation and SMT proofs
 # ----------------------------------------------------------------------------
 
+import functools
 import gzip
 import os
 import random
@@ -131,6 +132,13 @@ class Expression:
         return left ^ right
 
 
+# A function is parsed once and shared by every cell of its master, since the
+# logic patch builds its models again after every repair.
+@functools.cache
+def parse_function(text):
+    return Expression(text)
+
+
 # ----------------------------------------------------------------------------
 # Netlists
 # ----------------------------------------------------------------------------
@@ -215,14 +223,45 @@ def register_key(name):
 # Simulation
 # ----------------------------------------------------------------------------
 
+MASK = (1 << WIDTH) - 1
+GENERATOR = random.Random(1)
+
+
+def random_word():
+    """Words in four densities (1/2, 1/8, 7/8 and 1/32), so that wide decodes
+    are reached."""
+    quarter = WIDTH // 4
+
+    def bits():
+        return GENERATOR.getrandbits(quarter)
+
+    parts = (bits(), bits() & bits() & bits(), bits() | bits() | bits(),
+             bits() & bits() & bits() & bits() & bits())
+    return sum(part << (index * quarter) for index, part in enumerate(parts))
+
+
+def random_word_bitwise():
+    """Words in four densities (1/2, 1/8, 7/8 and 0.03), drawn bit by bit."""
+    word = 0
+    quarter = WIDTH // 4
+    for part, density in enumerate((0.5, 0.125, 0.875, 0.03)):
+        bits = 0
+        for bit in range(quarter):
+            if GENERATOR.random() < density:
+                bits |= 1 << bit
+        word |= bits << (part * quarter)
+    return word
+
+
 class Model:
     """A netlist with its cells' functions, simulated on shared random words."""
 
-    def __init__(self, netlist, cells, words, held):
+    def __init__(self, netlist, cells, words, held, draw=random_word):
         self.netlist = netlist
         self.cells = cells
         self.words = words
         self.held = held
+        self.draw = draw
         self.drivers = {}
         self.loads = {}
         self.registers = {}
@@ -245,7 +284,7 @@ class Model:
 
     def word(self, key):
         if key not in self.words:
-            self.words[key] = random_word()
+            self.words[key] = self.draw()
         return self.words[key]
 
     def source(self, net):
@@ -263,8 +302,6 @@ class Model:
 
     def simulate(self):
         functions = {}
-        pending = {}
-        ready = []
         for name, (cell, pins) in self.netlist.instances.items():
             library = self.cells.get(cell)
             if library is None or library["sequential"]:
@@ -273,45 +310,48 @@ class Model:
                        if direction == "output" and function is not None and pin in pins]
             if not outputs:
                 continue
-            functions[name] = [(pin, Expression(function)) for pin, function in outputs]
-            inputs = set()
-            for _, expression in functions[name]:
-                inputs |= expression.inputs()
-            pending[name] = inputs
-        # Topological order over combinational cells
-        combinational = set(functions)
-        depends = {}
-        users = {}
-        for name in functions:
+            functions[name] = [(pin, parse_function(function)) for pin, function in outputs]
+        self.functions = functions
+        order = self.order(functions)
+        if len(order) != len(functions):
+            fail(f"{len(functions) - len(order)} combinational cells lie on loops")
+        for name in order:
             _, pins = self.netlist.instances[name]
-            count = 0
-            for pin in pending[name]:
+            for pin, expression in functions[name]:
+                # In pin order, since value() draws the words of unseen nets
+                values = {input_pin: self.value(pins[input_pin]) for input_pin in sorted(expression.inputs())}
+                self.signature[pins[pin]] = expression.evaluate(values, MASK)
+
+    def order(self, names):
+        """The given combinational cells in evaluation order, each after the
+        ones among them that drive its inputs. Cells on a loop are left out."""
+        members = set(names)
+        waiting, users, ready = {}, {}, []
+        for name in names:
+            _, pins = self.netlist.instances[name]
+            inputs = set()
+            for _, expression in self.functions[name]:
+                inputs |= expression.inputs()
+            waiting[name] = 0
+            for pin in inputs:
                 net = pins.get(pin)
                 if net is None:
                     fail(f"input {pin} of {name} is not connected")
                 driver = self.drivers.get(net)
-                if driver and driver[0] in combinational:
+                if driver and driver[0] in members:
                     users.setdefault(driver[0], []).append(name)
-                    count += 1
-            depends[name] = count
-            if count == 0:
+                    waiting[name] += 1
+            if waiting[name] == 0:
                 ready.append(name)
         order = []
         while ready:
             name = ready.pop()
             order.append(name)
             for user in users.get(name, []):
-                depends[user] -= 1
-                if depends[user] == 0:
+                waiting[user] -= 1
+                if waiting[user] == 0:
                     ready.append(user)
-        if len(order) != len(combinational):
-            fail(f"{len(combinational) - len(order)} combinational cells lie on loops")
-        for name in order:
-            _, pins = self.netlist.instances[name]
-            for pin, expression in functions[name]:
-                values = {input_pin: self.value(pins[input_pin]) for input_pin in expression.inputs()}
-                self.signature[pins[pin]] = expression.evaluate(values, MASK)
-        self.functions = functions
+        return order
 
     def value(self, net):
         if net not in self.signature:
@@ -337,25 +377,6 @@ class Model:
             if direction == "output" and port in self.drivers:
                 result[f"port:{port}"] = (self.value(port), None, port)
         return result
-
-
-MASK = (1 << WIDTH) - 1
-
-
-def random_word():
-    """Words in four densities, so that wide decodes are reached."""
-    word = 0
-    quarter = WIDTH // 4
-    for part, density in enumerate((0.5, 0.125, 0.875, 0.03)):
-        bits = 0
-        for bit in range(quarter):
-            if GENERATOR.random() < density:
-                bits |= 1 << bit
-        word |= bits << (part * quarter)
-    return word
-
-
-GENERATOR = random.Random(1)
 
 
 # ----------------------------------------------------------------------------
@@ -481,3 +502,24 @@ class Prover:
         return False
 
 
+# ----------------------------------------------------------------------------
+# Options
+# ----------------------------------------------------------------------------
+
+def add_patch_options(parser):
+    """Inputs and search limits that both layout patches take."""
+    parser.add_argument("--layout", required=True, help="netlist of the routed layout")
+    parser.add_argument("--layout-def", required=True, help="DEF of the routed layout")
+    parser.add_argument("--changed", required=True, help="netlist of the changed synthesis")
+    parser.add_argument("--spares", required=True, help="spare table of the layout")
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--hold", nargs="*", default=[], help="PORT=VALUE held in functional mode")
+    parser.add_argument("--ignore", nargs="*", default=[], help="output ports that scan rewires")
+    parser.add_argument("--reach", type=float, default=25.0, help="um that a new connection may span")
+    parser.add_argument("--max-pins", type=int, default=16)
+    parser.add_argument("--literals", type=int, default=3)
+    parser.add_argument("--groups", type=int, default=150, help="literal groups combined for a sink")
+    parser.add_argument("--carriers", type=int, default=4, help="nets tried for each function")
+    parser.add_argument("--solver", default="z3")
+    parser.add_argument("--solver-limit-s", type=int, default=120)
+    parser.add_argument("--tag", default="eco")

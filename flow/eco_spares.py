@@ -18,7 +18,8 @@ import itertools
 import re
 import sys
 
-from eco_netlist import MASK, Model, Netlist, Prover, fail, read_liberty, register_key
+from eco_netlist import (MASK, Model, Netlist, Prover, add_patch_options, fail, random_word_bitwise, read_liberty,
+                         register_key)
 
 KINDS = {
     "AO21x1_ASAP7_75t_R":  "ao21",
@@ -392,22 +393,8 @@ def insertion_points(old, instance, pin):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--layout", required=True, help="netlist of the routed layout")
-    parser.add_argument("--layout-def", required=True, help="DEF of the routed layout")
-    parser.add_argument("--changed", required=True, help="netlist of the changed RTL")
-    parser.add_argument("--spares", required=True, help="spare table of the layout")
-    parser.add_argument("--liberty", nargs="+", required=True)
-    parser.add_argument("--hold", nargs="*", default=[], help="PORT=VALUE held in functional mode")
-    parser.add_argument("--ignore", nargs="*", default=[], help="output ports that scan rewires")
-    parser.add_argument("--reach", type=float, default=25.0, help="um from the sink to a source's driver")
-    parser.add_argument("--max-pins", type=int, default=16)
-    parser.add_argument("--literals", type=int, default=3)
-    parser.add_argument("--groups", type=int, default=150, help="literal groups combined for a sink")
-    parser.add_argument("--carriers", type=int, default=4, help="nets tried for each literal")
+    add_patch_options(parser)
     parser.add_argument("--choices", type=int, default=40)
-    parser.add_argument("--solver", default="z3")
-    parser.add_argument("--solver-limit-s", type=int, default=120)
-    parser.add_argument("--tag", default="eco")
     parser.add_argument("--moves", required=True, help="pin moves, tab separated")
     parser.add_argument("--table", required=True, help="spare table with the used spares marked")
     parser.add_argument("--report", required=True)
@@ -415,9 +402,12 @@ def main():
 
     cells = read_liberty(arguments.liberty)
     held = {item.split("=")[0]: int(item.split("=")[1]) for item in arguments.hold}
+
+    # The words are drawn bit by bit, as for the released ECO 2 patch, since
+    # another sequence of words can lead the search to other repairs.
     words = {}
-    old = Model(Netlist(arguments.layout), cells, words, held)
-    new = Model(Netlist(arguments.changed), cells, words, held)
+    old = Model(Netlist(arguments.layout), cells, words, held, draw=random_word_bitwise)
+    new = Model(Netlist(arguments.changed), cells, words, held, draw=random_word_bitwise)
     places, layers = read_layout(arguments.layout_def)
     spares = read_spares(arguments.spares)
     spare_names = {spare["name"] for spare in spares}
