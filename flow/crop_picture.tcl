@@ -28,8 +28,17 @@ proc pixels {xmin ymin xmax ymax} {
     [expr {($xmax / double($units) - $x0) * $scale}] [expr {$height - ($ymin / double($units) - $y0) * $scale}]]
 }
 
+# MARK_FILE, if set, names further cells exactly, one a line.
+set marked_names [dict create]
+if {[info exists ::env(MARK_FILE)] && $::env(MARK_FILE) ne ""} {
+  set channel [open $::env(MARK_FILE)]
+  foreach name [split [string trim [read $channel]] \n] {
+    dict set marked_names $name 1
+  }
+  close $channel
+}
 foreach inst [$block getInsts] {
-  set marked 0
+  set marked [dict exists $marked_names [$inst getName]]
   foreach pattern $::env(MARK_CELLS) {
     if {[string match $pattern [$inst getName]]} {
       set marked 1

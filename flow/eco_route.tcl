@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] read_layout.tcl]
 source [file join [file dirname [info script]] settings eco.tcl]
+source [file join [file dirname [info script]] eco_moves.tcl]
 
 set block [ord::get_db_block]
 set results_dir $::env(RESULTS_DIR)
@@ -17,39 +18,12 @@ proc fail {message} {
 # ----------------------------------------------------------------------------
 # Pin moves
 # ----------------------------------------------------------------------------
-set changed [dict create]
-set channel [open $::env(ECO_MOVES)]
-set moves 0
-while {[gets $channel line] >= 0} {
-  if {[string match "#*" $line] || [string match "instance\t*" $line]} {
-    continue
-  }
-  lassign [split $line \t] name pin from to
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    fail "no instance $name"
-  }
-  set iterm [$inst findITerm $pin]
-  set net [$iterm getNet]
-  set now [expr {$net eq "NULL" ? "-" : [$net getName]}]
-  if {$now ne $from} {
-    fail "$name/$pin is on $now, the patch expects $from"
-  }
-  if {$net ne "NULL"} {
-    dict set changed $from 1
-    $iterm disconnect
-  }
-  set target [$block findNet $to]
-  if {$target eq "NULL"} {
-    set target [odb::dbNet_create $block $to]
-    $target setSigType SIGNAL
-  }
-  $iterm connect $target
-  dict set changed $to 1
-  incr moves
-}
-close $channel
-puts "pin moves: $moves, nets changed: [dict size $changed]"
+# ECO_MOVED says that the layout already holds the moves, as the placement
+# of new cells leaves it.
+set moves [read_moves $::env(ECO_MOVES)]
+set moved [expr {[info exists ::env(ECO_MOVED)] && $::env(ECO_MOVED)}]
+set changed [apply_moves $block $moves $moved]
+puts "pin moves: [llength $moves], nets changed: [dict size $changed]"
 
 # ----------------------------------------------------------------------------
 # Held wires
@@ -98,6 +72,11 @@ puts "nets held as special wires: $held"
 # ----------------------------------------------------------------------------
 # Route
 # ----------------------------------------------------------------------------
+# ECO_ROUTE_LAYERS takes higher layers for a change that does not route on
+# the settings' layers.
+if {[info exists ::env(ECO_ROUTE_LAYERS)] && $::env(ECO_ROUTE_LAYERS) ne ""} {
+  set eco_route_layers $::env(ECO_ROUTE_LAYERS)
+}
 set_routing_layers -signal [lindex $eco_route_layers 0]-[lindex $eco_route_layers end]
 global_route -verbose
 detailed_route \
