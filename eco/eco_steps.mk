@@ -1,6 +1,24 @@
 # ----------------------------------------------------------------------------
-# eco_steps.mk : sign-off run, views and own checks of an ECO layout
+# eco_steps.mk : patched copy, sign-off run and checks of an ECO
 # ----------------------------------------------------------------------------
+
+# The locked RTL, model and bench are copied and patched under build/, and
+# the copy's design file names the copied files and adds the ECO's runs.
+# $(call eco_source,NAME,PREFIX) with PREFIX_SRC, PREFIX_PATCH, PREFIX_DESIGN
+# and PREFIX_RUNS set
+define eco_source
+.PHONY: $(1)-source
+$(1)-source: $$($(2)_DESIGN)
+
+$$($(2)_DESIGN): design.json $$($(2)_PATCH) $$(wildcard rtl/*.sv tb/* model/*.sv) eco/$(1).mk eco/design_copy.py
+	rm -rf $$($(2)_SRC)
+	mkdir -p $$($(2)_SRC)
+	cp -r rtl tb model design.json $$($(2)_SRC)/
+	for patch in $$($(2)_PATCH); do \
+	  patch -s -p1 -d $$($(2)_SRC) < $$$$patch || { echo "$(1)-source: $$$$patch does not apply"; exit 1; }; \
+	done
+	python3 eco/design_copy.py $$($(2)_SRC)/design.json $$@ $$($(2)_SRC) $$($(2)_RUNS)
+endef
 
 # The base's targets run again on an ECO layout, with every output under the
 # ECO's folder and the views checked against the ECO's own sign-off timing.
@@ -63,4 +81,15 @@ define eco_files
 	@for file in $(1); do \
 	  test -f $$file || { echo "$@: no $$file, the ECO layout is not built"; exit 1; }; \
 	done
+endef
+
+# Cell outlines in red and wires in cyan on a crop picture, from the files
+# that the crop script writes beside it
+# $(call eco_crop_marks,WIRE_WIDTH,CELL_WIDTH,SIZE)
+define eco_crop_marks
+mapfile -t rectangles < $@.draw; mapfile -t wires < $@.wires.draw; \
+  cells=(); for rectangle in "$${rectangles[@]}"; do cells+=(-draw "$$rectangle"); done; \
+  lines=(); for wire in "$${wires[@]}"; do lines+=(-draw "$$wire"); done; \
+  convert $@ -fill none -stroke cyan -strokewidth $(1) "$${lines[@]}" \
+    -stroke red -strokewidth $(2) "$${cells[@]}" -resize $(3) -colors 32 PNG8:$(basename $@).small.png
 endef
