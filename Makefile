@@ -41,7 +41,7 @@ define pnr_stage
 	  || { tail -n 20 $(PNR_DIR)/logs/$(3).log; exit 1; }
 endef
 
-.PHONY: ci ci-function ci-eco2 ci-enable ci-sim ci-layout ci-equiv ci-early floorplan power scan_swap global_place scan_stitch spares place clock scan_order shift_hold route hold_repair leakage \
+.PHONY: ci ci-function ci-eco3 ci-enable ci-sim ci-layout ci-equiv ci-early floorplan power scan_swap global_place scan_stitch spares place clock scan_order shift_hold route hold_repair leakage \
         picture check-layout check-layout-cases pnr-clean
 
 # ----------------------------------------------------------------------------
@@ -52,7 +52,7 @@ endef
 SIGNOFF_EXE    ?= signoff
 SIGNOFF_CONFIG := signoff/$(DESIGN_TOP).toml
 CI_DIR         := build/ci
-CI_STEPS       := ci-function ci-eco2 ci-enable ci-sim ci-layout ci-equiv ci-early
+CI_STEPS       := ci-function ci-eco3 ci-enable ci-sim ci-layout ci-equiv ci-early
 
 # $(call run_steps,NAME,STEPS)
 define run_steps
@@ -76,10 +76,11 @@ ci:
 ci-function:
 	$(SIGNOFF_EXE) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 
-# The patched bench of ECO 2 on the patched copy, and its bad cases
-ci-eco2: eco2-source
-	$(SIGNOFF_EXE) run $(ECO2_CONFIG) --only lock,design,bench --out $(CI_DIR)/eco2
-	$(MAKE) --no-print-directory eco2-bench-checks
+# The patched bench of ECO 3 on the patched copy, and its bad cases; ECO
+# 2's bench and cases run in make signoff
+ci-eco3: eco3-source
+	$(SIGNOFF_EXE) run $(ECO3_CONFIG) --only lock,design,bench --out $(CI_DIR)/eco3
+	$(MAKE) --no-print-directory eco3-bench-checks
 
 # Exact cycle of the transmit enable on the RTL, with its two bad cases
 ci-enable: enable-cycle-checks
@@ -284,19 +285,20 @@ include flow/signoff.mk
 include measure/measure.mk
 include tests/enable_cycle.mk
 include eco/eco2.mk
+include eco/eco3.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# The block is rebuilt to GDS and its views, and ECO 2's layout from it.
-# The sign-off command and the project's own checks then run on both. Each
-# step runs even when an earlier one failed.
+# The block is rebuilt to GDS and its views, ECO 2's layout from it and
+# ECO 3's from that. The sign-off command and the project's own checks then
+# run on all three. Each step runs even when an earlier one failed.
 SIGNOFF_OUT   := build/signoff/$(DESIGN_TOP)
 SIGNOFF_STEPS := signoff-run views-checks netlist-checks measure measure-cases sweep enable-cycle-checks
 
 .PHONY: signoff signoff-run
-signoff: $(FLOW_DEF) $(SPARE_TABLE) gds views-files picture signoff-inputs eco2-build
-	$(call run_steps,signoff,$(SIGNOFF_STEPS) $(ECO2_SIGNOFF_STEPS))
+signoff: $(FLOW_DEF) $(SPARE_TABLE) gds views-files picture signoff-inputs eco2-build eco3-build
+	$(call run_steps,signoff,$(SIGNOFF_STEPS) $(ECO2_SIGNOFF_STEPS) $(ECO3_SIGNOFF_STEPS))
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed.
 SIGNOFF_FLAGS ?=
