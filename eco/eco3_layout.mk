@@ -120,7 +120,8 @@ $(ECO3_NETLIST): $(ECO3_DEF) $(ECO3_MOVES) flow/eco_write.tcl flow/eco_moves.tcl
 # Pictures
 # ----------------------------------------------------------------------------
 # The routed layout, and a crop round the new cells with their outlines in
-# red and the wires of the new and changed nets in cyan
+# red and the wires of the new and changed nets in cyan. The layout names
+# the new registers with escaped brackets, as the base's.
 ECO3_PICTURE := $(ECO3_PNR)/$(DESIGN_TOP).final.png
 ECO3_CROP    := $(ECO3_PNR)/$(DESIGN_TOP).crop.png
 ECO3_MARKED  := $(ECO3_PNR)/new_cells.txt
@@ -134,7 +135,7 @@ $(ECO3_PICTURE): $(ECO3_DEF) flow/picture.tcl flow/read_layout.tcl
 	convert $@ -colors 32 PNG8:$(basename $@).small.png
 
 $(ECO3_CROP): $(ECO3_DEF) $(ECO3_TABLE) flow/crop_picture.tcl flow/read_layout.tcl
-	awk -F'\t' '$$1 == "new" { print $$2 }' $(ECO3_TABLE) > $(ECO3_MARKED)
+	awk -F'\t' '$$1 == "new" { print $$2 }' $(ECO3_TABLE) | sed 's/\[/\\[/g; s/\]/\\]/g' > $(ECO3_MARKED)
 	area=$$(awk -F'\t' '$$1 == "new" { x = $$4 + 0; y = $$5 + 0; \
 	          if (n++ == 0 || x < x0) x0 = x; if (n == 1 || y < y0) y0 = y; if (x > x1) x1 = x; if (y > y1) y1 = y } \
 	          END { if (n) printf "%.2f %.2f %.2f %.2f", x0 - 4, y0 - 4, x1 + 6, y1 + 5 }' $(ECO3_TABLE)); \
