@@ -622,3 +622,64 @@ Cluster 13 now holds only its flop, NAND2, two buffers and delay cell. The
 farthest point of the core band from an unused AO21, OA21, NOR2 or inverter
 is 27.85 to 27.95 um, beside cluster 13; from an unused spare of any kind it
 stays 17.3 um (make eco2-measure).
+
+11 Changes in release 2.2
+=========================
+
+Release 2.2 changes the order of a core reset (revision 04). The core enters
+reset 64 core cycles after its synchronizer first sees core_rst_n low, and
+the ring node answers every core-register request busy from about 7 to
+14 ns after the pin falls until the core has left its reset. A request that
+the node accepted is therefore performed before the reset, unless its data
+word came later than the next ring cycle, and NODE_STATUS[14] reports only
+that case. The ID reads 32'h5058_4304. The reset latency from the pin is given
+in the following table (the Panay-XC interface, section 1.4).
+
+===================================================  ==========================
+Event after the fall of core_rst_n                   Time
+===================================================  ==========================
+core synchronizer sees the pin low (edge F)          1 to 3 core cycles
+node answers busy                                    about 7 to 14 ns
+divider in reset, tx_clkN stops (F+65)               56 to 58 ns
+core registers in reset (F+67)                       58 to 60 ns
+core registers leave reset, after the pin is seen    at most 7 core cycles
+high and at least four core cycles of reset
+link open again, for a pulse at the minimum length   about 100 ns
+===================================================  ==========================
+
+A chip-level four-state simulation must drive core_rst_n high for at least
+three core cycles before its first fall and then hold it low for at least
+70 core cycles, because the delay is a counter without a reset of its own.
+After power-up and after a scan test, core_rst_n must be applied before the
+ring is used.
+
+Release 2.2 is built from the release 2.1 layout by an all-layer ECO. No
+cell of release 2.1 moves or changes size. Thirty-four cells are added in
+sites that fill and decap cells held, twelve spare gates are connected, and
+70 nets are routed on M2 to M4. The frozen check of the sign-off command
+compares the ECO layout with the release 2.1 final DEF. The views compare
+with release 2.1's as the following table gives.
+
+==============================  ============================================================
+View                            Change against release 2.1
+==============================  ============================================================
+LEF                             none: the same file (make eco3-lef-check)
+GDS                             the base layers where cells are added and fill taken out,
+                                M1 to M4 and V1 to V3 for the routed nets, and M5 to M7
+                                and V4 to V6 where three clock leaf nets lost their wires
+Netlist                         34 new cells (u_reset_delay.*, u_ring_node.u_pending_sync.*
+                                and eco3_*), 12 spare gates connected, chains 6 and 15
+                                longer by nine and two flops
+SPEF                            rebuilt
+SDC                             rebuilt with the same budgets
+Liberty                         rebuilt
+Skew reports                    rebuilt, with the same worst figures (receive spread 36.0 ps,
+                                transmit window 37.3 ps at SS)
+==============================  ============================================================
+
+In run r41 the ECO layout held every release 2.0 figure that the sign-off
+command and the project's measurements judge, and its cell area grew to
+9,697.4 um2. The new flops load three clock leaves, which the ECO routes on
+M2 to M4, so the worst clock-path slew moved from 66.7 to 71.8 ps at SS
+(80 ps limit). Release 2.2 is not signed off yet: its sign-off equivalence
+check left 12 registers undecided, and no record run has been made.

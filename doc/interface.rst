@@ -153,7 +153,8 @@ after the pin falls.
 
 The delay is a counter without a reset of its own. A four-state simulation
 of revision 04 must therefore drive core_rst_n high for at least three core
-cycles, with core_clk running, before its first fall. With the pin low from
+cycles, with core_clk running, before its first fall, and then hold it low
+for at least 70 core cycles (60 ns). With the pin low from
 time zero the core stays unknown and the node answers busy. After power-up
 and after a scan test the counter holds whatever it started with or was
 shifted into, so core_rst_n must be applied, and its reset must have ended,

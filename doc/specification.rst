@@ -1721,7 +1721,9 @@ has left its reset, and core ready cannot then be high from before it.
 The counter has no reset of its own. A start clears it, and the start that
 follows a fall of the pin makes it known in a four-state simulation, which
 must therefore see the pin high before the reset. With an unknown
-reset_active, the carry out of count 63 makes it known. In silicon any start
+reset_active, the carry out of count 63 makes it known, and a finish taken
+before that carry would make the count unknown again, so the pin must also
+stay low until the carry, 64 core cycles after its fall is seen. In silicon any start
 state ends in the idle state within 68 core cycles of the pin being seen
 high, and a pin held low from power-up starts the count from the idle state
 or continues one that runs. A start state with the count running and
@@ -1810,3 +1812,63 @@ and the core raises core ready once it sees node ready high and is out of
 reset. The node then opens the link and sees reset_pending fall, about two
 ring cycles after core ready rises. The link therefore reopens about 100 ns
 after the pin falls at the earliest.
+
+12.7 Build
+----------
+
+The locked revision 02 RTL, model and testbench are not edited. Revision
+04's changes are patches in the eco folder that make applies to a copy under
+build/eco3, after revision 03's. The ECO starts from the release 2.1 final
+DEF as the ECO 2 stage builds it, and is built in the following steps.
+
+1. The patched RTL is synthesized with the base's script and settings. Its
+   netlist is the ECO's synthesized netlist for sign-off and the reference
+   of the patch.
+2. The new registers take the patched synthesis's register names. Their
+   input cones are copied from the patched synthesis up to signals that the
+   layout already has, each proved equal to its counterpart. The layout's
+   netlist and the patched one are then simulated on shared random words at
+   every register and output, and each register that differs is mended by
+   moving the fewest pins onto new or existing nets, with every mend proved
+   equal to the new function by an SMT solver over both cones. Spare gates
+   take new gates of their kind within 25 um of what they join.
+3. Each new flop is an RVT SDFHx1 whose clock pin joins the leaf net that
+   clocks the flops it serves, with the scan enable of those flops and a
+   place in their chain: the nine core registers in chain 6 and the two
+   ring flops in chain 15, which is the ring domain's.
+4. In a session from the DEF, each new cell goes into fill or decap sites as
+   near as possible to the pins that it joins, with room left for its own
+   M2 shapes. Only the fill under it is taken out, and gaps that it leaves
+   are filled again. Setup and hold of every path through a new cell are read
+   at SS and FF in both modes on placement estimates.
+5. The new and changed nets are routed on M2 up to the lowest top layer
+   that leaves no router violation, with every other net held as special
+   wires. A changed net is routed whole, so a clock leaf that gains a sink
+   loses its wires above that layer. The routing is spliced into the start
+   DEF, whose other components and nets are kept line for line, and the
+   netlist and GDS are written from the result.
+
+The change is given in the following table, from run r41.
+
+==========================================  ==========================================
+Item                                        Figure
+==========================================  ==========================================
+Cells added                                 34 (11 SDFHx1 and 23 gates), 6.12 um2
+Spares used                                 12 gates of clusters 12, 13 and 21
+Fill cells taken out, refill cells          52, 13
+Pin moves, nets changed                     185, 70
+Routing                                     M2 to M4, 1,118 um and 1,213 vias, 0
+                                            violations
+Chains 6 and 15                             947 to 956 and 179 to 181 flops
+New paths, routed (SS setup, FF hold)       +173.5 ps and +23.0 ps
+==========================================  ==========================================
+
+The divider and the second synchronizer follow the delayed reset through a
+single pin move, onto the net of the inverted reset_active. In the node one
+spare NAND2 forms the inverse of node_ready ORed with pending_seen and takes
+the place of node_ready's inverse at the two pins that lead to the
+acceptance of core requests and to NODE_STATUS[1], which mends all 22 node
+registers that revision 04 changes. The ID's three low bits need one new AO21 and two of the spares
+that revision 03 used for bit 0, which return to their ties. Three clock
+leaf nets that gain sinks are routed whole on M2 to M4, so their wires on M5
+to M7 are taken out.

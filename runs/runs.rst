@@ -59,6 +59,8 @@ r36   ECO 2 review              32       n/a              n/a             n/a   
 r37   ECO 2 trial (sign-off)    32       +33.1            +17.0           0           +13.5     0     0          9,691
 r38   record 2.1 (PASS)         32       +33.1            +17.0           0           +13.5     0     0          9,691
 r39   release 2.1 (PASS)        32       +33.1            +17.0           0           +13.5     0     0          9,691
+r40   ECO 3 review              32       n/a              n/a             n/a         n/a       n/a   n/a        n/a
+r41   ECO 3 trial (FAIL)        32       +33.0            +17.0           0           +13.5     0     0          9,697
 ====  ========================  =======  ===============  ==============  ==========  ========  ====  =========  ===========
 
 Cell counts by run (standard cells without taps, macros aside):
@@ -142,3 +144,9 @@ checks (so its goals failed on the bench's figures alone). r38 wrote the
 record of panay_xc_eco2, and the release run r39 matched both records on
 21 items each. Their figures are the ECO's sign-off run's; the
 placed cells and registers are release 2.0's, since the ECO adds no cell.
+
+Runs r40 and r41 belong to ECO 3 on the release 2.1 layout. r40 is the
+review of the revision 04 detailed design, and r41 the patch, layout and
+two whole sign-off runs of panay_xc_eco3 on a copy of the r39 build. The
+second failed on the equivalence check (12 registers undecided) and on the
+record, which no record run has written yet.
