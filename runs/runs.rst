@@ -61,6 +61,7 @@ r38   record 2.1 (PASS)         32       +33.1            +17.0           0     
 r39   release 2.1 (PASS)        32       +33.1            +17.0           0           +13.5     0     0          9,691
 r40   ECO 3 review              32       n/a              n/a             n/a         n/a       n/a   n/a        n/a
 r41   ECO 3 trial (FAIL)        32       +33.0            +17.0           0           +13.5     0     0          9,697
+r42   ECO 3 equiv attempts      32       n/a              n/a             n/a         n/a       n/a   n/a        n/a
 ====  ========================  =======  ===============  ==============  ==========  ========  ====  =========  ===========
 
 Cell counts by run (standard cells without taps, macros aside):
@@ -149,4 +150,7 @@ Runs r40 and r41 belong to ECO 3 on the release 2.1 layout. r40 is the
 review of the revision 04 detailed design, and r41 the patch, layout and
 two whole sign-off runs of panay_xc_eco3 on a copy of the r39 build. The
 second failed on the equivalence check (12 registers undecided) and on the
-record, which no record run has written yet.
+record, which no record run has written yet. r42 gave that check three other
+syntheses of revision 04 on the r41 layout; the best left 8 registers
+undecided, and the item became a 'tool:' row with the project's two-step
+proof standing in.
