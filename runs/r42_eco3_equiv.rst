@@ -1,9 +1,9 @@
 .. ----------------------------------------------------------------------------
-.. r42_eco3_equiv.rst : attempts at ECO 3's sign-off equivalence
+.. r42_eco3_equiv.rst : ECO 3's sign-off equivalence attempts, and its masks
 .. ----------------------------------------------------------------------------
 
-r42 ECO 3 equivalence attempts
-==============================
+r42 ECO 3 equivalence attempts and masks
+========================================
 
 Run r42 tried to close the one sign-off item of panay_xc_eco3 that run r41
 left open: the equivalence check of the ECO netlist against the synthesis of
@@ -88,3 +88,28 @@ with the RTL directly, passed in run r41 with 54 of 47,098 compare points
 The flow keeps its synthesis: attempts 2 and 2b cut the undecided points
 but did not close the item, and would have changed the ECO's patch and
 layout for no closed check.
+
+Masks
+-----
+
+The same layout's frozen check was run once with every routing layer and
+via listed as kept (``--only frozen``, 94 s), so that it reports each mask
+that the ECO changed against the release 2.1 final DEF:
+
+=========================  ===========================================
+Layers                     Changes reported
+=========================  ===========================================
+M1, V1                     66 each (new and removed VIA12 of the new
+                           cells' pins and the moved pins)
+M2, V2, M3                 70 each (the 70 rerouted nets)
+V3, M4                     57 each
+V4, M5, V5, M6             3 each: clknet_leaf_107, clknet_leaf_108
+                           (core) and clknet_leaf_1 (ring)
+V6, M7                     2 each: clknet_leaf_107 and clknet_leaf_1
+V7, M8, V8, M9, V9, Pad    0
+=========================  ===========================================
+
+The base layers change where the 34 cells went into fill and decap sites.
+signoff/panay_xc_eco3.toml now keeps V7 to Pad, so that every run of the
+configuration shows the upper masks unchanged (a run with that list: 13 of
+13 frozen items passed).

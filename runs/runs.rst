@@ -61,7 +61,7 @@ r38   record 2.1 (PASS)         32       +33.1            +17.0           0     
 r39   release 2.1 (PASS)        32       +33.1            +17.0           0           +13.5     0     0          9,691
 r40   ECO 3 review              32       n/a              n/a             n/a         n/a       n/a   n/a        n/a
 r41   ECO 3 trial (FAIL)        32       +33.0            +17.0           0           +13.5     0     0          9,697
-r42   ECO 3 equiv attempts      32       n/a              n/a             n/a         n/a       n/a   n/a        n/a
+r42   ECO 3 equiv, masks        32       n/a              n/a             n/a         n/a       n/a   n/a        n/a
 ====  ========================  =======  ===============  ==============  ==========  ========  ====  =========  ===========
 
 Cell counts by run (standard cells without taps, macros aside):

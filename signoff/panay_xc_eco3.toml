@@ -12,10 +12,13 @@ gds   = "build/eco3/pnr/panay_xc.gds"
 # ----------------------------------------------------------------------------
 # The release 2.1 final DEF as the ECO 2 stage builds it. ECO 3 adds the
 # reset delay and the node's pending synchronizer in free sites, each new
-# flop on an existing leaf of its tree.
+# flop on an existing leaf of its tree. Its nets are routed on M2 to M4, and
+# three clock leaf nets that gained a sink lose their M5 to M7 wires, so the
+# wires and vias from V7 up (and the pads) stay those of release 2.1.
 [frozen]
 start  = "build/eco2/pnr/panay_xc.final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["V7", "M8", "V8", "M9", "V9", "Pad"]
 except = ["u_reset_delay.*", "u_ring_node.u_pending_sync.*"]
 reason = "ECO 3 is an all-layer change: new cells go into sites that fill or decap held, and no start cell moves or changes size; the eleven new registers of the reset delay and the node's pending synchronizer are the only new sinks of the core and ring trees, each on a leaf net that was already there"
 
