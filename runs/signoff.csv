@@ -37,3 +37,22 @@ panay_xc_eco2,setup_slack_ns,0.017016
 panay_xc_eco2,synth_cells,49885
 panay_xc_eco2,timed_endpoints,63118
 panay_xc_eco2,wire_length_um,704975
+panay_xc_eco3,bench_cycles,10521
+panay_xc_eco3,bench_egress_blocks_per_cycle,4
+panay_xc_eco3,bench_ingress_blocks_per_cycle,4
+panay_xc_eco3,bench_workload_end_ns,8893
+panay_xc_eco3,bench_workload_start_ns,7613.5
+panay_xc_eco3,cell_area_um2,9697.42
+panay_xc_eco3,core_area_um2,19550.2
+panay_xc_eco3,die_area_um2,28883.8
+panay_xc_eco3,excepted_endpoints,3474
+panay_xc_eco3,exceptions,20
+panay_xc_eco3,hold_slack_ns,0.013452
+panay_xc_eco3,max_delays_ns,11.6533
+panay_xc_eco3,multicycles,-1
+panay_xc_eco3,period_ns,0.853333
+panay_xc_eco3,power_mw,46.2997
+panay_xc_eco3,setup_slack_ns,0.017016
+panay_xc_eco3,synth_cells,49408
+panay_xc_eco3,timed_endpoints,63160
+panay_xc_eco3,wire_length_um,705722
