@@ -657,8 +657,13 @@ Release 2.2 is built from the release 2.1 layout by an all-layer ECO. No
 cell of release 2.1 moves or changes size. Thirty-four cells are added in
 sites that fill and decap cells held, twelve spare gates are connected, and
 70 nets are routed on M2 to M4. The frozen check of the sign-off command
-compares the ECO layout with the release 2.1 final DEF. The views compare
-with release 2.1's as the following table gives.
+compares the ECO layout with the release 2.1 final DEF. Run with every
+layer listed (run r42), it reported changes on M1 to M4 and V1 to V3 (57 to
+70 nets each), on V4 to V6 and M5 to M7 (two or three clock leaf nets, whose
+upper wires the ECO took off) and none on V7, M8, V8, M9, V9 and Pad; the
+configuration panay_xc_eco3 keeps V7 to Pad, so every sign-off run repeats
+that. The base layers change where cells went into fill and decap sites. The
+views compare with release 2.1's as the following table gives.
 
 ==============================  ============================================================
 View                            Change against release 2.1
