@@ -48,7 +48,8 @@ No.    Synthesis given to the check                  Cells     Cone (a)  Undecid
        operators
 =====  ============================================  ========  ========  =========  =======
 
-(a) Cells in the fan-in cone of ``ingress_count_q[11]`` up to registers,
+Cells are as the synthesis reports them (the sign-off command counts
+49,408 for attempt 1's netlist). (a) Cells in the fan-in cone of ``ingress_count_q[11]`` up to registers,
 ports and macros. The same cone holds 542 cells in release 2.0's synthesis,
 610 in ECO 2's and 569 in the ECO 3 layout (release 2.0's cells, some
 resized, and the buffers that layout added). Attempt 1's time is that of

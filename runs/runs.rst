@@ -62,6 +62,7 @@ r39   release 2.1 (PASS)        32       +33.1            +17.0           0     
 r40   ECO 3 review              32       n/a              n/a             n/a         n/a       n/a   n/a        n/a
 r41   ECO 3 trial (FAIL)        32       +33.0            +17.0           0           +13.5     0     0          9,697
 r42   ECO 3 equiv, masks        32       n/a              n/a             n/a         n/a       n/a   n/a        n/a
+r43   record 2.2 (OPEN)         32       +33.0            +17.0           0           +13.5     0     0          9,697
 ====  ========================  =======  ===============  ==============  ==========  ========  ====  =========  ===========
 
 Cell counts by run (standard cells without taps, macros aside):
@@ -153,4 +154,6 @@ second failed on the equivalence check (12 registers undecided) and on the
 record, which no record run has written yet. r42 gave that check three other
 syntheses of revision 04 on the r41 layout; the best left 8 registers
 undecided, and the item became a 'tool:' row with the project's two-step
-proof standing in.
+proof standing in. r43 wrote the record of panay_xc_eco3 on a clean
+checkout (SIGNOFF OPEN on that row alone; panay_xc and panay_xc_eco2 PASS),
+with every final DEF byte-identical to the earlier runs'.
