@@ -682,9 +682,14 @@ Skew reports                    rebuilt, with the same worst figures (receive sp
                                 transmit window 37.3 ps at SS)
 ==============================  ============================================================
 
-In run r41 the ECO layout held every release 2.0 figure that the sign-off
+In the release run r44, which rebuilt run r41's ECO 3 layout byte for
+byte, the ECO layout held every release 2.0 figure that the sign-off
 command and the project's measurements judge, and its cell area grew to
 9,697.4 um2. The new flops load three clock leaves, which the ECO routes on
 M2 to M4, so the worst clock-path slew moved from 66.7 to 71.8 ps at SS
-(80 ps limit). Release 2.2 is not signed off yet: its sign-off equivalence
-check left 12 registers undecided, and no record run has been made.
+(80 ps limit). Release 2.2 is not signed off: the sign-off equivalence check
+leaves 12 registers of map_derive's counts undecided against the synthesis
+of revision 04, a limit of that check's solver (runs r42 and r44), and the
+release bars count it as a failure. The project's two-step proof shows the
+ECO netlist equal to the revision 04 RTL, and the sign-off rtl check
+passes.

@@ -63,6 +63,7 @@ r40   ECO 3 review              32       n/a              n/a             n/a   
 r41   ECO 3 trial (FAIL)        32       +33.0            +17.0           0           +13.5     0     0          9,697
 r42   ECO 3 equiv, masks        32       n/a              n/a             n/a         n/a       n/a   n/a        n/a
 r43   record 2.2 (OPEN)         32       +33.0            +17.0           0           +13.5     0     0          9,697
+r44   release 2.2 (FAIL)        32       +33.0            +17.0           0           +13.5     0     0          9,697
 ====  ========================  =======  ===============  ==============  ==========  ========  ====  =========  ===========
 
 Cell counts by run (standard cells without taps, macros aside):
@@ -156,4 +157,7 @@ syntheses of revision 04 on the r41 layout; the best left 8 registers
 undecided, and the item became a 'tool:' row with the project's two-step
 proof standing in. r43 wrote the record of panay_xc_eco3 on a clean
 checkout (SIGNOFF OPEN on that row alone; panay_xc and panay_xc_eco2 PASS),
-with every final DEF byte-identical to the earlier runs'.
+with every final DEF byte-identical to the earlier runs'. r44, the release run,
+gave SIGNOFF PASS for panay_xc and panay_xc_eco2 and SIGNOFF FAIL for
+panay_xc_eco3 on that equivalence item alone, with all three records
+matched.
