@@ -8,6 +8,7 @@ cells = 100000                      # ceiling: twice the planned 50,000 placed c
 ir_drop_pct = 2                     # static drop on each rail
 
 [power]
+corner = "SS"                       # the drop holds at SS, 0.63 V, 100 C like every target
 macro_mw.fakeregfile_128x64 = 1.5   # each buffer macro in the drop analysis
 
 [routing]
