@@ -253,9 +253,10 @@ Ordered set          control, type 8'h4B
 ---------------------------
 
 A stored block is 67 bits, {parity, block[65:0]}, with parity = ^block[65:0],
-so the 67 bits have even parity. Two flags of every stored block are kept
-beside the scheduler, as the following table defines. Every other block
-counts as data for the flags.
+so the 67 bits have even parity. The idle flag of every stored block is kept
+beside the scheduler, and every block that a lane sends is classed as an
+end-of-packet block or not. The following table defines both. Every other
+block counts as data.
 
 =============  ======================================================================
 Flag           Set for
@@ -502,6 +503,12 @@ port requested together                 at a time, each at its own boundary, and
                                         check and sends generated idles.
 Swaps of several ports in one write     The same: one at a time, each at its own port's boundary, in a
                                         free order.
+Ingress swap of a port that is down or  Committed as soon as it is derived, so the swaps behind it are
+not aligned                             not held back. A port that is not aligned, for example one whose
+                                        valid words carry no rxN_cal, writes nothing until its next
+                                        rxN_cal, and that word starts the first calendar under the new
+                                        map. Clients whose ingress slots change send generated idles
+                                        until the port is aligned again and their new blocks are due.
 Swap request while one is pending       Merged with the pending swap if it reaches the map state
                                         before the commit cycle, so one swap takes place. In or after
                                         the commit cycle it starts a second swap.

@@ -135,8 +135,8 @@ rx rise       the FIFO entry takes it on the next rising edge, and the Gray writ
 T             read rule at the turn, and the FIFO output register takes the entry
 T+1           calendar tracking and write decision, the write position advances,
               and parity and flags are registered with the row address
-T+2           the row is written into all twenty macros, and the flags into their
-              flops
+T+2           the row is written into all twenty macros, and the idle flags into
+              their flops
 T+3           the scheduler's fill limits use the new write position
 ============  ==========================================================================
 
@@ -154,13 +154,14 @@ L+1           fetch        lane prefix and lane count, context read, derived tab
 L+2           wrap         write-back bypass, candidate ranks (prefix - 1 to prefix + 2)
                            and their epochs, fill limits of the head's calendar
 L+3           test         slot list lookup, rows and block positions, readable and
-                           fill tests, idle and end-of-packet flags
+                           fill tests, idle flags
 L+4           loop         skip, generated-idle and underrun decision, choice among the
                            prepared candidates, write-back, read address registered
 L+5           address      the macros and the slice selects take the read address
 L+6           read         macro read, slice select, lane register
-L+7           check        parity check and substitution, and the port's holding
-                           register loads
+L+7           check        parity check and substitution, the port's holding register
+                           loads, and each client's last lane writes its packet
+                           boundary into the context
 ============  ===========  =============================================================
 
 The launch flops take the holding word at the next rising edge of tx_clk,
@@ -171,7 +172,11 @@ the transmit pins is therefore fixed for each port.
 A client is served once in three core cycles, since all its egress slots are
 on one port. The head written back at the end of its loop stage is taken by
 the wrap stage of its next service, one cycle later, through a bypass, while
-that service's context read in the fetch stage still sees the old value.
+that service's context read in the fetch stage still sees the old value. The
+packet boundary (section 4.4) is written three cycles after the head. A
+service that reads the context in the cycle of that write takes it through a
+bypass in its wrap stage, and the service that follows three cycles later
+takes it straight from the check stage in its loop stage.
 
 3 Buffer organization
 =====================
@@ -221,12 +226,12 @@ returns X on a same-row read and write and fails an assertion as well.
 3.4 Flags
 ---------
 
-Two flags of every stored block are kept in flops beside the scheduler, 960 in
-all (120 rows, 4 blocks, 2 flags). The idle flag marks a stored idle block,
-and the end-of-packet flag marks an idle, an ordered set or a terminate. The
-block types are listed in the Panay-XC interface, section 3. The flags are
-written with the row, and the scheduler reads them in the test stage, a cycle
-ahead of its decision.
+The idle flag of every stored block is kept in a flop beside the scheduler,
+480 in all (120 rows, 4 blocks). It marks a stored idle block, as the Panay-XC
+interface, section 3, defines. The flags are written with the row, and the
+scheduler reads them in the test stage, a cycle ahead of its decision. The
+end of a packet is not stored. It is decoded from each block as the block is
+sent (section 4.4).
 
 3.5 Depth and fill limits
 -------------------------
@@ -348,9 +353,17 @@ lanes + 1, provided that head + lanes is readable. At most one block is
 skipped per client and service.
 
 Below the low mark, a generated idle is sent in place of the head, but only at
-a packet boundary: the block before the head carries the end-of-packet flag,
-or the last block the client sent was generated. The advance is then lanes -
-1. A skip takes precedence over a generated idle.
+a packet boundary: the last block that the client sent ended a packet or was
+generated. The advance is then lanes - 1. A skip takes precedence over a
+generated idle.
+
+Each client's context holds its packet boundary as one bit. The client's last
+lane writes it in the check stage of every service: set after a generated idle
+or an error block, and otherwise set when the block in the lane register is an
+end-of-packet block (Panay-XC interface, section 3.2). A stored block that is
+replaced for bad parity counts by its block type as read. The bit does not
+depend on the slot lists, so a change of the client's ingress slots at a swap
+does not change it.
 
 4.5 Underrun
 ------------
@@ -410,8 +423,11 @@ inside a packet, generated idles at a boundary), leave the head unchanged and
 mark the client as having sent a generated block. A packet cut by a
 realignment therefore ends in one word of error blocks. A write position that
 moves other than one word forward
-is treated as a realignment too. A port is down while it is in reset or after
-five of its turns (one calendar) without a valid word.
+is treated as a realignment too. While a port is not aligned, its write
+position stands at word 0 of a calendar that the writer has not begun. A port
+is down while it is in reset or after five of its turns (one calendar)
+without a valid word. An ingress swap of a port that is down or not aligned
+commits at once (section 5.2).
 
 5 Maps and register access
 ==========================
@@ -435,11 +451,15 @@ map_derive builds the derived tables of the state that the swap will produce:
 each client's port, slot count and start, the per-port slot lists, and the
 map check. Two clients are handled a cycle, and each port's slot list is
 ranked in parallel one slot a cycle, so the derivation takes 22 core cycles
-(18.8 ns) at 32 clients. An ingress swap of a port that is down therefore
-lands within about 25 core cycles of its request reaching the map state,
-inside the two calendars (25.6 ns) that the review of finding R7 allows. A
-swap requested while another is armed waits for that swap's boundary first,
-up to one calendar more.
+(18.8 ns) at 32 clients. An ingress swap of a port that is down or not
+aligned therefore lands within about 25 core cycles of its request reaching
+the map state, inside the two calendars (25.6 ns) that the review of finding
+R7 allows. A swap requested while another is armed waits for that swap's
+commit first. The wait is at most one calendar (12.8 ns) for an armed
+connection swap, and for an armed ingress swap whose port takes a valid word
+at every turn. Valid-low words stretch the calendar of an aligned port, but
+five turns without a valid word make the port down, so an armed ingress swap
+commits within 25 of its port's turns (75 core cycles, 64 ns).
 
 The swap then commits at the port's next boundary, as the following table
 gives. The client tables change with the commit, and the slot lists two
@@ -450,10 +470,19 @@ slot lookup.
 Map                Commit
 =================  ==========================================================================
 Ingress            with the write of the port's next valid word with rxN_cal, or at once on
-                   a port that is down (section 4.7)
+                   a port that is down or not aligned (section 4.7)
 Connection         at the lookup of the port's next egress word 0, which already uses the
                    new bank
 =================  ==========================================================================
+
+A port that is not aligned writes nothing until its next valid word with
+rxN_cal, which becomes word 0 of the calendar at its write position. A commit
+at once therefore starts the new map at the same word as a commit with that
+word would, also when the word is taken in the commit cycle. The ingress swap
+of a port whose valid words never carry rxN_cal lands as soon as it is
+derived, so it never holds back the swaps behind it. Clients of that port
+whose ingress slot set changes are re-centred (section 4.6) and send
+generated idles until the port is aligned again and their new blocks are due.
 
 The commit flips the active bank and clears the pending bit. While a swap is
 pending, writes to either bank of that map and port are refused. A second
@@ -825,13 +854,15 @@ Listed as one cycle, the pointer update (context read, 5-bit add, wrap of up
 to two calendars, write-back) came to about 906 ps. The wrap stage therefore
 prepares the four candidates and their wrapped epochs two stages ahead, and
 the loop stage only routes the flags between the client's lanes, decides the
-case of section 4.3 and selects among the prepared heads. The loop stage runs
-from the loop registers through the decision (about four levels), a
-three-way head select and the write into the context array, a four-port write
-into NUM_CLIENTS clock-gated entries whose gate enables depend on the
-decision. It is estimated at about 400 ps against 853.33 ps. The head written
-back reaches the next service through one register and the bypass in the wrap
-stage.
+case of section 4.3 and selects among the prepared heads. The packet boundary
+of the decision comes from a register, or from the lane register of the
+client's previous service through the end-of-packet decode (three levels) and
+a four-way select. The loop stage runs from the loop registers through the
+decision (about four levels), a three-way head select and the write into the
+context array, a four-port write into NUM_CLIENTS clock-gated entries whose
+gate enables depend on the decision. It is estimated at about 400 ps against
+853.33 ps. The head written back reaches the next service through one
+register and the bypass in the wrap stage.
 
 6.8 Receive FIFO occupancy
 --------------------------
@@ -1072,8 +1103,9 @@ core_rst_n     Every core register returns to its reset value: CONTROL 0 (transm
                after the reset (section 12).
 rx_rst_nN      The port's FIFO write side is reset, and the read side and the writer
                follow through the core's synchronizer. Words arriving during the reset
-               are dropped. The port shows in reset in STATUS and is down, so a
-               pending ingress swap of the port commits as soon as it is derived. The
+               are dropped. The port shows in reset in STATUS and is down, and it is
+               not aligned until its next rxN_cal, so a pending ingress swap of the
+               port commits as soon as it is derived. The
                port is realigned once (REALIGNS N counts 1, or 0 if the port was
                already in reset when the core left its own reset) and waits for its
                next rxN_cal after the reset, and every client of the port is

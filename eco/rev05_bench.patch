@@ -1,0 +1,629 @@
+diff --git a/tb/panay_xc_tb.sv b/tb/panay_xc_tb.sv
+index 4199adc..2848329 100644
+--- a/tb/panay_xc_tb.sv
++++ b/tb/panay_xc_tb.sv
+@@ -163,12 +163,22 @@ module panay_xc_tb;
+   int           valid_low_percent [PORTS];
+   bit           inject_cal [PORTS];
+   bit           omit_cal [PORTS];
++  bit           cal_off [PORTS];
++  int           filler_eop_percent [PORTS];
+   int           calendar_gap [PORTS];
+   int           gap_words [PORTS];
+   int           rx_word_index [PORTS];
+   longint       rx_words_sent [PORTS];
+   longint       rx_words_valid [PORTS];
+   bench_random  valid_random;
++  bench_random  filler_random;
++
++  // Ingress bank that the sources and the model follow from a chosen calendar
++  realtime      ingress_flip_after [PORTS];
++  bit           ingress_flip_armed [PORTS];
++  bit           ingress_flip_last_old [PORTS];
++  realtime      ingress_flip_time [PORTS];
++  int unsigned  ingress_flip_serial [MAX_CLIENTS];
+ 
+   // Transmit monitors
+   bit           tx_active [PORTS];
+@@ -204,11 +214,18 @@ module panay_xc_tb;
+     for (int c = 0; c < MAX_CLIENTS; c++)
+       sources[c] = new(c);
+     valid_random = new(4242);
++    filler_random = new(5353);
+     for (int p = 0; p < PORTS; p++) begin
+       traffic_on[p] = 0;
+       valid_low_percent[p] = 0;
+       inject_cal[p] = 0;
+       omit_cal[p] = 0;
++      cal_off[p] = 0;
++      filler_eop_percent[p] = 0;
++      ingress_flip_after[p] = 0;
++      ingress_flip_armed[p] = 0;
++      ingress_flip_last_old[p] = 0;
++      ingress_flip_time[p] = 0;
+       calendar_gap[p] = 0;
+       gap_words[p] = 0;
+       rx_word_index[p] = 0;
+@@ -461,11 +478,39 @@ module panay_xc_tb;
+     model.receive_reset(port, !value, $realtime);
+   endtask
+ 
+-  // Unmapped slots carry blocks tagged with an out-of-range client
++  // Unmapped slots carry blocks tagged with an out-of-range client, data
++  // blocks or, at filler_eop_percent, ordered sets that end a packet
+   function automatic block_t filler_block(int port, int slot, longint word);
++    if (filler_eop_percent[port] > 0 && filler_random.chance(filler_eop_percent[port]))
++      return ordered_set_block(200 + port, 32'(word * SLOTS + slot));
+     return data_block(200 + port, 32'(word * SLOTS + slot));
+   endfunction
+ 
++  // The inactive ingress bank of a port is taken by the sources and the model
++  // from the second calendar begun at or after ingress_flip_after. The
++  // calendar between is never sent, because a client re-centred at a swap
++  // restarts in the calendar after the one whose start commits it. Clients
++  // that change are re-centred in the model from the flip on.
++  function automatic void follow_ingress_flip(int port);
++    bit changed [MAX_CLIENTS];
++    if (!ingress_flip_armed[port] || $realtime < ingress_flip_after[port])
++      return;
++    if (!ingress_flip_last_old[port]) begin
++      ingress_flip_last_old[port] = 1;
++      return;
++    end
++    model.changed_clients(3'(1 << port), 3'b000, changed);
++    model.ingress_bank[port] = 1 - model.ingress_bank[port];
++    foreach (changed[c])
++      if (changed[c]) begin
++        model.streams[c].start_resync($realtime);
++        ingress_flip_serial[c] = sources[c].serial;
++      end
++    ingress_flip_armed[port] = 0;
++    ingress_flip_last_old[port] = 0;
++    ingress_flip_time[port] = $realtime;
++  endfunction
++
+   task automatic drive_word(int port);
+     logic [263:0] data;
+     bit valid;
+@@ -488,10 +533,14 @@ module panay_xc_tb;
+         rx_word_index[port] = 0;
+       end
+       cal = rx_word_index[port] == 0;
++      if (cal)
++        follow_ingress_flip(port);
+       if (cal && omit_cal[port]) begin
+         omit_cal[port] = 0;
+         cal = 0;
+       end
++      if (cal_off[port])
++        cal = 0;
+       for (int j = 0; j < LANES; j++) begin
+         int slot;
+         int client;
+@@ -1716,6 +1765,7 @@ module panay_xc_tb;
+   `include "tests_control.svh"
+   `include "tests_enable.svh"
+   `include "tests_drop.svh"
++  `include "tests_swap.svh"
+ 
+   // ==========================================================================
+   // Run
+@@ -1733,6 +1783,8 @@ module panay_xc_tb;
+       "marks":    test_marks();
+       "errors":   test_errors();
+       "sweep":    test_sweep();
++      "slot_move": test_slot_move();
++      "swap_unaligned": test_swap_unaligned();
+       default: begin
+         run_control_test(test_name, found);
+         if (!found)
+diff --git a/tb/tests_swap.svh b/tb/tests_swap.svh
+new file mode 100644
+index 0000000..e78b802
+--- /dev/null
++++ b/tb/tests_swap.svh
+@@ -0,0 +1,504 @@
++// ----------------------------------------------------------------------------
++// tests_swap.svh : slot moves and swaps behind an unaligned port
++// ----------------------------------------------------------------------------
++
++// ============================================================================
++// Swap bounds
++// ============================================================================
++
++// Derivation of 22 core cycles at 32 clients, with its start and commit
++localparam int  SWAP_DERIVE_CYCLES  = 25;
++
++// Derivation, an armed swap's boundary and the port's own boundary
++localparam int  SWAP_CLEAR_CYCLES   = SWAP_DERIVE_CYCLES + 2 * CALENDAR_CYCLES;
++
++// Each swap of one write is derived and committed at its own boundary
++localparam int  SWAP_EACH_CYCLES    = SWAP_DERIVE_CYCLES + CALENDAR_CYCLES;
++
++// A SWAP read crosses the same handshake as the request, so the two sample
++// the map state at most a synchronizer cycle and two register cycles apart
++localparam int  SWAP_SAMPLE_SLACK   = 3;
++
++// The node's pending copies add the request's crossing into the core (two
++// ring and five core cycles), the state's crossing back (three ring cycles)
++// and one NODE_STATUS poll (four ring cycles)
++localparam real NODE_SWAP_CROSSING_NS = 9 * 5.0 + 5 * 0.853333;
++
++// An unaligned port writes nothing until a word with rxN_cal, which becomes
++// word 0, so its own ingress swap is taken to commit at once
++localparam bit  UNALIGNED_SWAP_AT_ONCE = 1'b1;
++
++// The ingress swap of a slot move commits 31 to 34 ns after its SWAP data
++// word enters the node, with the write of a word 0 sent about 11 ns earlier
++// at this bench's rx0 phase. Word 0 of the committing calendar is therefore
++// sent 20 to 23 ns after the data word, and the sources change bank at the
++// second calendar begun from 16 ns, which leaves about 4 ns early and 6 ns
++// late for another latency.
++localparam real SLOT_MOVE_FLIP_NS   = 16.0;
++
++// ============================================================================
++// SWAP accesses seen at the node
++// ============================================================================
++
++logic [33:0] swap_watch_header = '0;
++realtime     swap_write_entered = 0;
++realtime     swap_read_entered = 0;
++bit          flip_on_ingress_swap = 1'b0;
++
++always @(posedge ring_clk) begin
++  if (test_mode !== 1'b1 && ring_in_valid === 1'b1) begin
++    if (!ring_in_sop && node_request(swap_watch_header) && swap_watch_header[15:0] == REG_SWAP) begin
++      if (!swap_watch_header[23])
++        swap_read_entered = $realtime;
++      else begin
++        swap_write_entered = $realtime;
++        if (flip_on_ingress_swap && ring_in_data[0]) begin
++          ingress_flip_after[0] = $realtime + SLOT_MOVE_FLIP_NS;
++          ingress_flip_armed[0] = 1;
++          ingress_flip_last_old[0] = 0;
++        end
++      end
++    end
++    swap_watch_header = {ring_in_valid, ring_in_sop, ring_in_data};
++  end
++end
++
++// SWAP read with the time at which its data word reached the node
++task automatic swap_read(output logic [6:0] pending, output realtime sampled);
++  logic [31:0] data;
++  reg_read(REG_SWAP, data);
++  pending = data[6:0];
++  sampled = swap_read_entered;
++endtask
++
++function automatic int cycles_between(realtime earlier, realtime later);
++  return int'((later - earlier) / core_period_ns);
++endfunction
++
++// One pending bit against its bound, reported once
++function automatic void judge_swap_bit(int index, logic [6:0] pending, realtime requested,
++                                       realtime sampled, int bound, inout bit reported);
++  int cycles;
++  cycles = cycles_between(requested, sampled);
++  if (pending[index] && !reported && cycles > bound + SWAP_SAMPLE_SLACK) begin
++    bench_error($sformatf("%s: SWAP[%0d] still pending after %0d cycles (bound %0d)",
++                          test_name, index, cycles, bound));
++    reported = 1;
++  end
++endfunction
++
++// Requests swaps and polls SWAP until they have landed, each read judged
++// against the bound
++task automatic timed_swap(logic [6:0] request, int bound);
++  logic [6:0] pending;
++  realtime    requested;
++  realtime    sampled;
++  bit         reported;
++  int         polls;
++
++  reg_write(REG_SWAP, {25'h0, request});
++  requested = swap_write_entered;
++  reported = 0;
++  polls = 0;
++  do begin
++    swap_read(pending, sampled);
++    if ((pending & request) != 0 && !reported
++        && cycles_between(requested, sampled) > bound + SWAP_SAMPLE_SLACK) begin
++      bench_error($sformatf("%s: SWAP %h still pending after %0d cycles (bound %0d)",
++                            test_name, pending & request, cycles_between(requested, sampled), bound));
++      reported = 1;
++    end
++    polls++;
++  end while ((pending & request) != 0 && polls < 40);
++endtask
++
++// Requests swaps and polls the node's pending copies until they clear
++task automatic landed_swap(logic [6:0] request, int bound);
++  logic [31:0] state;
++  logic [5:0]  requested;
++  realtime     limit;
++  int          polls;
++
++  requested = {request[6:4], request[2:0]};
++  reg_write(REG_SWAP, {25'h0, request});
++  limit = swap_write_entered + bound * core_period_ns + NODE_SWAP_CROSSING_NS;
++  polls = 0;
++  do begin
++    ring.idle(2);
++    node_status(state);
++    polls++;
++  end while ((state[7:2] & requested) != 0 && polls < 40);
++  if ((state[7:2] & requested) != 0 || $realtime > limit)
++    bench_error($sformatf("%s: swap %h seen landed %0.1f ns after its request (bound %0d cycles)",
++                          test_name, request, $realtime - swap_write_entered, bound));
++endtask
++
++// ============================================================================
++// Test: slot_move
++// ============================================================================
++
++// Client c owns ingress and egress slots 5(c-1) to 5(c-1)+3 of port 0. A swap
++// moves one of its ingress slots to the free slot of its group of five.
++int      move_owner [SLOTS];
++int      move_count;
++int      move_inside;
++int      move_boundary;
++bit      move_watch = 1'b0;
++bit      move_last_eop [MAX_CLIENTS];
++bit      move_last_tagged_eop [MAX_CLIENTS];
++bit      move_awaiting [MAX_CLIENTS];
++int      move_tx_word = -1;
++realtime move_requested = 0;
++
++function automatic int egress_client(int slot);
++  if (slot % 5 == 4)
++    return -1;
++  return slot / 5 + 1;
++endfunction
++
++function automatic int unsigned block_serial(block_t block);
++  if (block[65:64] == 2'b01)
++    return block[31:16];
++  return block[47:32];
++endfunction
++
++// A client's substitutes follow the block it sent before them: the error
++// block inside a packet, the generated idle at a boundary. Sources put no
++// idle inside a packet and the free slots are never sent, so every idle that
++// follows a data block is generated.
++always @(negedge tx_clk0) begin
++  if (!move_watch || tx0_valid !== 1'b1 || core_reset_near)
++    move_tx_word = -1;
++  else begin
++    bit word_error [MAX_CLIENTS];
++    if (tx0_cal === 1'b1)
++      move_tx_word = 0;
++    else if (move_tx_word >= 0)
++      move_tx_word = (move_tx_word + 1) % WORDS;
++    foreach (word_error[c])
++      word_error[c] = 0;
++    for (int j = 0; j < LANES && move_tx_word >= 0; j++) begin
++      int     slot;
++      int     client;
++      block_t block;
++      slot = 4 * move_tx_word + j;
++      client = egress_client(slot);
++      block = tx0_data[66*j +: 66];
++      if (client < 0)
++        continue;
++      if (is_error(block)) begin
++        if (move_last_eop[client] && !word_error[client])
++          bench_error($sformatf("%s: error block sent at a boundary (client %0d, tx0 slot %0d)",
++                                test_name, client, slot));
++        word_error[client] = 1;
++      end
++      else if (is_idle(block) && !move_last_eop[client])
++        bench_error($sformatf("%s: generated idle sent inside a packet (client %0d, tx0 slot %0d)",
++                              test_name, client, slot));
++      move_last_eop[client] = is_end_of_packet(block);
++
++      // First block sent from the new slot list
++      if (tag_client(block) == client) begin
++        if (move_awaiting[client] && 16'(block_serial(block)) >= 16'(ingress_flip_serial[client])) begin
++          move_awaiting[client] = 0;
++          if (move_last_tagged_eop[client])
++            move_boundary++;
++          else
++            move_inside++;
++        end
++        move_last_tagged_eop[client] = is_end_of_packet(block);
++      end
++    end
++  end
++end
++
++function automatic void move_plan(map_plan plan);
++  plan.clear();
++  for (int s = 0; s < SLOTS; s++) begin
++    plan.ingress[0][s] = move_owner[s];
++    plan.connection[0][s] = egress_client(s);
++  end
++endfunction
++
++// Moves one ingress slot of a client to the free slot of its group, programs
++// the inactive bank and requests the swap a number of calendars after the
++// last one. The sources and the model take the new bank at a calendar that
++// the re-centre never sends.
++task automatic slot_move(int client, int from_slot, int calendars);
++  map_plan plan;
++  int      free_slot;
++  int      base;
++
++  base = 5 * (client - 1);
++  free_slot = -1;
++  for (int s = base; s < base + 5; s++)
++    if (move_owner[s] < 0)
++      free_slot = s;
++  if (move_owner[from_slot] != client || free_slot < 0) begin
++    bench_error($sformatf("%s: no move of client %0d from slot %0d", test_name, client, from_slot));
++    return;
++  end
++  move_owner[from_slot] = -1;
++  move_owner[free_slot] = client;
++  plan = new();
++  move_plan(plan);
++  program_bank(plan, 1 - model.ingress_bank[0], 1, 0);
++  while ($realtime < move_requested + calendars * WORDS * 3 * core_period_ns)
++    @(posedge core_clk);
++
++  for (int c = 1; c <= 4; c++)
++    if (move_awaiting[c])
++      bench_error($sformatf("%s: client %0d sent nothing from its new slots", test_name, c));
++  move_awaiting[client] = 1;
++  ring_settle("slot move");
++  flip_on_ingress_swap = 1;
++  landed_swap(7'h01, SWAP_CLEAR_CYCLES);
++  move_requested = swap_write_entered;
++  flip_on_ingress_swap = 0;
++  while (ingress_flip_armed[0])
++    @(posedge core_clk);
++  move_count++;
++endtask
++
++task automatic random_moves(int count, bench_random random);
++  repeat (count) begin
++    int client;
++    int slots[$];
++    client = random.range(1, 4);
++    for (int s = 5 * (client - 1); s < 5 * client; s++)
++      if (move_owner[s] == client)
++        slots.push_back(s);
++    slot_move(client, slots[random.range(0, slots.size() - 1)], random.range(6, 12));
++  end
++endtask
++
++task automatic test_slot_move();
++  map_plan     plan;
++  bench_random random;
++  logic [31:0] id;
++  plan = new();
++  random = new(6151);
++
++  watchdog_ns = 16000;
++  for (int s = 0; s < SLOTS; s++)
++    move_owner[s] = egress_client(s);
++  foreach (move_last_eop[c]) begin
++    move_last_eop[c] = 1;
++    move_last_tagged_eop[c] = 1;
++    move_awaiting[c] = 0;
++  end
++  move_count = 0;
++  move_inside = 0;
++  move_boundary = 0;
++
++  // Idles and ordered sets only, data blocks in the free slots
++  for (int c = 1; c <= 4; c++) begin
++    sources[c].set_packets(1000000, 1000000, 1, 1);
++    sources[c].gap_left = 1000000;
++    sources[c].ordered_set_percent = 50;
++  end
++  apply_reset_all();
++  reg_read(REG_ID, id);
++  if (id !== 32'h5058_4304)
++    bench_error($sformatf("ID reads %h", id));
++  move_plan(plan);
++  program_bank(plan, 1, 1, 1);
++  swap_maps(3'b001, 3'b001);
++  program_bank(plan, 0, 1, 0);
++  reg_write(REG_CONTROL, 32'h1);
++  wait_core(30);
++  model.resync_all($realtime);
++  traffic_on[0] = 1;
++  wait_calendars(4);
++  move_watch = 1;
++  wait_calendars(26);
++
++  // Client 3 to {10, 11, 13, 14} and back to {10, 11, 12, 13}, then random
++  slot_move(3, 12, 8);
++  slot_move(3, 14, 8);
++  random_moves(10, random);
++  wait_calendars(8);
++  bench_note($sformatf("%s: %0d moves of idles and ordered sets, %0d re-centres inside a packet, %0d at a boundary",
++                       test_name, move_count, move_inside, move_boundary));
++  if (move_inside != 0)
++    bench_error($sformatf("%s: %0d re-centres inside a packet with no packet sent", test_name, move_inside));
++
++  // Packets, with free slots holding data blocks or ordered sets
++  move_count = 0;
++  move_inside = 0;
++  move_boundary = 0;
++  filler_eop_percent[0] = 50;
++  for (int c = 1; c <= 4; c++) begin
++    sources[c].set_packets(0, 2, 2, 10);
++    sources[c].gap_left = 0;
++    sources[c].ordered_set_percent = 5;
++  end
++  wait_calendars(10);
++  random_moves(24, random);
++  wait_calendars(8);
++  bench_note($sformatf("%s: %0d moves with packets, %0d re-centres inside a packet, %0d at a boundary",
++                       test_name, move_count, move_inside, move_boundary));
++  if (move_inside == 0 || move_boundary == 0)
++    bench_error($sformatf("%s: packet phase re-centred %0d clients inside a packet and %0d at a boundary",
++                          test_name, move_inside, move_boundary));
++  for (int c = 1; c <= 4; c++)
++    expect_traffic(c, 200, test_name);
++  move_watch = 0;
++endtask
++
++// ============================================================================
++// Test: swap_unaligned
++// ============================================================================
++
++// Port 0 takes valid words without rx0_cal. Client 1 runs from port 1 slot 0
++// to port 2, whose connection swap must not wait for port 0's ingress swap.
++bit      unaligned_watch = 1'b0;
++int      unaligned_moved_blocks = 0;
++int      unaligned_tx_word = -1;
++
++always @(negedge tx_clk2) begin
++  if (!unaligned_watch || tx2_valid !== 1'b1 || core_reset_near)
++    unaligned_tx_word = -1;
++  else begin
++    if (tx2_cal === 1'b1)
++      unaligned_tx_word = 0;
++    else if (unaligned_tx_word >= 0)
++      unaligned_tx_word = (unaligned_tx_word + 1) % WORDS;
++    for (int j = 0; j < LANES && unaligned_tx_word >= 0; j++) begin
++      int     slot;
++      block_t block;
++      slot = 4 * unaligned_tx_word + j;
++      block = tx2_data[66*j +: 66];
++      if (tag_client(block) == 1 && slot != 7)
++        bench_error($sformatf("%s: client 1 sent on tx2 slot %0d after its connection swap",
++                              test_name, slot));
++      else if (tag_client(block) == 1)
++        unaligned_moved_blocks++;
++    end
++  end
++end
++
++task automatic test_swap_unaligned();
++  map_plan     plan;
++  logic [31:0] id;
++  logic [6:0]  pending;
++  realtime     ingress_requested;
++  realtime     connection_requested;
++  realtime     aligned_requested;
++  realtime     sampled;
++  bit          ingress_reported;
++  bit          connection_reported;
++  bit          ingress_open;
++  bit          connection_open;
++  int          polls;
++  plan = new();
++
++  watchdog_ns = 12000;
++
++  // Client 1 connected both ways, client 2 held until port 0 takes it
++  apply_reset_all();
++  reg_read(REG_ID, id);
++  if (id !== 32'h5058_4304)
++    bench_error($sformatf("ID reads %h", id));
++  plan.add(1, 1, '{0}, 2, '{0});
++  plan.connection[0][4] = 2;
++  plan.connection[0][5] = 2;
++  program_bank(plan, 1, 1, 1);
++  open_windows(3'b111, 3'b111, 1);
++  timed_swap(7'h77, 6 * SWAP_EACH_CYCLES);
++  open_windows(3'b111, 3'b111, 0);
++  expect_banks();
++  reg_write(REG_CONTROL, 32'h7);
++  wait_core(30);
++  model.resync_all($realtime);
++  cal_off[0] = 1;
++  traffic_on[0] = 1;
++  traffic_on[1] = 1;
++
++  // Client 2 on port 0 slots 4 and 5, client 1 to port 2 slot 7
++  plan.ingress[0][4] = 2;
++  plan.ingress[0][5] = 2;
++  plan.connection[2][0] = -1;
++  plan.connection[2][7] = 1;
++  program_bank(plan, 0, 1, 1);
++  wait_calendars(10);
++  expect_reg(REG_STATUS, 32'h0000_0007, 32'h0000_0002, "port 0 unaligned");
++
++  open_windows(3'b001, 3'b000, 1);
++  ingress_open = 1;
++  reg_write(REG_SWAP, 32'h001);
++  ingress_requested = swap_write_entered;
++  wait_calendars(2);
++  open_windows(3'b000, 3'b100, 1);
++  connection_open = 1;
++  reg_write(REG_SWAP, 32'h040);
++  connection_requested = swap_write_entered;
++
++  // SWAP read every two calendars while port 0 stays unaligned
++  ingress_reported = 0;
++  connection_reported = 0;
++  for (polls = 0; polls < 12 && (ingress_open || connection_open); polls++) begin
++    swap_read(pending, sampled);
++    if (UNALIGNED_SWAP_AT_ONCE)
++      judge_swap_bit(0, pending, ingress_requested, sampled, SWAP_CLEAR_CYCLES, ingress_reported);
++    else if (!pending[0] && ingress_open && !ingress_reported) begin
++      bench_error($sformatf("%s: SWAP[0] cleared while port 0 is unaligned", test_name));
++      ingress_reported = 1;
++    end
++    judge_swap_bit(6, pending, connection_requested, sampled, SWAP_CLEAR_CYCLES, connection_reported);
++    if (!pending[0] && ingress_open) begin
++      open_windows(3'b001, 3'b000, 0);
++      ingress_open = 0;
++    end
++    if (!pending[6] && connection_open) begin
++      open_windows(3'b000, 3'b100, 0);
++      connection_open = 0;
++      model.streams[1].start_resync(0);
++      unaligned_watch = 1;
++    end
++    wait_calendars(2);
++  end
++  expect_reg(REG_STATUS, 32'h0000_0007, 32'h0000_0002, "port 0 still unaligned");
++
++  // Port 0 sends rx0_cal again and aligns
++  cal_off[0] = 0;
++  aligned_requested = $realtime;
++  ingress_reported = 0;
++  for (polls = 0; polls < 20 && (ingress_open || connection_open); polls++) begin
++    swap_read(pending, sampled);
++    if (!UNALIGNED_SWAP_AT_ONCE)
++      judge_swap_bit(0, pending, aligned_requested, sampled, 2 * CALENDAR_CYCLES, ingress_reported);
++    if (!pending[0] && ingress_open) begin
++      open_windows(3'b001, 3'b000, 0);
++      ingress_open = 0;
++    end
++    if (!pending[6] && connection_open) begin
++      open_windows(3'b000, 3'b100, 0);
++      connection_open = 0;
++      model.streams[1].start_resync(0);
++      unaligned_watch = 1;
++    end
++  end
++  if (ingress_open || connection_open)
++    bench_error($sformatf("%s: swaps still pending after port 0 aligned (SWAP %h)", test_name, pending));
++  model.streams[2].start_resync($realtime);
++  wait_calendars(12);
++  expect_banks();
++  expect_traffic(2, 8, test_name);
++  if (unaligned_moved_blocks < 4)
++    bench_error($sformatf("%s: client 1 sent %0d blocks on tx2 slot 7 after its connection swap",
++                          test_name, unaligned_moved_blocks));
++
++  // A swap with every port aligned or down lands within the same bound
++  unaligned_watch = 0;
++  plan.connection[2][7] = -1;
++  plan.connection[2][0] = 1;
++  program_bank(plan, 1, 0, 1);
++  open_windows(3'b000, 3'b100, 1);
++  timed_swap(7'h40, SWAP_CLEAR_CYCLES);
++  open_windows(3'b000, 3'b100, 0);
++  model.streams[1].start_resync(0);
++  wait_calendars(10);
++  expect_banks();
++  expect_traffic(1, 20, test_name);
++endtask
