@@ -6,6 +6,19 @@ SHELL       := bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+# The locked sources in rtl/, tb/ and model/ are revision 02. Revisions 03 to
+# 05 are patches in eco/, which make applies to a copy under build/rev05;
+# synthesis, the layout and the sign-off read that copy (eco/rev05.mk).
+REV05_SRC := build/rev05/src
+RTL_FILES := $(addprefix $(REV05_SRC)/rtl/,panay_pkg.sv block_buffer.sv client_context.sv clock_divider.sv \
+               clock_forward.sv clock_gate.sv clock_mux.sv csr_block.sv egress_lane.sv egress_scheduler.sv \
+               ingress_writer.sv map_derive.sv map_tables.sv panay_xc.sv reset_delay.sv reset_sync.sv \
+               ring_handshake_core.sv ring_node.sv rx_capture.sv rx_fifo.sv sram_2p_128x64.sv sync_2ff.sv \
+               tx_port.sv)
+
 TOOLS_MK ?= tools/tools.mk
 include $(TOOLS_MK)
 
@@ -41,7 +54,7 @@ define pnr_stage
 	  || { tail -n 20 $(PNR_DIR)/logs/$(3).log; exit 1; }
 endef
 
-.PHONY: ci ci-function ci-eco3 ci-enable ci-sim ci-layout ci-equiv ci-early floorplan power scan_swap global_place scan_stitch spares place clock scan_order shift_hold route hold_repair leakage \
+.PHONY: ci ci-function ci-revisions ci-enable ci-sim ci-layout ci-equiv ci-early floorplan power scan_swap global_place scan_stitch spares place clock scan_order shift_hold route hold_repair leakage \
         picture check-layout check-layout-cases pnr-clean
 
 # ----------------------------------------------------------------------------
@@ -52,7 +65,7 @@ endef
 SIGNOFF_EXE    ?= signoff
 SIGNOFF_CONFIG := signoff/$(DESIGN_TOP).toml
 CI_DIR         := build/ci
-CI_STEPS       := ci-function ci-eco3 ci-enable ci-sim ci-layout ci-equiv ci-early
+CI_STEPS       := ci-function ci-revisions ci-enable ci-sim ci-layout ci-equiv ci-early
 
 # $(call run_steps,NAME,STEPS)
 define run_steps
@@ -73,14 +86,13 @@ ci:
 	$(call run_steps,ci,$(CI_STEPS))
 
 # Bench, coverage and mutants on the RTL
-ci-function:
+ci-function: rev05-source
 	$(SIGNOFF_EXE) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 
-# The patched bench of ECO 3 on the patched copy, and its bad cases; ECO
-# 2's bench and cases run in make signoff
-ci-eco3: eco3-source
-	$(SIGNOFF_EXE) run $(ECO3_CONFIG) --only lock,design,bench --out $(CI_DIR)/eco3
-	$(MAKE) --no-print-directory eco3-bench-checks
+# The bad cases of the revision 04 and 05 benches; those of revision 03 run
+# in make signoff
+ci-revisions:
+	$(MAKE) --no-print-directory -k eco3-bench-checks rev05-bench-checks
 
 # Exact cycle of the transmit enable on the RTL, with its two bad cases
 ci-enable: enable-cycle-checks
@@ -284,24 +296,25 @@ include flow/views.mk
 include flow/signoff.mk
 include measure/measure.mk
 include tests/enable_cycle.mk
-include eco/eco2.mk
-include eco/eco3.mk
+include eco/rev05.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# The block is rebuilt to GDS and its views, ECO 2's layout from it and
-# ECO 3's from that. The sign-off command and the project's own checks then
-# run on all three. Each step runs even when an earlier one failed.
+# The block is rebuilt from the revision 05 copy to GDS and its views. The
+# sign-off command and the project's own checks then run on it, with the bad
+# cases of the revision 03 to 05 benches. Each step runs even when an
+# earlier one failed.
 SIGNOFF_OUT   := build/signoff/$(DESIGN_TOP)
-SIGNOFF_STEPS := signoff-run views-checks netlist-checks measure measure-cases sweep enable-cycle-checks
+SIGNOFF_STEPS := signoff-run views-checks revision-netlist-checks measure measure-cases sweep \
+                 enable-cycle-checks eco2-bench-checks eco3-bench-checks rev05-bench-checks
 
 .PHONY: signoff signoff-run
-signoff: $(FLOW_DEF) $(SPARE_TABLE) gds views-files picture signoff-inputs eco2-build eco3-build
-	$(call run_steps,signoff,$(SIGNOFF_STEPS) $(ECO2_SIGNOFF_STEPS) $(ECO3_SIGNOFF_STEPS))
+signoff: $(FLOW_DEF) $(SPARE_TABLE) gds views-files picture signoff-inputs
+	$(call run_steps,signoff,$(SIGNOFF_STEPS))
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed.
 SIGNOFF_FLAGS ?=
 
-signoff-run:
+signoff-run: rev05-source
 	$(SIGNOFF_EXE) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)

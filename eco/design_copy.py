@@ -15,11 +15,18 @@ design["model"] = f"{prefix}/{design['model']}"
 for key in ("files", "inc"):
     design["bench"][key] = [f"{prefix}/{name}" for name in design["bench"][key]]
 
-# Bench runs that only the patched bench has
+# Bench runs that only the patched bench has. A run given as NAME:EXTRA
+# adds the plusargs EXTRA to the existing run NAME.
+plusargs = design["bench"]["plusargs"]
 for run in added_runs:
-    plusarg = f"+test={run}"
-    if plusarg not in design["bench"]["plusargs"]:
-        design["bench"]["plusargs"].append(plusarg)
+    name, _, extra = run.partition(":")
+    plusarg = f"+test={name}"
+    if extra:
+        if plusarg not in plusargs:
+            sys.exit(f"design_copy.py: no run {plusarg} to extend")
+        plusargs[plusargs.index(plusarg)] = f"{plusarg} {extra}"
+    elif plusarg not in plusargs:
+        plusargs.append(plusarg)
 
 with open(target, "w") as out:
     json.dump(design, out, indent=2)

@@ -1,5 +1,5 @@
 include = ["signoff/panay_xc.limits.toml", "signoff/coverage.toml", "signoff/implementation.toml"]
-design = "design.json"
+design = "build/rev05/src/design.json"
 patience = 2
 
 [files]
