@@ -27,22 +27,26 @@ read_timing $corner
 # ----------------------------------------------------------------------------
 # Sink latencies
 # ----------------------------------------------------------------------------
-# The late arrival at each register clock pin, by the edge that the register
-# takes, less the arrival of the same edge at the source port. Macros and the
-# divider, which is clocked from an early tap outside the balanced levels,
-# are kept apart.
+# The late arrival at each clock pin of a register or macro, by the edge
+# that it takes, less the arrival of the same edge at the source port. Every
+# sink of the tree counts, the macros and the divider included.
 proc tree_latencies {clock port} {
-  global divider_cells macro_master
+  global macro_master
   set latencies [dict create]
   foreach transition {rise fall} {
     set source [time_at $port arrival_max_$transition]
     foreach pin [all_registers -${transition}_clock $clock -clock_pins -edge_triggered] {
-      set cell [get_property $pin instance]
-      if {[string match $divider_cells [get_full_name $cell]]
-          || [get_property $cell ref_name] eq $macro_master} {
-        continue
-      }
       dict set latencies [get_full_name $pin] [expr {[time_at $pin arrival_max_$transition] - $source}]
+    }
+  }
+
+  # The macros' write clock pins, which have no arc of their own in the
+  # macro's view, so all_registers leaves them out
+  foreach cell [get_cells -hierarchical -filter "ref_name == $macro_master"] {
+    foreach pin [get_pins -of_objects $cell -filter "name == wclk"] {
+      if {[lsearch -exact [get_full_name [get_property $pin clocks]] $clock] >= 0} {
+        dict set latencies [get_full_name $pin] [expr {[time_at $pin arrival_max_rise] - [time_at $port arrival_max_rise]}]
+      }
     }
   }
   if {![dict size $latencies]} {
@@ -115,35 +119,34 @@ set offsets [lmap value [dict values [dict get $trees tx_clk]] {expr {$value - $
 report "  tx sinks after the mean core sink     %7.1f to %7.1f  (plan %.0f to %.0f)" \
   [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] {*}$tx_after_core
 
-set divider [dict create]
-foreach pin [get_pins -of_objects [get_cells $divider_cells] -filter "is_register_clock==1"] {
-  dict set divider [get_full_name $pin] [expr {[time_at $pin arrival_max_rise] - $core_rise}]
+# Core sinks by kind: the divider, the macros and the registers
+set core_sinks [dict get $trees core_clk]
+set kinds [dict create divider {} macros {} registers {}]
+dict for {pin latency} $core_sinks {
+  set cell [get_cells -of_objects [get_pins $pin]]
+  if {[string match $divider_cells [get_full_name $cell]]} {
+    set kind divider
+  } elseif {[get_property $cell ref_name] eq $macro_master} {
+    set kind macros
+  } else {
+    set kind registers
+  }
+  dict lappend kinds $kind $latency
+  if {$kind ne "registers"} {
+    detail "%-8s %-60s %7.1f" $kind $pin $latency
+  }
 }
-if {[dict size $divider]} {
-  report "  divider registers                     %7.1f to %7.1f  (early tap)" \
-    [tcl::mathfunc::min {*}[dict values $divider]] [tcl::mathfunc::max {*}[dict values $divider]]
-} else {
-  miss "no divider register matches %s" $divider_cells
-}
-
-set macro_offsets {}
-foreach cell [get_cells -of_objects [all_registers -clock core_clk -clock_pins]] {
-  if {[get_property $cell ref_name] ne $macro_master} {
+foreach {kind note} {divider "early tap" macros "clock pins" registers ""} {
+  set values [dict get $kinds $kind]
+  if {![llength $values]} {
+    miss "no core_clk sink of the kind %s" $kind
     continue
   }
-  foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
-    if {![llength [get_property $pin clocks]]} {
-      continue
-    }
-    lappend macro_offsets [expr {[time_at $pin arrival_max_rise] - $core_rise - $core_mean}]
-  }
+  report "  core %-9s %5d sinks  %7.1f to %7.1f, spread %5.1f  %s" $kind [llength $values] \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [spread $values] $note
 }
-if {[llength $macro_offsets]} {
-  report "  %2d macro clock pins after core mean   %7.1f to %7.1f" [llength $macro_offsets] \
-    [tcl::mathfunc::min {*}$macro_offsets] [tcl::mathfunc::max {*}$macro_offsets]
-} else {
-  miss "no %s clock pin on core_clk" $macro_master
-}
+set balanced [concat [dict get $kinds registers] [dict get $kinds macros]]
+report "  core registers and macros             spread %5.1f (divider left out)" [spread $balanced]
 
 # The capture group is the falling-edge flops of the port's capture unit.
 for {set port 0} {$port < 3} {incr port} {
