@@ -157,6 +157,31 @@ foreach inst [$block getInsts] {
 if {[llength $divider_pins] != 3} {
   fail "expected the three divider flops, found [llength $divider_pins] clock pins"
 }
+
+# The divider and the root of the transmit tree stand beside the root mux,
+# whose net clocks the divider. Left near the transmit tree's root, 46 um
+# away, the divider's wire slowed the root mux and the whole core tree by
+# 21 ps; moving the divider alone moved that wire onto the transmit path
+# (run r46). The cells on the divider's output and the transmit mux's
+# output go along.
+lassign [[$block findInst [lindex [split $core_mux_pin /] 0]] getLocation] root_x root_y
+set moved [list $tx_mux]
+foreach inst [$block getInsts] {
+  if {[string match $divider_pattern [$inst getName]]} {
+    lappend moved $inst
+  }
+}
+foreach net [list [[$divider_output findITerm QN] getNet] [[$tx_mux findITerm Y] getNet]] {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [lsearch -exact $moved [$iterm getInst]] < 0} {
+      lappend moved [$iterm getInst]
+    }
+  }
+}
+foreach inst $moved {
+  $inst setLocation $root_x $root_y
+}
+detailed_placement
 estimate_parasitics -placement
 
 lassign [$divider_inst getLocation] divider_x divider_y
@@ -211,9 +236,8 @@ if {$offset < 0 || $offset > 40} {
 # ----------------------------------------------------------------------------
 # Each macro gets a buffer of its own beside its clock pins, fed from the
 # ungated core tree net that, with the buffer and the way to it, lands
-# nearest the mean core sink less the lead. Clocked early, the macro inputs
-# keep hold without padding, and the read path has room for it. The buffer
-# keeps the macros' pin load off the register tree.
+# nearest the mean core sink less the lead, within the registers' spread.
+# The buffer keeps the macros' pin load off the register tree.
 set tree_nets {}
 walk_nets $root_net iterm {
   set reached {}

@@ -57,8 +57,10 @@ set gated_launch_lead_min 6
 # Each macro's clock buffer hangs on the core tree net within reach whose
 # arrival lies nearest this lead ahead of the mean core sink. The reach grows
 # by half until a net is found; long wires would slow the trunk. A net
-# takes a few macro buffers at most.
-set macro_clock_lead      100
+# takes a few macro buffers at most. The core tree's skew counts the macro
+# clock pins, so the lead keeps them within the registers' spread; at 100 ps
+# they spread from 98 ps before the mean to 56 ps after it (run r45).
+set macro_clock_lead      30
 set macro_tap_reach       60
 
 # Seven macro buffers on one upper-level net took its slew to 96 ps. A
