@@ -21,8 +21,8 @@ set row_strap_every    3
 
 # M9 vertical straps; a pair every 7.2 um crosses every macro with both nets.
 # They carry the macro row's current north to the bumps, so they are as wide
-# as the pitch allows with room for signal-free spacing.
-set m9_width           2.6
+# as the pitch allows with 0.6 um between the nets.
+set m9_width           3.0
 set m9_pitch           7.2
 set m9_offset          1.0
 
@@ -30,3 +30,8 @@ set m9_offset          1.0
 set cut_pitch_stack    {0.114 0.114}
 set cut_pitch_top      0.114
 set stack_columns      2
+
+# Macro stacks four cuts wide, and the M8 straps over the macro band also
+# reach the macros' M4 stripes, which the straps would otherwise cut off
+# from M9 (run r47: the worst VSS drop at SS from 13.9 to 11.4 mV)
+set macro_stack_columns 4
