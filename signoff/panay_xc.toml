@@ -20,3 +20,12 @@ max    = 9700
 [[goal]]
 figure = "power_mw"
 max    = 46.5
+
+# ----------------------------------------------------------------------------
+# Revision 04 crossing
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from     = ["u_reset_delay.pending"]
+gated_by = ["test_mode"]
+reason   = "the core's reset-pending level crosses to the ring node through a two-flop synchronizer; test_mode, static in each mode, holds it low in shift"
