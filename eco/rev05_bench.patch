@@ -1,8 +1,37 @@
 diff --git a/tb/panay_xc_tb.sv b/tb/panay_xc_tb.sv
-index 4199adc..2848329 100644
+index 4199adc..cbc6337 100644
 --- a/tb/panay_xc_tb.sv
 +++ b/tb/panay_xc_tb.sv
-@@ -163,12 +163,22 @@ module panay_xc_tb;
+@@ -141,10 +141,19 @@ module panay_xc_tb;
+   // ==========================================================================
+ 
+   string        test_name;
++  string        run_name;
+   int           bench_errors;
+   int           watchdog_ns;
+   bit           finished;
+ 
++  // A run of two tests starts the second from this time and counts the
++  // first one's model mismatches here
++  realtime      part_start;
++  int           part_first_error;
++  int           part_first_ring_error;
++  int           earlier_mismatches;
++  longint       earlier_cycles;
++
+   real          core_period_ns;
+   real          core_high_ns;
+   real          core_low_ns;
+@@ -153,6 +162,8 @@ module panay_xc_tb;
+   bit           rx_clock_stop [PORTS];
+   bit           core_clock_run;
+   bit           ring_clock_run;
++  bit           ring_clock_park;
++  bit           ring_clock_parked;
+   bit           scan_clock_run;
+ 
+   panay_xc_model model;
+@@ -163,12 +174,22 @@ module panay_xc_tb;
    int           valid_low_percent [PORTS];
    bit           inject_cal [PORTS];
    bit           omit_cal [PORTS];
@@ -25,26 +54,102 @@ index 4199adc..2848329 100644
  
    // Transmit monitors
    bit           tx_active [PORTS];
-@@ -204,11 +214,18 @@ module panay_xc_tb;
-     for (int c = 0; c < MAX_CLIENTS; c++)
-       sources[c] = new(c);
-     valid_random = new(4242);
-+    filler_random = new(5353);
-     for (int p = 0; p < PORTS; p++) begin
-       traffic_on[p] = 0;
-       valid_low_percent[p] = 0;
-       inject_cal[p] = 0;
-       omit_cal[p] = 0;
-+      cal_off[p] = 0;
-+      filler_eop_percent[p] = 0;
-+      ingress_flip_after[p] = 0;
-+      ingress_flip_armed[p] = 0;
-+      ingress_flip_last_old[p] = 0;
-+      ingress_flip_time[p] = 0;
-       calendar_gap[p] = 0;
-       gap_words[p] = 0;
-       rx_word_index[p] = 0;
-@@ -461,11 +478,39 @@ module panay_xc_tb;
+@@ -193,34 +214,14 @@ module panay_xc_tb;
+     scan_in = '0;
+     bench_errors = 0;
+     finished = 0;
+-    watchdog_ns = 20000;
+-    core_cycle = 0;
+-    rx_phase_ps = '{100, 900, 1700};
+-    rx_clock_stop = '{0, 0, 0};
+-    core_clock_run = 1;
+-    ring_clock_run = 1;
+-    scan_clock_run = 0;
+-    model = new(32);
+-    for (int c = 0; c < MAX_CLIENTS; c++)
+-      sources[c] = new(c);
+-    valid_random = new(4242);
+-    for (int p = 0; p < PORTS; p++) begin
+-      traffic_on[p] = 0;
+-      valid_low_percent[p] = 0;
+-      inject_cal[p] = 0;
+-      omit_cal[p] = 0;
+-      calendar_gap[p] = 0;
+-      gap_words[p] = 0;
+-      rx_word_index[p] = 0;
+-      rx_words_sent[p] = 0;
+-      rx_words_valid[p] = 0;
+-      tx_active[p] = 0;
+-      calendar_start[p] = 0;
+-      tx_rise_time[p] = 0;
+-      tx_pulse_timed[p] = 0;
+-    end
+-    core_rise_time = 0;
+-    core_reset_released = 0;
++    part_start = 0;
++    part_first_error = 0;
++    part_first_ring_error = 0;
++    earlier_mismatches = 0;
++    earlier_cycles = 0;
++    ring_clock_park = 0;
++    ring_clock_parked = 0;
++    clear_bench_state();
+   end
+ 
+   // ==========================================================================
+@@ -374,10 +375,16 @@ module panay_xc_tb;
+     rx_clk2 = 0;
+   end
+ 
++  // The ring clock can be parked low and restarted from a new time origin
+   initial forever begin
+     #2.5;
+     if (ring_clock_run)
+       ring_clk = ~ring_clk;
++    if (ring_clock_park && !ring_clk) begin
++      ring_clock_parked = 1;
++      wait (!ring_clock_park);
++      ring_clock_parked = 0;
++    end
+   end
+ 
+   initial forever begin
+@@ -392,7 +399,7 @@ module panay_xc_tb;
+ 
+   function automatic void bench_error(string text);
+     bench_errors++;
+-    if (bench_errors <= 60)
++    if (bench_errors - part_first_error <= 60)
+       $display("ERROR: %0t %s", $realtime, text);
+   endfunction
+ 
+@@ -402,13 +409,13 @@ module panay_xc_tb;
+ 
+   task automatic finish_bench();
+     int total;
+-    total = bench_errors + model.mismatches + int'(ring.errors);
++    total = bench_errors + earlier_mismatches + model.mismatches + int'(ring.errors);
+     if (finished)
+       return;
+     finished = 1;
+     $display("SUMMARY test=%s bench_errors=%0d model_mismatches=%0d ring_errors=%0d",
+-             test_name, bench_errors, model.mismatches, ring.errors);
+-    $display("FIGURE cycles %0d", core_cycle);
++             run_name, bench_errors, earlier_mismatches + model.mismatches, ring.errors);
++    $display("FIGURE cycles %0d", earlier_cycles + core_cycle);
+     if (total == 0)
+       $display("BENCH PASS");
+     else
+@@ -418,7 +425,7 @@ module panay_xc_tb;
+ 
+   initial begin
+     #1;
+-    while ($realtime < watchdog_ns)
++    while ($realtime - part_start < watchdog_ns)
+       #100;
+     bench_error($sformatf("watchdog at %0d ns", watchdog_ns));
+     finish_bench();
+@@ -461,11 +468,39 @@ module panay_xc_tb;
      model.receive_reset(port, !value, $realtime);
    endtask
  
@@ -85,7 +190,7 @@ index 4199adc..2848329 100644
    task automatic drive_word(int port);
      logic [263:0] data;
      bit valid;
-@@ -488,10 +533,14 @@ module panay_xc_tb;
+@@ -488,10 +523,14 @@ module panay_xc_tb;
          rx_word_index[port] = 0;
        end
        cal = rx_word_index[port] == 0;
@@ -100,29 +205,262 @@ index 4199adc..2848329 100644
        for (int j = 0; j < LANES; j++) begin
          int slot;
          int client;
-@@ -1716,6 +1765,7 @@ module panay_xc_tb;
-   `include "tests_control.svh"
+@@ -1717,30 +1756,174 @@ module panay_xc_tb;
    `include "tests_enable.svh"
    `include "tests_drop.svh"
-+  `include "tests_swap.svh"
  
++  // ==========================================================================
++  // Bench state at time zero
++  // ==========================================================================
++
++  function automatic void clear_bench_state();
++    watchdog_ns = 20000;
++    core_cycle = 0;
++    rx_phase_ps = '{100, 900, 1700};
++    rx_clock_stop = '{0, 0, 0};
++    core_clock_run = 1;
++    ring_clock_run = 1;
++    scan_clock_run = 0;
++    model = new(32);
++    for (int c = 0; c < MAX_CLIENTS; c++)
++      sources[c] = new(c);
++    valid_random = new(4242);
++    filler_random = new(5353);
++    for (int p = 0; p < PORTS; p++) begin
++      traffic_on[p] = 0;
++      valid_low_percent[p] = 0;
++      inject_cal[p] = 0;
++      omit_cal[p] = 0;
++      cal_off[p] = 0;
++      filler_eop_percent[p] = 0;
++      ingress_flip_after[p] = 0;
++      ingress_flip_armed[p] = 0;
++      ingress_flip_last_old[p] = 0;
++      ingress_flip_time[p] = 0;
++      calendar_gap[p] = 0;
++      gap_words[p] = 0;
++      rx_word_index[p] = 0;
++      rx_words_sent[p] = 0;
++      rx_words_valid[p] = 0;
++      tx_active[p] = 0;
++      calendar_start[p] = 0;
++      tx_rise_time[p] = 0;
++      tx_pulse_timed[p] = 0;
++    end
++    foreach (ingress_flip_serial[c])
++      ingress_flip_serial[c] = 0;
++    core_rise_time = 0;
++    core_reset_released = 0;
++
++    // Reset model and transmit enable
++    core_reset_known = 0;
++    core_divider_release_time = 0;
++    core_reset_age = 0;
++    control_pending = 0;
++    control_unresolved = 0;
++    status_read_answer = 0;
++    control_request_time = 0;
++    pending_status_reads = 0;
++    control_data_waiting = 0;
++    control_data_passed = 0;
++    control_answered = 0;
++    control_accepted = 0;
++    sweep_words_reported = 0;
++  endfunction
++
++  // ==========================================================================
++  // Second test of a run
++  // ==========================================================================
++
++  // +then=NAME runs a second test after the first in the same simulation.
++  // Every domain is reset, the bench and the model are cleared, and the clocks
++  // restart from a new time origin in the phases that they have at time zero.
++  // The design then starts from its reset state, where a run of the second
++  // test alone starts from the simulator's initial values.
++  function automatic void report_part();
++    $display("PART test=%s bench_errors=%0d model_mismatches=%0d ring_errors=%0d",
++             test_name, bench_errors - part_first_error, model.mismatches,
++             int'(ring.errors) - part_first_ring_error);
++  endfunction
++
++  task automatic restart_bench();
++    // Traffic and ring activity of the first test end
++    for (int p = 0; p < PORTS; p++) begin
++      traffic_on[p] = 0;
++      sparse_run[p] = 0;
++    end
++    ring_chatter_run = 0;
++    core_clock_run = 1;
++    ring_clock_run = 1;
++    test_mode = 0;
++    scan_en = 0;
++    while (access_pending || ring.request_lock)
++      @(posedge ring_clk);
++
++    // Every domain in reset, then the core alone out of it as at time zero
++    core_rst_n = 0;
++    ring_rst_n = 0;
++    rx_rst_n0 = 0;
++    rx_rst_n1 = 0;
++    rx_rst_n2 = 0;
++    wait_core(3);
++    while (!core_logic_reset)
++      @(posedge core_clk);
++    core_rst_n = 1;
++    wait_core_reset_over();
++    wait_calendars(4);
++
++    // No receive pulse may span the new origin
++    rx_clock_stop = '{1, 1, 1};
++    wait_core(8);
++    ring_clock_park = 1;
++    wait (ring_clock_parked);
++    @(negedge core_clk);
++
++    report_part();
++    earlier_mismatches += model.mismatches;
++    earlier_cycles += core_cycle;
++    part_first_error = bench_errors;
++    part_first_ring_error = ring.errors;
++    part_start = $realtime;
++    bench_note($sformatf("second test from %0t", part_start));
++    clear_bench_state();
++    clear_control_state();
++    clear_drop_state();
++    clear_swap_state();
++    ring.check_enable = 1;
++    sram_fault_pkg::flip_writes = 0;
++    sram_fault_pkg::flip_bit = 0;
++    ring_clock_park = 0;
++  endtask
++
    // ==========================================================================
    // Run
-@@ -1733,6 +1783,8 @@ module panay_xc_tb;
+   // ==========================================================================
+ 
+-  initial begin
++  task automatic run_test(string name);
+     bit found;
+-    if (!$value$plusargs("test=%s", test_name))
+-      test_name = "workload";
+     #0.1;
+     model.core_period_ns = core_high_ns + core_low_ns;
+-    case (test_name)
++    case (name)
+       "workload": test_workload();
+       "maps":     test_maps();
        "marks":    test_marks();
        "errors":   test_errors();
        "sweep":    test_sweep();
 +      "slot_move": test_slot_move();
 +      "swap_unaligned": test_swap_unaligned();
        default: begin
-         run_control_test(test_name, found);
+-        run_control_test(test_name, found);
++        run_control_test(name, found);
          if (!found)
+-          bench_error($sformatf("unknown test %s", test_name));
++          bench_error($sformatf("unknown test %s", name));
+       end
+     endcase
+     wait_calendars(2);
++  endtask
++
++  initial begin
++    string next_name;
++    if (!$value$plusargs("test=%s", test_name))
++      test_name = "workload";
++    run_name = test_name;
++    run_test(test_name);
++    if ($value$plusargs("then=%s", next_name)) begin
++      run_name = {test_name, "+", next_name};
++      restart_bench();
++      test_name = next_name;
++      run_test(test_name);
++      report_part();
++    end
+     finish_bench();
+   end
+ 
++  // The slot move and swap runs stand after the run's own process, so that
++  // their processes leave the random numbers of the other runs as they were
++  `include "tests_swap.svh"
++
+ endmodule
+diff --git a/tb/tests_control.svh b/tb/tests_control.svh
+index bdf8781..519bb29 100644
+--- a/tb/tests_control.svh
++++ b/tb/tests_control.svh
+@@ -1466,6 +1466,32 @@ endtask
+ // Dispatch
+ // ============================================================================
+ 
++// State of the control runs at time zero
++function automatic void clear_control_state();
++  expect_control = 'x;
++  expect_marks = 'x;
++  expect_ingress_bank = 'x;
++  expect_connection_bank = 'x;
++  foreach (expect_ingress[bank, port, slot]) begin
++    expect_ingress[bank][port][slot] = 'x;
++    expect_connection[bank][port][slot] = 'x;
++    touched_ingress[bank][port][slot] = 0;
++    touched_connection[bank][port][slot] = 0;
++  end
++  check_sample_slots = 1'b1;
++  map_entry_count = 120;
++  foreach (sparse_run[port])
++    sparse_run[port] = 1'b0;
++  tx_reset_check = 1'b0;
++  tx_words_after_reset = 10;
++  foreach (order_delays[i])
++    order_delays[i] = 3 * i;
++  order_rounds = 3;
++  order_polls = 60;
++  order_retries = 40;
++  ring_chatter_run = 1'b0;
++endfunction
++
+ task automatic run_control_test(input string name, output bit found);
+   found = 1'b1;
+   tx_reset_check = 1'b1;
+diff --git a/tb/tests_drop.svh b/tb/tests_drop.svh
+index 8db682a..91aed98 100644
+--- a/tb/tests_drop.svh
++++ b/tb/tests_drop.svh
+@@ -667,3 +667,27 @@ task automatic test_core_drop();
+   if (pending_status_reads == 0)
+     bench_error("no NODE_STATUS read while reset pending held the node busy");
+ endtask
++
++// ============================================================================
++// State at time zero
++// ============================================================================
++
++function automatic void clear_drop_state();
++  order_random = new(3304);
++  order_cases = 0;
++  foreach (order_busy[kind]) begin
++    order_busy[kind] = 0;
++    order_performed[kind] = 0;
++    order_late_performed[kind] = 0;
++  end
++  order_gap_dropped = 0;
++  order_gap_performed = 0;
++  order_first_after_reset = 0;
++  order_unseen_pulses = 0;
++  order_held_off = 0;
++  order_reopen_latest_ns = 0;
++  order_header = '0;
++  order_header_time = 0;
++  tx_rises.delete();
++  tx_rises_kept = 1'b0;
++endfunction
 diff --git a/tb/tests_swap.svh b/tb/tests_swap.svh
 new file mode 100644
-index 0000000..e78b802
+index 0000000..c8fe0a2
 --- /dev/null
 +++ b/tb/tests_swap.svh
-@@ -0,0 +1,504 @@
+@@ -0,0 +1,596 @@
 +// ----------------------------------------------------------------------------
 +// tests_swap.svh : slot moves and swaps behind an unaligned port
 +// ----------------------------------------------------------------------------
@@ -153,12 +491,18 @@ index 0000000..e78b802
 +// word 0, so its own ingress swap is taken to commit at once
 +localparam bit  UNALIGNED_SWAP_AT_ONCE = 1'b1;
 +
-+// The ingress swap of a slot move commits 31 to 34 ns after its SWAP data
-+// word enters the node, with the write of a word 0 sent about 11 ns earlier
-+// at this bench's rx0 phase. Word 0 of the committing calendar is therefore
-+// sent 20 to 23 ns after the data word, and the sources change bank at the
-+// second calendar begun from 16 ns, which leaves about 4 ns early and 6 ns
-+// late for another latency.
++// A slot move's SWAP write starts on the ring cycle that begins 4.4 to 5.0 ns
++// after a word 0 is sent on rx0, so its data word enters the node 11.9 to
++// 12.5 ns after that word 0. The swap is derived 33.0 to 33.8 ns after the
++// data word and commits at the first calendar start that the writer sees
++// from then on, which is about 11 ns after its word 0 is sent. Word 0 of the
++// committing calendar is therefore sent 25.9 to 26.5 ns after the data word.
++// The sources and the model change bank at the second calendar begun from
++// 16 ns, the one after the commit. That holds for a commit up to 9 ns
++// earlier. A commit more than 3 ns later moves the change into the committing
++// calendar, where the model's re-centre begins before the commit and can
++// reject an old block that the client sends in between.
++localparam real MOVE_RING_LEAD_NS   = 4.4;
 +localparam real SLOT_MOVE_FLIP_NS   = 16.0;
 +
 +// ============================================================================
@@ -275,6 +619,12 @@ index 0000000..e78b802
 +int      move_tx_word = -1;
 +realtime move_requested = 0;
 +
++// Client 3 sends ordered sets only in the first phase, one serial a slot, so
++// the rank of its head shows on tx0 as the serial of its last block
++int unsigned move_last_serial = 0;
++bit          move_rank_wanted = 1'b0;
++int          move_head_rank = -1;
++
 +function automatic int egress_client(int slot);
 +  if (slot % 5 == 4)
 +    return -1;
@@ -311,6 +661,10 @@ index 0000000..e78b802
 +      block = tx0_data[66*j +: 66];
 +      if (client < 0)
 +        continue;
++      if (client == 3 && move_rank_wanted && (is_error(block) || is_idle(block))) begin
++        move_head_rank = int'(move_last_serial % 4);
++        move_rank_wanted = 0;
++      end
 +      if (is_error(block)) begin
 +        if (move_last_eop[client] && !word_error[client])
 +          bench_error($sformatf("%s: error block sent at a boundary (client %0d, tx0 slot %0d)",
@@ -332,6 +686,8 @@ index 0000000..e78b802
 +            move_inside++;
 +        end
 +        move_last_tagged_eop[client] = is_end_of_packet(block);
++        if (client == 3)
++          move_last_serial = block_serial(block);
 +      end
 +    end
 +  end
@@ -375,7 +731,10 @@ index 0000000..e78b802
 +    if (move_awaiting[c])
 +      bench_error($sformatf("%s: client %0d sent nothing from its new slots", test_name, c));
 +  move_awaiting[client] = 1;
++  move_rank_wanted = client == 3;
++  move_head_rank = -1;
 +  ring_settle("slot move");
++  wait_move_phase();
 +  flip_on_ingress_swap = 1;
 +  landed_swap(7'h01, SWAP_CLEAR_CYCLES);
 +  move_requested = swap_write_entered;
@@ -383,6 +742,36 @@ index 0000000..e78b802
 +  while (ingress_flip_armed[0])
 +    @(posedge core_clk);
 +  move_count++;
++endtask
++
++// Waits for a word 0 on rx0 that the next fall of ring_clk follows by
++// MOVE_RING_LEAD_NS to 0.6 ns more. The ring clock falls every 5 ns from the
++// start of the test. No process of its own keeps the time of the fall, since
++// another static process would reseed the random numbers of the runs that
++// come after it.
++task automatic wait_move_phase();
++  realtime lead;
++  do begin
++    @(posedge rx_clk0);
++    #0.001;
++    lead = part_start + 5.0 * $ceil(($realtime - part_start) / 5.0) - $realtime;
++  end while (rx0_cal !== 1'b1 || lead < MOVE_RING_LEAD_NS || lead >= MOVE_RING_LEAD_NS + 0.6);
++endtask
++
++// Raises the low mark one step at a time until the client has sent the
++// given number of generated idles, then restores the marks
++task automatic step_client_head(int client, int steps);
++  int generated;
++  generated = model.streams[client].sent_generated;
++  for (int low = 18; low < 80 && model.streams[client].sent_generated - generated < steps; low++) begin
++    set_marks(low, 90);
++    wait_calendars(2);
++  end
++  set_marks(8, 28);
++  wait_calendars(2);
++  if (model.streams[client].sent_generated - generated != steps)
++    bench_error($sformatf("%s: client %0d sent %0d generated idles below the raised low mark, expected %0d",
++                          test_name, client, model.streams[client].sent_generated - generated, steps));
 +endtask
 +
 +task automatic random_moves(int count, bench_random random);
@@ -404,7 +793,7 @@ index 0000000..e78b802
 +  plan = new();
 +  random = new(6151);
 +
-+  watchdog_ns = 16000;
++  watchdog_ns = 24000;
 +  for (int s = 0; s < SLOTS; s++)
 +    move_owner[s] = egress_client(s);
 +  foreach (move_last_eop[c]) begin
@@ -420,7 +809,7 @@ index 0000000..e78b802
 +  for (int c = 1; c <= 4; c++) begin
 +    sources[c].set_packets(1000000, 1000000, 1, 1);
 +    sources[c].gap_left = 1000000;
-+    sources[c].ordered_set_percent = 50;
++    sources[c].ordered_set_percent = c == 3 ? 100 : 50;
 +  end
 +  apply_reset_all();
 +  reg_read(REG_ID, id);
@@ -438,9 +827,20 @@ index 0000000..e78b802
 +  move_watch = 1;
 +  wait_calendars(26);
 +
-+  // Client 3 to {10, 11, 13, 14} and back to {10, 11, 12, 13}, then random
-+  slot_move(3, 12, 8);
-+  slot_move(3, 14, 8);
++  // Client 3 to {10, 11, 13, 14} and back to {10, 11, 12, 13}, then random.
++  // Both moves start at the same phase of every clock, and between them
++  // generated idles below a raised low mark hold client 3 back by one more
++  // rank in each round, until the second re-centre finds its head at rank 3,
++  // with rank 2 on slot 13 before and on slot 12 after the swap.
++  for (int round = 1; round <= 4 && move_head_rank != 3; round++) begin
++    slot_move(3, 12, 8);
++    step_client_head(3, round);
++    slot_move(3, 14, 8);
++    bench_note($sformatf("%s: client 3 re-centred from {10, 11, 13, 14} to {10, 11, 12, 13} at head rank %0d",
++                         test_name, move_head_rank));
++  end
++  if (move_head_rank != 3)
++    bench_error($sformatf("%s: client 3 never re-centred at head rank 3", test_name));
 +  random_moves(10, random);
 +  wait_calendars(8);
 +  bench_note($sformatf("%s: %0d moves of idles and ordered sets, %0d re-centres inside a packet, %0d at a boundary",
@@ -627,3 +1027,33 @@ index 0000000..e78b802
 +  expect_banks();
 +  expect_traffic(1, 20, test_name);
 +endtask
++
++// ============================================================================
++// State at time zero
++// ============================================================================
++
++function automatic void clear_swap_state();
++  swap_watch_header = '0;
++  swap_write_entered = 0;
++  swap_read_entered = 0;
++  flip_on_ingress_swap = 1'b0;
++  foreach (move_owner[slot])
++    move_owner[slot] = 0;
++  move_count = 0;
++  move_inside = 0;
++  move_boundary = 0;
++  move_watch = 1'b0;
++  foreach (move_last_eop[c]) begin
++    move_last_eop[c] = 0;
++    move_last_tagged_eop[c] = 0;
++    move_awaiting[c] = 0;
++  end
++  move_tx_word = -1;
++  move_requested = 0;
++  move_last_serial = 0;
++  move_rank_wanted = 1'b0;
++  move_head_rank = -1;
++  unaligned_watch = 1'b0;
++  unaligned_moved_blocks = 0;
++  unaligned_tx_word = -1;
++endfunction
