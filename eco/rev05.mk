@@ -24,12 +24,12 @@ ECO3_DESIGN := $(ECO3_SRC)/design.json
 ECO3_RUNS   := core_drop
 $(eval $(call eco_source,eco3,ECO3))
 
-# Revision 05 runs its two new tests after two existing ones, since the
+# Revision 05 runs its three new tests after three existing ones, since the
 # bench may have twelve runs.
 REV05_DIR    := build/rev05
 REV05_PATCH  := $(ECO3_PATCH) eco/rev05_rtl.patch eco/rev05_model.patch eco/rev05_bench.patch
 REV05_DESIGN := $(REV05_SRC)/design.json
-REV05_RUNS   := core_drop maps:+then=slot_move enable_swap:+then=swap_unaligned
+REV05_RUNS   := core_drop maps:+then=slot_move marks:+then=boundary_bypass enable_swap:+then=swap_unaligned
 $(eval $(call eco_source,rev05,REV05))
 
 $(RTL_FILES): $(REV05_DESIGN) ;
@@ -74,3 +74,27 @@ rev05-bench-checks: $(REV05_DESIGN) $(ECO3_DESIGN)
 	cp -r $(ECO3_SRC)/rtl $(ECO3_SRC)/model $(REV05_SRC)/tb $(REV05_FROZEN)/
 	$(call rev05_fails,slot_move,slot_move: error block sent at a boundary)
 	$(call rev05_fails,swap_unaligned,swap_unaligned: SWAP\[6\] still pending)
+
+# Without the wrap stage's bypass of the packet boundary, a client served six
+# cycles after its last service decides on a stale boundary, and the
+# boundary_bypass run must fail on it.
+REV05_NO_BYPASS := $(REV05_DIR)/no_bypass
+
+.PHONY: rev05-bypass-case
+rev05-bench-checks: rev05-bypass-case
+
+rev05-bypass-case: $(REV05_DESIGN)
+	mkdir -p $(REV05_CHECKS)
+	rm -rf $(REV05_NO_BYPASS)
+	mkdir -p $(REV05_NO_BYPASS)
+	cp -r $(REV05_SRC)/rtl $(REV05_SRC)/model $(REV05_SRC)/tb $(REV05_NO_BYPASS)/
+	sed -i 's/^\(        if (\)\(wrap_sent_bypass\[k\]\[j\]) begin\)$$/\11'"'"'b0 \&\& \2/' $(REV05_NO_BYPASS)/rtl/egress_scheduler.sv
+	! cmp -s $(REV05_SRC)/rtl/egress_scheduler.sv $(REV05_NO_BYPASS)/rtl/egress_scheduler.sv
+	log=$(CURDIR)/$(REV05_CHECKS)/no_bypass.log; \
+	if ( cd $(REV05_NO_BYPASS) && $(BENCH_SIM) $(ECO3_DESIGN_FILES) $(BENCH_FILES) --top panay_xc_tb \
+	       +test=boundary_bypass ) > $$log 2>&1 && test "$$(tail -n 1 $$log)" = "BENCH PASS"; then \
+	  echo "rev05-bypass-case: boundary_bypass passed without the wrap-stage bypass"; exit 1; \
+	fi; \
+	grep -m 2 "boundary_bypass: generated idle sent inside a packet" $$log \
+	  || { echo "rev05-bypass-case: boundary_bypass failed, but not on a generated idle inside a packet"; exit 1; }; \
+	echo "rev05-bypass-case: boundary_bypass failed as it must"

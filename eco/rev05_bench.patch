@@ -1,5 +1,5 @@
 diff --git a/tb/panay_xc_tb.sv b/tb/panay_xc_tb.sv
-index 4199adc..cbc6337 100644
+index 4199adc..d2ad5c1 100644
 --- a/tb/panay_xc_tb.sv
 +++ b/tb/panay_xc_tb.sv
 @@ -141,10 +141,19 @@ module panay_xc_tb;
@@ -205,7 +205,7 @@ index 4199adc..cbc6337 100644
        for (int j = 0; j < LANES; j++) begin
          int slot;
          int client;
-@@ -1717,30 +1756,174 @@ module panay_xc_tb;
+@@ -1717,30 +1756,177 @@ module panay_xc_tb;
    `include "tests_enable.svh"
    `include "tests_drop.svh"
  
@@ -328,6 +328,7 @@ index 4199adc..cbc6337 100644
 +    clear_control_state();
 +    clear_drop_state();
 +    clear_swap_state();
++    clear_boundary_state();
 +    ring.check_enable = 1;
 +    sram_fault_pkg::flip_writes = 0;
 +    sram_fault_pkg::flip_bit = 0;
@@ -354,6 +355,7 @@ index 4199adc..cbc6337 100644
        "sweep":    test_sweep();
 +      "slot_move": test_slot_move();
 +      "swap_unaligned": test_swap_unaligned();
++      "boundary_bypass": test_boundary_bypass();
        default: begin
 -        run_control_test(test_name, found);
 +        run_control_test(name, found);
@@ -381,11 +383,152 @@ index 4199adc..cbc6337 100644
      finish_bench();
    end
  
-+  // The slot move and swap runs stand after the run's own process, so that
-+  // their processes leave the random numbers of the other runs as they were
++  // Tests with processes of their own stand after the run's process, so that
++  // those processes leave the random numbers of the other runs as they were
 +  `include "tests_swap.svh"
++  `include "tests_boundary.svh"
 +
  endmodule
+diff --git a/tb/tests_boundary.svh b/tb/tests_boundary.svh
+new file mode 100644
+index 0000000..f64e0a2
+--- /dev/null
++++ b/tb/tests_boundary.svh
+@@ -0,0 +1,134 @@
++// ----------------------------------------------------------------------------
++// tests_boundary.svh : packet boundary of services six cycles apart
++// ----------------------------------------------------------------------------
++
++// ============================================================================
++// Test: boundary_bypass
++// ============================================================================
++
++// Client 2 (n = 5) leaves on tx2 words 1 and 4 only. Port 2 serves word w in
++// core cycle 15k + 3w + 2, so the service of word 1 comes 6 cycles after that
++// of word 4 and reads its context in the cycle in which word 4's last lane
++// writes its packet boundary. Word 4 comes 9 cycles after word 1.
++localparam int BYPASS_CLIENT = 2;
++localparam int BYPASS_WORD   = 1;
++
++// Generated idles in word 1 that the run must show, so that enough
++// decisions rest on the bypassed boundary
++localparam int BYPASS_IDLES_MIN = 30;
++
++bit bypass_watch = 1'b0;
++int bypass_tx_word = -1;
++bit bypass_last_eop = 1'b1;
++int bypass_idles [WORDS];
++int bypass_inside [WORDS];
++
++function automatic bit bypass_slot(int slot);
++  return slot == 4 || slot == 5 || slot == 16 || slot == 17 || slot == 18;
++endfunction
++
++// Client 2's gaps hold ordered sets only, so every idle that it sends is
++// generated. A substitute follows the block sent before it: the error block
++// inside a packet, the generated idle at a boundary.
++always @(negedge tx_clk2) begin
++  if (!bypass_watch || tx2_valid !== 1'b1 || core_reset_near)
++    bypass_tx_word = -1;
++  else begin
++    bit first;
++    bit word_error;
++    bit word_idle;
++    if (tx2_cal === 1'b1)
++      bypass_tx_word = 0;
++    else if (bypass_tx_word >= 0)
++      bypass_tx_word = (bypass_tx_word + 1) % WORDS;
++    first = 1;
++    word_error = 0;
++    word_idle = 0;
++    for (int j = 0; j < LANES && bypass_tx_word >= 0; j++) begin
++      int     slot;
++      block_t block;
++      slot = 4 * bypass_tx_word + j;
++      block = tx2_data[66*j +: 66];
++      if (!bypass_slot(slot))
++        continue;
++      if (first && !bypass_last_eop)
++        bypass_inside[bypass_tx_word]++;
++      first = 0;
++      if (is_error(block)) begin
++        if (bypass_last_eop && !word_error)
++          bench_error($sformatf("%s: error block sent at a boundary (client %0d, tx2 slot %0d)",
++                                test_name, BYPASS_CLIENT, slot));
++        word_error = 1;
++      end
++      else if (is_idle(block)) begin
++        if (!bypass_last_eop)
++          bench_error($sformatf("%s: generated idle sent inside a packet (client %0d, tx2 slot %0d)",
++                                test_name, BYPASS_CLIENT, slot));
++        else if (!word_idle)
++          bypass_idles[bypass_tx_word]++;
++        word_idle = 1;
++      end
++      bypass_last_eop = is_end_of_packet(block);
++    end
++  end
++end
++
++// Valid-low words on port 1 hold the write position back by a word each, so
++// with the low mark at 30 the client keeps sending generated idles at its
++// boundaries and keeps deciding inside its short packets
++task automatic test_boundary_bypass();
++  map_plan plan;
++  int      underruns;
++  int      overflows;
++  bit      held;
++  plan = new();
++
++  watchdog_ns = 8000;
++  plan.add(BYPASS_CLIENT, 1, '{1, 6, 11, 16, 19}, 2, '{4, 5, 16, 17, 18});
++  sources[BYPASS_CLIENT].set_packets(0, 2, 1, 9);
++  sources[BYPASS_CLIENT].ordered_set_percent = 100;
++  bring_up(plan);
++  bypass_watch = 1;
++  wait_calendars(10);
++
++  set_marks(30, 50);
++  wait_calendars(10);
++  foreach (bypass_idles[w]) begin
++    bypass_idles[w] = 0;
++    bypass_inside[w] = 0;
++  end
++  valid_low_percent[1] = 10;
++  wait_calendars(200);
++  valid_low_percent[1] = 0;
++  set_marks(8, 28);
++  wait_calendars(6);
++  bypass_watch = 0;
++
++  bench_note($sformatf("%s: generated idles of client %0d, %0d in word 1 (6 cycles after its previous service), %0d in word 4 (9 cycles)",
++                       test_name, BYPASS_CLIENT, bypass_idles[BYPASS_WORD], bypass_idles[4]));
++  bench_note($sformatf("%s: services opened inside a packet, %0d in word 1, %0d in word 4",
++                       test_name, bypass_inside[BYPASS_WORD], bypass_inside[4]));
++  if (bypass_idles[BYPASS_WORD] < BYPASS_IDLES_MIN)
++    bench_error($sformatf("%s: client %0d sent %0d generated idles in word 1, expected at least %0d",
++                          test_name, BYPASS_CLIENT, bypass_idles[BYPASS_WORD], BYPASS_IDLES_MIN));
++  expect_reg(REG_REALIGNS + 16'd1, 32'hFFFF, 0, "realignments of port 1 under valid-low words");
++  read_client(BYPASS_CLIENT, underruns, overflows, held);
++  if (underruns != 0 || overflows != 0)
++    bench_error($sformatf("%s: client %0d counted %0d underruns and %0d overflows",
++                          test_name, BYPASS_CLIENT, underruns, overflows));
++  expect_traffic(BYPASS_CLIENT, 600, test_name);
++endtask
++
++// ============================================================================
++// State at time zero
++// ============================================================================
++
++function automatic void clear_boundary_state();
++  bypass_watch = 1'b0;
++  bypass_tx_word = -1;
++  bypass_last_eop = 1'b1;
++  foreach (bypass_idles[w]) begin
++    bypass_idles[w] = 0;
++    bypass_inside[w] = 0;
++  end
++endfunction
 diff --git a/tb/tests_control.svh b/tb/tests_control.svh
 index bdf8781..519bb29 100644
 --- a/tb/tests_control.svh
@@ -457,10 +600,10 @@ index 8db682a..91aed98 100644
 +endfunction
 diff --git a/tb/tests_swap.svh b/tb/tests_swap.svh
 new file mode 100644
-index 0000000..c8fe0a2
+index 0000000..a96d038
 --- /dev/null
 +++ b/tb/tests_swap.svh
-@@ -0,0 +1,596 @@
+@@ -0,0 +1,654 @@
 +// ----------------------------------------------------------------------------
 +// tests_swap.svh : slot moves and swaps behind an unaligned port
 +// ----------------------------------------------------------------------------
@@ -881,8 +1024,15 @@ index 0000000..c8fe0a2
 +int      unaligned_moved_blocks = 0;
 +int      unaligned_tx_word = -1;
 +
++// Client 1 held with no egress lane: the end of packet of the last block
++// that it sent on tx2 slot 0, and the error blocks of its release on slot 7.
++// Idles are passed over on slot 0, since the slot sends them once unmapped.
++bit      release_watch = 1'b0;
++bit      release_last_eop = 1'b1;
++int      release_errors = 0;
++
 +always @(negedge tx_clk2) begin
-+  if (!unaligned_watch || tx2_valid !== 1'b1 || core_reset_near)
++  if ((!unaligned_watch && !release_watch) || tx2_valid !== 1'b1 || core_reset_near)
 +    unaligned_tx_word = -1;
 +  else begin
 +    if (tx2_cal === 1'b1)
@@ -894,7 +1044,13 @@ index 0000000..c8fe0a2
 +      block_t block;
 +      slot = 4 * unaligned_tx_word + j;
 +      block = tx2_data[66*j +: 66];
-+      if (tag_client(block) == 1 && slot != 7)
++      if (release_watch) begin
++        if (slot == 0 && !is_idle(block))
++          release_last_eop = is_end_of_packet(block);
++        if (slot == 7 && is_error(block))
++          release_errors++;
++      end
++      else if (tag_client(block) == 1 && slot != 7)
 +        bench_error($sformatf("%s: client 1 sent on tx2 slot %0d after its connection swap",
 +                              test_name, slot));
 +      else if (tag_client(block) == 1)
@@ -916,6 +1072,9 @@ index 0000000..c8fe0a2
 +  bit          ingress_open;
 +  bit          connection_open;
 +  int          polls;
++  int          underruns;
++  int          overflows;
++  bit          held;
 +  plan = new();
 +
 +  watchdog_ns = 12000;
@@ -1014,8 +1173,10 @@ index 0000000..c8fe0a2
 +    bench_error($sformatf("%s: client 1 sent %0d blocks on tx2 slot 7 after its connection swap",
 +                          test_name, unaligned_moved_blocks));
 +
-+  // A swap with every port aligned or down lands within the same bound
++  // A swap with every port aligned or down lands within the same bound.
++  // Client 1 turns to long packets for the hold that follows.
 +  unaligned_watch = 0;
++  sources[1].set_packets(0, 1, 1000, 1200);
 +  plan.connection[2][7] = -1;
 +  plan.connection[2][0] = 1;
 +  program_bank(plan, 1, 0, 1);
@@ -1026,6 +1187,43 @@ index 0000000..c8fe0a2
 +  wait_calendars(10);
 +  expect_banks();
 +  expect_traffic(1, 20, test_name);
++
++  // Client 1 loses its egress slot inside a long packet and is held with no
++  // egress lane, so it sends nothing. Its re-centre at the release on slot 7
++  // follows the last block that it sent, a data block: one error block and
++  // one underrun.
++  while (!sources[1].in_packet || sources[1].data_left < 900)
++    wait_core(15);
++  wait_calendars(4);
++  release_last_eop = 1;
++  release_errors = 0;
++  release_watch = 1;
++  plan.connection[2][0] = -1;
++  program_bank(plan, 1 - model.connection_bank[2], 0, 1);
++  open_windows(3'b000, 3'b100, 1);
++  timed_swap(7'h40, SWAP_CLEAR_CYCLES);
++  open_windows(3'b000, 3'b100, 0);
++  read_client(1, underruns, overflows, held);
++  if (!held)
++    bench_error($sformatf("%s: client 1 not held with no egress slot", test_name));
++  clear_client(1);
++
++  plan.connection[2][7] = 1;
++  program_bank(plan, 1 - model.connection_bank[2], 0, 1);
++  open_windows(3'b000, 3'b100, 1);
++  timed_swap(7'h40, SWAP_CLEAR_CYCLES);
++  open_windows(3'b000, 3'b100, 0);
++  model.streams[1].start_resync(0);
++  wait_calendars(4);
++  release_watch = 0;
++  read_client(1, underruns, overflows, held);
++  bench_note($sformatf("%s: client 1 released %s a packet, %0d error blocks on tx2 slot 7, %0d underruns",
++                       test_name, release_last_eop ? "outside" : "inside", release_errors, underruns));
++  if (release_last_eop || release_errors != 1 || underruns != 1 || held)
++    bench_error($sformatf("%s: release after a hold inside a packet sent %0d error blocks and counted %0d underruns, expected 1 and 1",
++                          test_name, release_errors, underruns));
++  expect_banks();
++  expect_traffic(1, 30, test_name);
 +endtask
 +
 +// ============================================================================
@@ -1056,4 +1254,7 @@ index 0000000..c8fe0a2
 +  unaligned_watch = 1'b0;
 +  unaligned_moved_blocks = 0;
 +  unaligned_tx_word = -1;
++  release_watch = 1'b0;
++  release_last_eop = 1'b1;
++  release_errors = 0;
 +endfunction
