@@ -52,7 +52,7 @@ add_pdn_connect -grid rails -layers {M2 M9} -cut_pitch $cut_pitch_stack -max_col
 
 define_pdn_grid -name macros -macro -cells $macro_master -grid_over_boundary
 add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch $cut_pitch_stack -max_columns $macro_stack_columns
-add_pdn_connect -grid macros -layers {M4 M8} -cut_pitch $cut_pitch_stack
+add_pdn_connect -grid macros -layers {M4 M8} -cut_pitch $cut_pitch_stack -max_columns $macro_stack_columns
 pdngen -failed_via_report [file join $report_dir power_rails_failed_vias.rpt]
 
 # ----------------------------------------------------------------------------
