@@ -260,11 +260,13 @@ views-abstract: $(HANDOFF_LEF)
 	  || { grep "CHECK" $(VIEWS_LOG_DIR)/abstract_check.log; exit 1; }
 	grep "CHECK\|^pins" $(VIEWS_LOG_DIR)/abstract_check.log
 
-# The layout keeps release 1.2's abstract: the same size, and the same pins
+# The layout keeps release 2.3's abstract: the same size, and the same pins
 # in the same LEF order, each with the same direction, use and shapes. The
-# reference is a table of release 1.2's pins, committed with its generator.
-# ABSTRACT_LEF set on the command line compares another LEF.
-RELEASE_PIN_TABLE := flow/abstract/release_1_2_pins.tsv
+# reference is a table of release 2.3's pins, committed with its generator;
+# its signal pins equal release 1.2's table, and its supply straps are 0.4 um
+# wider on the same centres. ABSTRACT_LEF set on the command line compares
+# another LEF.
+RELEASE_PIN_TABLE := flow/abstract/release_2_3_pins.tsv
 ABSTRACT_LEF      ?= $(HANDOFF_LEF)
 ABSTRACT_TABLE    := $(VIEWS_DIR)/abstract/$(DESIGN_TOP)_pins.tsv
 
@@ -275,13 +277,14 @@ views-abstract-release: $(ABSTRACT_LEF) $(RELEASE_PIN_TABLE) flow/views_pin_tabl
 	  --log $(VIEWS_LOG_DIR)/abstract_release.log $(ABSTRACT_TABLE)
 
 # The table is remade only on request, from the hand-off LEF of release
-# 1.2's ECO layout, which make signoff on commit eac665e leaves in
-# build/eco1/views/handoff: make views-abstract-release-table RELEASE_LEF=...
+# 2.3, which make signoff leaves in build/views/handoff:
+# make views-abstract-release-table RELEASE_LEF=... The release 1.2 table,
+# from the LEF of that release's ECO layout (commit eac665e), stays beside it.
 .PHONY: views-abstract-release-table
 views-abstract-release-table:
-	test -n "$(RELEASE_LEF)" || { echo "RELEASE_LEF names no LEF of release 1.2"; exit 1; }
+	test -n "$(RELEASE_LEF)" || { echo "RELEASE_LEF names no LEF of release 2.3"; exit 1; }
 	mkdir -p $(dir $(RELEASE_PIN_TABLE))
-	python3 flow/views_pin_table.py write --release 1.2 --output $(RELEASE_PIN_TABLE) $(RELEASE_LEF)
+	python3 flow/views_pin_table.py write --release 2.3 --output $(RELEASE_PIN_TABLE) $(RELEASE_LEF)
 
 # ----------------------------------------------------------------------------
 # Skew reports
