@@ -38,11 +38,12 @@ R4     A later lane of a word reads a slot up    S    The marks and the readable
        to 19 positions ahead of the head, so a        the client's farthest block of the word     on lanes 0 and 1, rx0 phase stepped
        block eight calendars old is sent with         (section 4.4).                              across one word, valid-low words,
        good parity.                                                                               model comparison)
-R5     The block sent at one service is known    S    The writer stores an end-of-packet flag     bench run test=marks (five-slot
-       only after the next decision is formed,        per block. The decision reads the flag of   client served every word with
-       so a generated idle lands inside a new         the block before the head, with a context   valid-low words; the scoreboard
-       packet.                                        bit for a generated last block (sections    finds no idle inside a packet)
-                                                      3.4 and 4.4).
+R5     The block sent at one service is known    S    From revision 05 each client's context      bench run test=marks (five-slot
+       only after the next decision is formed,        holds the packet boundary of the last       client served every word with
+       so a generated idle lands inside a new         block it sent, written from the lane        valid-low words; the scoreboard
+       packet.                                        register in the check stage, with bypasses  finds no idle inside a packet) and
+                                                      into the wrap and loop stages of the next   its second part boundary_bypass
+                                                      services (sections 2.4 and 4.4).            (release 2.3 review, H6)
 R6     A reset of one side of the toggle         S    Replaced by the link state of section 5.5.  bench runs test=reset_min (ring,
        handshake makes the other side see a new       Either reset clears both toggles, and a     core and both resets in each ring
        request or acknowledge and repeat the          toggle is acted on only while both sides    cycle of a write's handshake,
@@ -365,3 +366,51 @@ Row E4 of section 3 is closed by revision 04: no request is answered
 accepted while the core logic is in reset, and every accepted access is
 performed before a core reset, except one whose data word comes later than
 the next ring cycle, which NODE_STATUS[14] reports.
+
+7 Release 2.3 review
+====================
+
+Release 2.3 mends two faults of the revision 04 RTL and reads two targets
+as the requirements state them, in one new layout (specification, sections
+4.4, 4.7, 5.2, 6.1 and 9.4). The revision 05 change was reviewed with the
+requirements, the specification, the interface and the RTL change to hand,
+with short simulations of the RTL and timing of a routed trial layout. H1
+to H4 are the faults and targets that the release answers, and the review
+found H5 to H7. The findings are listed in the following table.
+
+=====  ========================================  ===  ==========================================  ====================================
+ID     Failing case                              Sev  Fix                                         Covered by
+=====  ========================================  ===  ==========================================  ====================================
+H1     Client 3 moves from ingress slots {10,    S    The packet boundary of a service comes      Bench runs test=maps +then=slot_move
+       11, 13, 14} to {10, 11, 12, 13}; the           from the last block the client sent, a      (the move of H1, with the
+       service that re-centres it reads the           context bit written in the check stage,     re-centre at head rank 3 forced, and
+       end-of-packet flag of slot 12 under the        in place of stored flags looked up          random moves with and without
+       new slot list, a data block, and sends         through a slot list (sections 3.4 and       packets); make rev05-bench-checks
+       error blocks at a boundary.                    4.4).                                       (fails on revision 04)
+H2     Port 0 takes valid words without rx0_cal  S    An armed ingress swap also commits at once  Bench runs test=enable_swap
+       and its ingress swap is armed; port 2's        on a port that is not aligned, whose next   +then=swap_unaligned (the input of
+       connection swap behind it never commits.       written word starts a calendar anyway       H2, every swap timed against the
+                                                      (sections 4.7 and 5.2).                     bound of section 5.2); make
+                                                                                                  rev05-bench-checks
+H3     At SS the worst VSS point, under the      S    M9 straps 3.0 um, macro stacks four cuts    Sign-off ir at SS (run r49); grid
+       westmost macro, drops 13.9 mV (2.21%)          wide, and the macro band's M8 straps        trials of run r47
+       with the release 2.0 grid (run r45).           joined to the macros' M4 stripes (section
+                                                      9.4).
+H4     Counting the macro clock pins and the     S    Macro clock pins 30 ps ahead of the core    make measure-trees (registers and
+       divider, the core tree spreads over            mean in place of 100, within the            macros); the divider is an open item
+       260 ps and reaches 352 ps (run r45).           registers' spread. The divider's early      in signoff/pending
+                                                      tap stays: tx insertion would pass 420 ps
+                                                      otherwise (section 6.1).
+H5     The loop stage was stated as 400 ps; it   M    Section 6.7 gives the routed figures, and   Sign-off slack at SS (run r49)
+       takes about 730 ps from a lane register        that the entry clocks open for any
+       through the end-of-packet decode, 35 ps        service of their client.
+       inside the period.
+H6     No run reaches the wrap stage's bypass:   M    Bench run boundary_bypass: a client served  Bench run test=marks
+       with it disabled every run passed.             on egress words 1 and 4 with short          +then=boundary_bypass; make
+                                                      packets below the low mark.                 rev05-bench-checks (fails without
+                                                                                                  the bypass)
+H7     A held client with no egress lane that    M    Section 4.6: its re-centre at release       Bench run test=enable_swap
+       is released inside a packet sends an           follows the last block it sent. The RTL     +then=swap_unaligned (one error
+       error block, where section 4.6 said every      keeps the rule of the mend.                 block and one underrun)
+       release is at a boundary.
+=====  ========================================  ===  ==========================================  ====================================

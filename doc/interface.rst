@@ -536,7 +536,9 @@ Both resets during an access            As the two rows above. The link opens af
 Map change during traffic               Clients whose ingress slots on the swapped port do not change
                                         are not disturbed. A client whose ingress slot set changes is
                                         re-centred and sends generated idles until its new blocks are
-                                        due. A client whose two maps disagree is held.
+                                        due; inside a packet, judged by the last block it sent, its
+                                        first service sends the error block on each of its lanes. A
+                                        client whose two maps disagree is held.
 Access to RESULT while an access is     Busy, and the data word passes unchanged.
 outstanding
 Counter event in the cycle of its       The clear wins over the old count and keeps the events of its

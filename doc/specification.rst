@@ -393,8 +393,10 @@ that word sends the error block and counts an underrun, and at a boundary
 they send the generated idle. The client is then at a boundary, so it sends
 the generated idle until the fill of its farthest block reaches the midpoint
 of the marks, (low + high) / 2 rounded down, and then sends its blocks from
-rank 0 on. The waiting services count no underrun. A held client sends
-generated idles, so its re-centre at release is at a boundary.
+rank 0 on. The waiting services count no underrun. A held client that
+keeps egress lanes sends generated idles, so its re-centre at release is at
+a boundary. One that has no egress lane while it is held sends nothing, and
+its re-centre at release follows the last block it sent before the hold.
 
 4.7 Realignment
 ---------------
@@ -592,8 +594,9 @@ and dropped.
 ----------
 
 The clocks are listed in the following table. Insertion is measured at the
-slow corner from the clock's source port to the register clock pins, and skew
-is the spread of arrivals within one tree.
+slow corner from the clock's source port to every sink of the tree, the clock
+pins of registers and macros, and skew is the spread of arrivals over those
+sinks.
 
 ==================  =======================================  =========  ==================  ======  =======
 Clock (SDC name)    Source                                   Period     Insertion           Skew    Mode
@@ -617,7 +620,10 @@ and at most 420 ps after core_clk. Core-to-tx paths are then ordinary
 single-cycle paths.
 
 In the layout the divider's three registers are clocked from the net at the
-output of the core root mux, ahead of the first tree buffer. Its output
+output of the core root mux, ahead of the first tree buffer, and stand beside
+that mux with the cells on their output, the tx root mux and the tx tree's
+first buffer. Placed near the tx tree instead, 46 um away, their wire on the
+root net slowed the root mux and the whole core tree by 21 ps (run r46). Its output
 register, the inverter behind it and the tx root mux are fast cells
 (SDFHx4, INVx4 and AO22x2 of the SLVT flavour), because that path sets how far
 the tx tree lags the core tree. With them the mean tx sink lands -4 to 40 ps
@@ -641,9 +647,19 @@ the whole core tree.
 The macros are not sinks of the tree builder, which would give them a tree of
 their own. After the tree is built each macro gets a buffer of its own
 (BUFx12f) beside its clock pins, fed from the ungated core tree net within
-60 um whose arrival lies nearest 100 ps ahead of the mean core sink. The
-macros are therefore clocked early, which keeps hold at their inputs without
-padding and costs the read path, which has room, the same amount.
+60 um whose arrival lies nearest 30 ps ahead of the mean core sink. The
+macro clock pins then lie within the spread of the core registers, and the
+read path gives up 30 ps of the room that section 6.6 leaves it.
+
+The divider's registers are sinks of the core tree as well, clocked 105 ps
+after core_clk, 163 ps ahead of the earliest register, so the core tree's
+skew over every sink, 225 ps, is far over the 80 ps of the requirements (run
+r49). The transmit tree below the divider takes 203 to 218 ps from the
+divider's clock pin to the tx sinks. A divider clocked within 80 ps of the
+latest core sink, at 249 ps or later, would put the tx sinks at about 460 ps,
+over the 420 ps of tx insertion and about 170 ps behind the core sinks that
+they exchange single-cycle paths with. The registers and macro clock pins
+alone spread 61.5 ps.
 
 Each transmit port's holding registers sit behind the port's holding clock
 gate, whose branch the tree builder lands about 20 ps ahead of the port's
@@ -660,7 +676,7 @@ uncertainty and the repair's margin (25 ps together at FF), and they took 90
 to 346 hold cells from build to build (run r33). The tree gathers those gates
 on leaf nets of their own. Where such a leaf's registers land less than 6 ps
 after the slot_list registers, a delay cell of the same kinds goes ahead of
-its leaf buffer, aiming at 14 ps. The core tree's skew then counts these
+its leaf buffer, aiming at 14 ps. The core tree's skew counts these
 registers and the holding registers, which are clocked late on purpose.
 
 Within each port, the receive capture flops hang on one local subtree with at
@@ -859,10 +875,13 @@ of the decision comes from a register, or from the lane register of the
 client's previous service through the end-of-packet decode (three levels) and
 a four-way select. The loop stage runs from the loop registers through the
 decision (about four levels), a three-way head select and the write into the
-context array, a four-port write into NUM_CLIENTS clock-gated entries whose
-gate enables depend on the decision. It is estimated at about 400 ps against
-853.33 ps. The head written back reaches the next service through one
-register and the bypass in the wrap stage.
+context array, a four-port write into NUM_CLIENTS clock-gated entries. Each
+entry's clock opens for any service of its client, so the late decision
+reaches only the data inputs. On the routed layout of run r48 the stage takes
+about 680 ps from the loop registers and about 730 ps from a lane register
+through the decode, 35 ps inside the period at SS. The head written back
+reaches the next service through one register and the bypass in the wrap
+stage.
 
 6.8 Receive FIFO occupancy
 --------------------------
@@ -1300,12 +1319,16 @@ order is given in the Panay-XC interface, section 2.
 --------------
 
 The rails are on M1 and M2. The supply mesh is on M9 (vertical), a VDD and
-VSS pair of 2.6 um straps every 7.2 um, so every macro is crossed by both
-nets. The straps run to the die edge, so that the rail of the top row, which
-lies on the core edge, gets its stacks. Each M9 strap reaches the rails below
-it and the macros' M4 supply stripes through via stacks two cuts wide, which
-leave M3 to M7 free for signals under the straps. Over the macro band M8
-(horizontal) carries two pairs of 1.6 um straps at a 16.2 um pitch.
+VSS pair of 3.0 um straps every 7.2 um, 0.6 um apart, so every macro is
+crossed by both nets. The straps run to the die edge, so that the rail of the
+top row, which lies on the core edge, gets its stacks. Each M9 strap reaches
+the rails below it through via stacks two cuts wide, which leave M3 to M7
+free for signals under the straps, and the macros' M4 supply stripes through
+stacks four cuts wide. Over the macro band M8 (horizontal) carries two pairs
+of 1.6 um straps at a 16.2 um pitch, which reach the M4 stripes below them
+through stacks of their own. A strap of one net there takes the place of the
+other net's M9 stacks beneath it, so without those stacks the M8 straps cut
+part of every macro off from M9 (run r47).
 
 Over the cell rows M8 carries 0.36 um straps, each centred on a rail of its
 own net, on every third rail of that net, with the nets alternating (a strap
@@ -1326,9 +1349,10 @@ current drawn evenly along the strip, the lateral drop is
 
    V = I x 0.401 x (45 / 82) x (p / w) / 2
 
-for straps of width w at pitch p within one net. A share of 6 mV of the
+for straps of width w at pitch p within one net. A share of 6 mV of a
 14 mV budget (the rest for the M9 run from the macro row and the spreading
-at the bumps) gives p / w at most 4.4. The straps are 0.36 um every 1.62 um
+at the bumps) gave p / w at most 4.4 when the limit was read at the typical
+corner. The straps are 0.36 um every 1.62 um
 (p / w = 4.5, 6.1 mV by this estimate), the densest alternating pattern at
 that width. Every fifth rail (p / w = 7.5) would spend 10 mV here. The drop
 of both patterns as analysed (run r12, the routed layout of run r11 with the
@@ -1342,9 +1366,14 @@ Row straps, every fifth rail    1.16%       2.09%
 Row straps, every third rail    1.08%       1.82%
 ==============================  ==========  ==========
 
-The static IR drop is at most 2% of each rail at the typical corner (14 mV at
-0.7 V). The buffer macros are taken at 1.5 mW each (30 mW in all, in the
-south band), and the logic at the power of the workload run. The kit's view of
+The static IR drop is at most 2% of each rail at SS (12.6 mV at 0.63 V), the
+corner of every target. The buffer macros are taken at 1.5 mW each (30 mW in
+all, in the south band, 2.4 mA each at 0.63 V), and the logic at the power
+of the workload run at SS. At SS the macro row draws 11% more current than
+at the typical corner against a limit 10% lower, so the worst VSS point,
+under the westmost macro, read 2.21% with the release 2.0 grid on a fresh
+layout of revision 04 (run r45) and reads with the present grid the figures
+of the following table. The kit's view of
 fakeregfile_128x64 charges 1.345 pJ on every clock edge of each clock pin,
 which is about 6.3 mW a macro at this clock, a generator placeholder that the
 analysis would add to the 1.5 mW. The flow therefore gives the sign-off a
