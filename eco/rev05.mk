@@ -24,12 +24,13 @@ ECO3_DESIGN := $(ECO3_SRC)/design.json
 ECO3_RUNS   := core_drop
 $(eval $(call eco_source,eco3,ECO3))
 
-# Revision 05 runs its three new tests after three existing ones, since the
+# Revision 05 runs its four new tests after four existing ones, since the
 # bench may have twelve runs.
 REV05_DIR    := build/rev05
 REV05_PATCH  := $(ECO3_PATCH) eco/rev05_rtl.patch eco/rev05_model.patch eco/rev05_bench.patch
 REV05_DESIGN := $(REV05_SRC)/design.json
-REV05_RUNS   := core_drop maps:+then=slot_move marks:+then=boundary_bypass enable_swap:+then=swap_unaligned
+REV05_RUNS   := core_drop maps:+then=slot_move marks:+then=boundary_bypass errors:+then=idle_skip \
+                enable_swap:+then=swap_unaligned
 $(eval $(call eco_source,rev05,REV05))
 
 $(RTL_FILES): $(REV05_DESIGN) ;
