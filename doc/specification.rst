@@ -1373,10 +1373,18 @@ of the workload run at SS. At SS the macro row draws 11% more current than
 at the typical corner against a limit 10% lower, so the worst VSS point,
 under the westmost macro, read 2.21% with the release 2.0 grid on a fresh
 layout of revision 04 (run r45) and reads with the present grid the figures
-of the following table. The kit's view of
-fakeregfile_128x64 charges 1.345 pJ on every clock edge of each clock pin,
-which is about 6.3 mW a macro at this clock, a generator placeholder that the
-analysis would add to the 1.5 mW. The flow therefore gives the sign-off a
+of the following table.
+
+==================================  ==========  ==========
+Grid, drop at SS                    VDD drop    VSS drop
+==================================  ==========  ==========
+Release 2.0 grid (run r45)          1.34%       2.21%
+Present grid (run r49)              1.20%       1.85%
+==================================  ==========  ==========
+
+The kit's view of fakeregfile_128x64 charges 1.345 pJ on every clock edge of
+each clock pin, which is about 6.3 mW a macro at this clock, a generator
+placeholder that the analysis would add to the 1.5 mW. The flow therefore gives the sign-off a
 run-time copy of that view, made by a script with the timing unchanged and
 the pins' internal power removed, so that the 1.5 mW is the macro's whole
 load.
