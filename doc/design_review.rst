@@ -411,6 +411,6 @@ H6     No run reaches the wrap stage's bypass:   M    Bench run boundary_bypass:
                                                                                                   the bypass)
 H7     A held client with no egress lane that    M    Section 4.6: its re-centre at release       Bench run test=enable_swap
        is released inside a packet sends an           follows the last block it sent. The RTL     +then=swap_unaligned (one error
-       error block, where section 4.6 said every      keeps the rule of the mend.                 block and one underrun)
-       release is at a boundary.
+       error block, where section 4.6 said            keeps the rule of the mend.                 block and one underrun)
+       every release is at a boundary.
 =====  ========================================  ===  ==========================================  ====================================

@@ -64,6 +64,12 @@ r41   ECO 3 trial (FAIL)        32       +33.0            +17.0           0     
 r42   ECO 3 equiv, masks        32       n/a              n/a             n/a         n/a       n/a   n/a        n/a
 r43   record 2.2 (OPEN)         32       +33.0            +17.0           0           +13.5     0     0          9,697
 r44   release 2.2 (FAIL)        32       +33.0            +17.0           0           +13.5     0     0          9,697
+r45   revision 04 relayout      32       n/a              n/a             n/a         n/a       n/a   0          not kept
+r46   clock trials              32       n/a              n/a             n/a         n/a       n/a   0          n/a
+r47   grid trials               32       n/a              n/a             n/a         n/a       n/a   n/a        n/a
+r48   record trial 2.3 (FAIL)   32       +31.4            +12.7           0           +13.4     11    0          9,503
+r49   record 2.3 (PASS)         32       +31.6            +14.0           0           +13.6     0     0          9,515
+r50   release 2.3 (PASS)        32       +31.6            +14.0           0           +13.6     0     0          9,515
 ====  ========================  =======  ===============  ==============  ==========  ========  ====  =========  ===========
 
 Cell counts by run (standard cells without taps, macros aside):
@@ -161,3 +167,14 @@ with every final DEF byte-identical to the earlier runs'. r44, the release run,
 gave SIGNOFF PASS for panay_xc and panay_xc_eco2 and SIGNOFF FAIL for
 panay_xc_eco3 on that equivalence item alone, with all three records
 matched.
+
+Runs r45 to r50 belong to release 2.3, the third layout, of revision 05.
+r45 laid out revision 04 again and read the drop at SS (2.21% on VSS) and
+the core tree's skew over every sink (260 ps); r46 brought the macro clock
+pins into the registers' spread and moved the divider and the transmit
+tree's root beside the core root mux; r47 tried grids against the drop
+with the project's own estimate. r48 was a first record run, which failed
+on a crossing entry, an M7 width rule of the new macro stacks and the
+abstract's supply pins. r49 wrote the record (SIGNOFF PASS, one own
+measurement missed: the core skew with the divider), and r50 is the
+release run.
