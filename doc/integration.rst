@@ -487,10 +487,8 @@ Item                                           Figure
 =============================================  ==============================================
 core_clk skew over every sink, the divider's   224.6 ps against 80 ps; the registers and
 registers included (signoff/pending)           macro clock pins alone spread 61.5 ps
-Surviving mutants: the reset term of port 2's  19 of 20 control mutants caught, 29 of 30 in
-holding-register clock-gate enable, and bit 2  all
-of the epoch that selects the head's idle
-flags
+Surviving mutant: the reset term of port 2's   19 of 20 control mutants caught, 30 of 30 in
+holding-register clock-gate enable             all (run r50)
 rtl check: compare points resting on random    53 of 45,943 (the swap derivation's
 simulation rather than proof                   connection counts, in 64 random runs of
                                                20,000 cycles)
@@ -519,10 +517,10 @@ divider's first edge after a reset falls inside the core reset, and the next
 comes three core cycles later. The testbench answers it with core resets of a
 single sample, shorter than the minimum of the specification (section 7.3),
 in each of the 15 positions of the egress sequence (run reset_min), where a
-bit left set would show first; the mutant survives that run too. The other
-survivor inverts bit 2 of the epoch with which the egress scheduler selects
-the idle flags of a client's head for a skip (rtl/egress_scheduler.sv), and
-no run of the testbench tells it from the design.
+bit left set would show first; the mutant survives that run too. In run
+r49 a second mutant survived, bit 2 of the epoch with which the egress
+scheduler selects the idle flags of a client's head for a skip; the run
+idle_skip, added after it, catches it in run r50.
 
 The block holds 54,870 placed cells, 380 of them spare cells, because the
 placed count stays above 50,000 even at 32 clients (the Panay-XC
