@@ -409,8 +409,8 @@ H6     No run reaches the wrap stage's bypass:   M    Bench run boundary_bypass:
        with it disabled every run passed.             on egress words 1 and 4 with short          +then=boundary_bypass; make
                                                       packets below the low mark.                 rev05-bench-checks (fails without
                                                                                                   the bypass)
-H7     A held client with no egress lane that    M    Section 4.6: its re-centre at release       Bench run test=enable_swap
-       is released inside a packet sends an           follows the last block it sent. The RTL     +then=swap_unaligned (one error
-       error block, where section 4.6 said            keeps the rule of the mend.                 block and one underrun)
-       every release is at a boundary.
+H7     A held client with no egress lane that    M    Section 4.6: such a client is at a          Bench run test=enable_swap
+       is released inside a packet sends an           boundary at release only if its last        +then=swap_unaligned (one error
+       error block, where section 4.6 said            block ended a packet. The RTL keeps the     block and one underrun)
+       every release is at a boundary.                rule of the mend.
 =====  ========================================  ===  ==========================================  ====================================

@@ -328,7 +328,8 @@ The sign-off run checks the same window with the data late against the clock
 early, 5 ps of uncertainty and the 5% derates. It leaves 14.0 ps on the late
 side at SS (tx2_data[186]) and 18.5 ps on the early side at SS
 (tx1_data[259]), and 43.9 ps and 41.6 ps at FF. tx_clkN stops low while the
-core is in reset and restarts one core cycle before the core leaves it.
+core is in reset and restarts at the divider's first edge out of reset, two
+core cycles before the core registers leave it.
 
 3.3 Register ring
 -----------------

@@ -86,16 +86,17 @@ core cycles (12.8 ns) later. An enable or a disable written at any other
 time takes effect at the first word 0 that the holding register loads after
 the register changed.
 
-tx_clkN stops low while the core is in reset and restarts one core cycle
-before the core leaves reset. While it is stopped, txN_data, txN_valid and
-txN_cal keep the values of the last word launched. At the first rising edge
-of tx_clkN after the reset, txN_valid and txN_cal are 0, and txN_data is
-defined from the first word launched after it. CONTROL resets to 0, so in
-revisions 02 to 04 txN_valid then stays 0 until the first word 0 loaded after
-software enables the port again. A core reset cuts the calendar that the
-port is sending at the word that it has reached. That calendar is the only
-one that revisions 02 to 04 send partly valid. In revision 04 tx_clkN stops
-64 core cycles after the core has seen core_rst_n fall (section 1.4).
+tx_clkN stops low while the core is in reset and restarts at the divider's
+first edge out of reset, two core cycles before the core registers leave it.
+While it is stopped, txN_data, txN_valid and txN_cal keep the values of the
+last word launched. At the first rising edge of tx_clkN after the reset,
+txN_valid and txN_cal are 0, and txN_data is defined from the first word
+launched after it. CONTROL resets to 0, so in revisions 02 to 04 txN_valid
+then stays 0 until the first word 0 loaded after software enables the port
+again. A core reset cuts the calendar that the port is sending at the word
+that it has reached. That calendar is the only one that revisions 02 to 04
+send partly valid. In revision 04 tx_clkN stops 64 core cycles after the core
+has seen core_rst_n fall (section 1.4).
 
 1.3 Register ring ports
 -----------------------
@@ -430,7 +431,8 @@ nothing about accesses accepted before it, which must be taken as unknown.
 The core registers use a 16-bit word address and 32-bit data. They are listed
 in the following table. All reset with core_rst_n. An undecoded address reads
 0 and ignores writes, and a write to a read-only register is accepted,
-completes unrefused and changes nothing. Counters saturate at their maximum, and a write of any
+completes unrefused and changes nothing. Bits outside the listed fields read 0
+and ignore writes. Counters saturate at their maximum, and a write of any
 value clears them.
 
 ==============================  ==========  =======  ===============  ================================================
@@ -467,8 +469,9 @@ limit of the Panay-XC specification, section 3.5. An enabled map entry whose cli
 NUM_CLIENTS or more counts as disabled.
 
 A map address decodes only with bits [9] and [7] at 0, a port of 0 to 2 and a
-slot of 0 to 19. Other addresses from 0x0400 to 0x0BFF read 0 and ignore
-writes, and the node checks banks only for decoded ports. A map write into the
+slot of 0 to 19. Other addresses from 0x0400 to 0x0BFF read 0. A write to an
+undecoded map address is answered busy or accepted, a free choice, and writes
+nothing. A map write into the
 active bank of that port, or into its other bank while that port's swap of
 that map is pending, is refused and changes nothing. The node answers such a
 write busy, so the refusal is visible. The swap rules are given in the
@@ -507,8 +510,9 @@ Ingress swap of a port that is down or  Committed as soon as it is derived, so t
 not aligned                             not held back. A port that is not aligned, for example one whose
                                         valid words carry no rxN_cal, writes nothing until its next
                                         rxN_cal, and that word starts the first calendar under the new
-                                        map. Clients whose ingress slots change send generated idles
-                                        until the port is aligned again and their new blocks are due.
+                                        map. Clients whose ingress slots change are re-centred as in
+                                        the row "Map change during traffic", and their new blocks are
+                                        due only once the port is aligned again.
 Swap request while one is pending       Merged with the pending swap if it reaches the map state
                                         before the commit cycle, so one swap takes place. In or after
                                         the commit cycle it starts a second swap.
@@ -535,10 +539,10 @@ Both resets during an access            As the two rows above. The link opens af
                                         in the same ring cycle.
 Map change during traffic               Clients whose ingress slots on the swapped port do not change
                                         are not disturbed. A client whose ingress slot set changes is
-                                        re-centred and sends generated idles until its new blocks are
-                                        due; inside a packet, judged by the last block it sent, its
-                                        first service sends the error block on each of its lanes. A
-                                        client whose two maps disagree is held.
+                                        re-centred, with a word of error blocks if it was inside a
+                                        packet (Panay-XC specification, section 4.6), and then sends
+                                        generated idles until its new blocks are due. A client whose
+                                        two maps disagree is held.
 Access to RESULT while an access is     Busy, and the data word passes unchanged.
 outstanding
 Counter event in the cycle of its       The clear wins over the old count and keeps the events of its

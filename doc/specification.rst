@@ -388,15 +388,18 @@ releases it (section 5.3). Other clients are not disturbed.
 A re-centre takes effect at the client's next service. The client's head
 becomes rank 0 of the port's next calendar, the first calendar that the
 writer has not begun. The service that performs the re-centre follows the
-underrun rule of section 4.5: inside a packet each of the client's lanes in
-that word sends the error block and counts an underrun, and at a boundary
-they send the generated idle. The client is then at a boundary, so it sends
-the generated idle until the fill of its farthest block reaches the midpoint
-of the marks, (low + high) / 2 rounded down, and then sends its blocks from
-rank 0 on. The waiting services count no underrun. A held client that
-keeps egress lanes sends generated idles, so its re-centre at release is at
-a boundary. One that has no egress lane while it is held sends nothing, and
-its re-centre at release follows the last block it sent before the hold.
+underrun rule of section 4.5 inside a packet: each of the client's lanes in
+that word sends the error block and counts an underrun. At a boundary they
+send the generated idle and count no underrun. The client is then at a
+boundary, so it sends the generated idle until the fill of its farthest block
+reaches the midpoint of the marks, (low + high) / 2 rounded down, and then
+sends its blocks from rank 0 on. The waiting services count no underrun.
+
+The re-centring service counts an overflow whenever the head is then more
+than 140 positions behind, after a hold, a first enable or a realignment as
+well. A held client counts no overflow. A client held with egress lanes sends
+generated idles, so its release is at a boundary; one held without lanes is
+at a boundary only if its last block ended a packet.
 
 4.7 Realignment
 ---------------
@@ -420,9 +423,10 @@ is counted as written. It then drops words until the next valid word with
 rxN_cal, which is written as word 0. Every realignment is counted in REALIGNS
 N, once per event, and re-centres every client of the port, so no stale row
 is sent as current. The services of those clients already in the egress
-pipeline are cut: they follow the underrun rule of section 4.5 (error blocks
-inside a packet, generated idles at a boundary), leave the head unchanged and
-mark the client as having sent a generated block. A packet cut by a
+pipeline are cut: inside a packet they follow the underrun rule of section
+4.5 (error blocks, an underrun counted for each lane), and at a boundary they
+send the generated idle and count no underrun. They leave the head unchanged
+and mark the client as having sent a generated block. A packet cut by a
 realignment therefore ends in one word of error blocks. A write position that
 moves other than one word forward
 is treated as a realignment too. While a port is not aligned, its write
@@ -483,8 +487,9 @@ at once therefore starts the new map at the same word as a commit with that
 word would, also when the word is taken in the commit cycle. The ingress swap
 of a port whose valid words never carry rxN_cal lands as soon as it is
 derived, so it never holds back the swaps behind it. Clients of that port
-whose ingress slot set changes are re-centred (section 4.6) and send
-generated idles until the port is aligned again and their new blocks are due.
+whose ingress slot set changes are re-centred, with a word of error blocks if
+they were inside a packet (section 4.6), and then send generated idles until
+the port is aligned again and their new blocks are due.
 
 The commit flips the active bank and clears the pending bit. While a swap is
 pending, writes to either bank of that map and port are refused. A second
@@ -503,7 +508,8 @@ list, and every other client's start and range are derived from the same
 list, so a held client never moves another client's range. It is re-centred at the commit at
 which its maps agree again. A move whose two swaps land at different
 boundaries therefore never sends another client's blocks. A client whose
-ingress slot set on the swapped port changes is re-centred and sends
+ingress slot set on the swapped port changes is re-centred, with a word of
+error blocks if it was inside a packet (section 4.6), and then sends
 generated idles until its new blocks are due.
 
 5.4 Register ring node
@@ -1102,24 +1108,22 @@ The effect of each reset, applied alone, is given in the following table.
 Reset          Effect
 =============  ============================================================================
 core_rst_n     Every core register returns to its reset value: CONTROL 0 (transmit
-               disabled), MARKS 8 and 28, counters 0, both maps all disabled with
-               active banks 0 and nothing pending, every client re-centred with its
-               counters at 0. The FIFO read sides wait for entries again while the
-               write sides keep running, and the writer realigns every port at its
-               next rxN_cal. Receive words arriving during the reset are dropped.
-               tx_clk stops low while the divider is in reset. The divider leaves
-               reset two core cycles before the rest of the core, so the launch flops
-               take one tx_clk edge inside the reset, and txN_valid and txN_cal are 0
-               at its end. The core side of the handshake drops core ready, so the
-               node closes the link, clears its outstanding access and answers busy
-               until the link is open again. RESULT keeps its value. From revision
-               03 an access that the node had accepted and that was still
-               outstanding sets NODE_STATUS[14] (section 11). In revision 04
-               all of this starts 64 core cycles after the core's synchronizer
-               has seen the pin fall. The node answers busy from about 7 to
-               14 ns after the fall, an access that it accepted before is
-               performed first, and the node stays busy until core ready rises
-               after the reset (section 12).
+               disabled), MARKS 8 and 28, counters 0, both maps all disabled with active
+               banks 0 and nothing pending, every client re-centred with its counters at 0.
+               The FIFO read sides wait for entries again while the write sides keep
+               running, and the writer realigns every port at its next rxN_cal, which
+               counts no realignment. Receive words arriving during the reset are dropped.
+               tx_clk stops low while the divider is in reset. The divider leaves reset two
+               core cycles before the rest of the core, so the launch flops take one tx_clk
+               edge inside the reset, and txN_valid and txN_cal are 0 at its end. The core
+               side of the handshake drops core ready, so the node closes the link, clears
+               its outstanding access and answers busy until the link is open again. RESULT
+               keeps its value. From revision 03 an access that the node had accepted and
+               that was still outstanding sets NODE_STATUS[14] (section 11). In revision 04
+               all of this starts 64 core cycles after the core's synchronizer has seen the
+               pin fall. The node answers busy from about 7 to 14 ns after the fall, an
+               access that it accepted before is performed first, and the node stays busy
+               until core ready rises after the reset (section 12).
 rx_rst_nN      The port's FIFO write side is reset, and the read side and the writer
                follow through the core's synchronizer. Words arriving during the reset
                are dropped. The port shows in reset in STATUS and is down, and it is
