@@ -373,8 +373,10 @@ client in that word sends a substitute: the error block inside a packet and
 the generated idle at a packet boundary. The head holds (advance 0), the
 client is marked as having sent a generated block, and each of its lanes
 counts one underrun in the client's counter. The next service is therefore at
-a boundary, so a client starved inside a packet sends one word of error blocks
-and idles after it.
+a boundary. A client starved inside a packet sends a word of error blocks and
+then generated idles; a client of several lanes can send further words of
+error blocks in the same packet until its fill recovers, since a generated
+idle below the low mark sends written blocks on its other lanes (section 4.4).
 
 4.6 Re-centring and overflow
 ----------------------------
@@ -1179,7 +1181,7 @@ never samples has no effect.
 
 The resets may be applied together, in any order and from any state. A
 request sent in the first ring cycle after a reset ends is answered busy
-until the link is open, which takes about four ring cycles after the later
+until the link is open, which takes six to eight ring cycles after the later
 of the two releases, and is accepted after that. In revision 04 the core
 reset ends only 64 core cycles after the pin has been seen low, so after a
 pin pulse at its minimum length the link reopens about 100 ns after the pin
