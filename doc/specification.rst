@@ -327,11 +327,11 @@ only selects among them, and the client's last lane writes the new head back.
 Heads and write positions carry epoch[3:0], one bit more than the row
 address, so fill is a signed number. A head is never more than one calendar
 ahead of its port's write position, so an epoch distance of 14 or 15 reads as
-ahead and every other distance as behind. A head eight or more calendars
-behind therefore still meets the overflow test. Fill is counted in slot positions of the
-port's sequence (20 per calendar). The fill of a block is its port's write
-position minus the block's position. The low and high marks (register MARKS)
-are in the same unit.
+ahead and every other distance as behind. A head eight to thirteen calendars
+behind therefore still meets the overflow test. Fill is counted in slot
+positions of the port's sequence (20 per calendar). The fill of a block is its
+port's write position minus the block's position. The low and high marks
+(register MARKS) are in the same unit.
 
 The tests of a service use the blocks that the following table gives. The
 farthest block is the one that the client's last lane needs, head + lanes - 1
@@ -398,10 +398,12 @@ reaches the midpoint of the marks, (low + high) / 2 rounded down, and then
 sends its blocks from rank 0 on. The waiting services count no underrun.
 
 The re-centring service counts an overflow whenever the head is then more
-than 140 positions behind, after a hold, a first enable or a realignment as
-well. A held client counts no overflow. A client held with egress lanes sends
-generated idles, so its release is at a boundary; one held without lanes is
-at a boundary only if its last block ended a packet.
+than 140 positions behind, after a realignment as well. After a hold, or when
+a client gets slots after a time without any, as at its first enable, its head
+can lie further behind, and whether that service counts an overflow is not
+specified. A held client counts no overflow. A client held with egress lanes
+sends generated idles, so its release is at a boundary; one held without lanes
+is at a boundary only if its last block ended a packet.
 
 4.7 Realignment
 ---------------
