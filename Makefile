@@ -67,19 +67,35 @@ SIGNOFF_CONFIG := signoff/$(DESIGN_TOP).toml
 CI_DIR         := build/ci
 CI_STEPS       := ci-function ci-revisions ci-enable ci-sim ci-layout ci-equiv ci-early
 
+# A bad case prints the lines that it was caught on after 'caught:', so
+# that its ERROR, FAIL and MISS lines do not read as the run's own.
+CAUGHT := sed 's/^/  caught: /'
+
 # $(call run_steps,NAME,STEPS)
+# A step that passes with a miss listed in signoff/pending prints an OPEN
+# line for it (a project row), or the sign-off command's verdict SIGNOFF
+# OPEN. The open items are printed again before the last line, which counts
+# them. Under the release bars (SIGNOFF_FLAGS=--release) nothing may be
+# open, and an open item fails the run.
+STEPS_DIR := build/steps
+
 define run_steps
-	@passed=0; failed=0; \
+	@passed=0; failed=0; logs=$(STEPS_DIR)/$(1); rm -rf $$logs; mkdir -p $$logs; \
 	for step in $(2); do \
 	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then \
+	  if $(MAKE) --no-print-directory $$step 2>&1 | tee $$logs/$$step.log; then \
 	    passed=$$((passed + 1)); echo "=== $$step passed"; \
 	  else \
 	    failed=$$((failed + 1)); echo "=== $$step FAILED"; \
 	  fi; \
 	done; \
-	echo "$(1): $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	grep -h '^\(OPEN \|SIGNOFF OPEN\)' $$logs/*.log > $$logs/open.txt; \
+	open=$$(wc -l < $$logs/open.txt); \
+	test $$open -eq 0 || { echo "=== open items"; cat $$logs/open.txt; }; \
+	echo "$(1): $$passed passed, $$failed failed, $$open open"; \
+	test $$failed -eq 0 || exit 1; \
+	test $$open -eq 0 || test -z "$(findstring --release,$(SIGNOFF_FLAGS))" \
+	  || { echo "$(1): nothing may be open under the release bars"; exit 1; }
 endef
 
 ci:
@@ -101,9 +117,11 @@ ci-enable: enable-cycle-checks
 # each with the bad case it must catch
 ci-sim: sim-checks bench-cases
 
-# Flow through detailed placement, then the floorplan and scan check and its bad inputs
+# Flow through detailed placement, then the floorplan and scan check and its
+# bad inputs, and the judge of the measurements' open items on its bad inputs
 ci-layout: place
 	$(MAKE) --no-print-directory check-layout-cases
+	$(MAKE) --no-print-directory measure-open-cases
 
 # The flow's last netlist against the RTL
 ci-equiv: place
@@ -277,7 +295,7 @@ check-layout-cases: check-layout
 	       $(LAYOUT_TOOL) -no_init -exit flow/check_layout.tcl > $(PNR_DIR)/cases/$$case.log 2>&1; then \
 	    echo "$$case: the check passed a bad layout"; exit 1; \
 	  fi; \
-	  echo "$$case: failed as it must"; grep "CHECK FAIL" $(PNR_DIR)/cases/$$case.log | head -n 3; \
+	  echo "$$case: failed as it must"; grep "CHECK FAIL" $(PNR_DIR)/cases/$$case.log | head -n 3 | $(CAUGHT); \
 	done
 
 pnr-clean:

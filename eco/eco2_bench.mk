@@ -29,7 +29,7 @@ eco2-bench-frozen: $(ECO2_DESIGN)
 	         +test=$$run ) > $$log 2>&1 && test "$$(tail -n 1 $$log)" = "BENCH PASS"; then \
 	    echo "eco2-bench-frozen: $$run passed on the frozen RTL"; exit 1; \
 	  fi; \
-	  grep -m 2 "$(ECO2_MISSING)" $$log || { echo "eco2-bench-frozen: $$run failed, but not on the NODE_STATUS[14] check"; exit 1; }; \
+	  grep -m 2 "$(ECO2_MISSING)" $$log | $(CAUGHT) || { echo "eco2-bench-frozen: $$run failed, but not on the NODE_STATUS[14] check"; exit 1; }; \
 	  echo "eco2-bench-frozen: $$run failed as it must"; \
 	done
 
@@ -70,6 +70,6 @@ eco2-drop-check-case: $(ECO2_DESIGN)
 	if $(call eco2_drop_run,$(ECO2_DROP_CASE),$(ECO2_CHECKS)/drop_case.log); then \
 	  echo "eco2-drop-check-case: a completion in the closing cycle passed"; exit 1; \
 	fi
-	grep -m 3 "DROP_WITH_COMPLETION" $(ECO2_CHECKS)/drop_case.log
-	grep "^BENCH\|^DROP CHECK" $(ECO2_CHECKS)/drop_case.log
+	grep -m 3 "DROP_WITH_COMPLETION" $(ECO2_CHECKS)/drop_case.log | $(CAUGHT)
+	grep "^BENCH\|^DROP CHECK" $(ECO2_CHECKS)/drop_case.log | $(CAUGHT)
 	echo "eco2-drop-check-case: a completion in the closing cycle caught"

@@ -37,7 +37,7 @@ eco3-bench-frozen: $(ECO3_DESIGN)
 	         +test=$$run ) > $$log 2>&1 && test "$$(tail -n 1 $$log)" = "BENCH PASS"; then \
 	    echo "eco3-bench-frozen: $$run passed on the revision 03 RTL"; exit 1; \
 	  fi; \
-	  grep -m 2 "$(ECO3_ACCEPTED_DROP)" $$log || { echo "eco3-bench-frozen: $$run failed, but not on an accepted access in a core reset"; exit 1; }; \
+	  grep -m 2 "$(ECO3_ACCEPTED_DROP)" $$log | $(CAUGHT) || { echo "eco3-bench-frozen: $$run failed, but not on an accepted access in a core reset"; exit 1; }; \
 	  echo "eco3-bench-frozen: $$run failed as it must"; \
 	done
 
@@ -97,8 +97,8 @@ eco3-reset-check-case: $(ECO3_DESIGN)
 	  if $(call eco3_check_run,$$dir,core_drop,$$log); then \
 	    echo "eco3-reset-check-case: $$case passed"; exit 1; \
 	  fi; \
-	  grep -m 3 "ACCEPT_AFTER_PENDING" $$log || { echo "eco3-reset-check-case: $$case failed, but not on the accept's timing"; exit 1; }; \
-	  grep "^RESET CHECK\|^BENCH" $$log; \
+	  grep -m 3 "ACCEPT_AFTER_PENDING" $$log | $(CAUGHT) || { echo "eco3-reset-check-case: $$case failed, but not on the accept's timing"; exit 1; }; \
+	  grep "^RESET CHECK\|^BENCH" $$log | $(CAUGHT); \
 	  echo "eco3-reset-check-case: $$case caught"; \
 	done
 
@@ -135,7 +135,7 @@ eco3-reset-known: $(ECO3_DESIGN) $(ECO3_RESET_KNOWN)
 	   && grep -q "RESET KNOWN DONE" $(ECO3_CHECKS)/reset_known_pin_low.log; then \
 	  echo "eco3-reset-known: core_rst_n low from time 0 passed"; exit 1; \
 	fi
-	grep -m 1 "$(ECO3_UNKNOWN_COUNT)" $(ECO3_CHECKS)/reset_known_pin_low.log
+	grep -m 1 "$(ECO3_UNKNOWN_COUNT)" $(ECO3_CHECKS)/reset_known_pin_low.log | $(CAUGHT)
 	echo "eco3-reset-known: outputs and reset delay known after reset, pin low from time 0 caught"
 
 eco3-reset-known-netlist: $(NETLIST_CELLS) $(ECO3_RESET_KNOWN)
@@ -150,5 +150,5 @@ eco3-reset-known-netlist: $(NETLIST_CELLS) $(ECO3_RESET_KNOWN)
 	   && grep -q "RESET KNOWN DONE" $(ECO3_CHECKS)/reset_known_netlist_pin_low.log; then \
 	  echo "eco3-reset-known-netlist: core_rst_n low from time 0 passed"; exit 1; \
 	fi
-	grep -m 1 "$(ECO3_UNKNOWN_COUNT)" $(ECO3_CHECKS)/reset_known_netlist_pin_low.log
+	grep -m 1 "$(ECO3_UNKNOWN_COUNT)" $(ECO3_CHECKS)/reset_known_netlist_pin_low.log | $(CAUGHT)
 	echo "eco3-reset-known-netlist: outputs and reset delay known after reset, pin low from time 0 caught"

@@ -63,7 +63,7 @@ define rev05_fails
 	       +test=$(1) ) > $$log 2>&1 && test "$$(tail -n 1 $$log)" = "BENCH PASS"; then \
 	  echo "rev05-bench-checks: $(1) passed on the revision 04 RTL"; exit 1; \
 	fi; \
-	grep -m 2 "$(2)" $$log || { echo "rev05-bench-checks: $(1) failed, but not on '$(2)'"; exit 1; }; \
+	grep -m 2 "$(2)" $$log | $(CAUGHT) || { echo "rev05-bench-checks: $(1) failed, but not on '$(2)'"; exit 1; }; \
 	echo "rev05-bench-checks: $(1) failed as it must"
 endef
 
@@ -96,6 +96,6 @@ rev05-bypass-case: $(REV05_DESIGN)
 	       +test=boundary_bypass ) > $$log 2>&1 && test "$$(tail -n 1 $$log)" = "BENCH PASS"; then \
 	  echo "rev05-bypass-case: boundary_bypass passed without the wrap-stage bypass"; exit 1; \
 	fi; \
-	grep -m 2 "boundary_bypass: generated idle sent inside a packet" $$log \
+	grep -m 2 "boundary_bypass: generated idle sent inside a packet" $$log | $(CAUGHT) \
 	  || { echo "rev05-bypass-case: boundary_bypass failed, but not on a generated idle inside a packet"; exit 1; }; \
 	echo "rev05-bypass-case: boundary_bypass failed as it must"

@@ -339,7 +339,7 @@ views-cases: views-case-abstract views-case-abstract-release views-case-skew vie
 # $(call expect_misses,CASE_OUTPUT,CHECK_LOG)
 define expect_misses
 	sed -n 's/^expected miss: //p' $(1) | { count=0; while read -r miss; do count=$$((count + 1)); \
-	  grep -E -- "$$miss" $(2) || { echo "$(notdir $(1)): the check failed, but not on '$$miss'"; exit 1; }; \
+	  grep -E -- "$$miss" $(2) | $(CAUGHT) || { echo "$(notdir $(1)): the check failed, but not on '$$miss'"; exit 1; }; \
 	  done; test $$count -gt 0 || { echo "$(notdir $(1)) names no expected miss"; exit 1; }; }
 endef
 

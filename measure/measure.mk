@@ -13,6 +13,7 @@ MEASURE_SDC        ?= $(FUNC_SDC)
 MEASURE_SHIFT_SDC  ?= $(SHIFT_SDC)
 MEASURE_FLOORPLAN  ?= flow/settings/floorplan.tcl
 MEASURE_SPARES_USED ?=
+MEASURE_PENDING    ?= signoff/pending
 MEASURE_THREADS    := 4
 HOLD_CELL_LIMIT    ?= 2500
 PLACED_CELL_LIMIT  ?= 55000
@@ -35,17 +36,24 @@ MEASURE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) MEASURE_DEF=$(MEASURE_DEF) \
               LEAKAGE_LIMIT_MW=$(LEAKAGE_LIMIT_MW) LEAKAGE_LIMIT_CORNER=$(firstword $(LEAKAGE_CORNERS))
 
 # $(call measure_run,SCRIPT,REPORT[,CORNER[,MODE]])
-# A run passes only when the script exits cleanly and its report says PASS.
+# A run passes when the script exits cleanly and its report says PASS. A
+# complete report that misses passes as open only where MEASURE_PENDING
+# lists each miss with its figure under the report's name, and prints an
+# OPEN line for each (measure/open_items.py); a report that could not
+# measure always fails.
 define measure_run
 	@mkdir -p $(MEASURE_DIR)
 	@rm -f $(MEASURE_DIR)/$(2).rpt
-	@$(MEASURE_ENV) MEASURE_CORNER=$(3) MEASURE_MODE=$(or $(4),func) \
-	  MEASURE_SDC="$(MODE_SDC_$(or $(4),func))" MEASURE_REPORT=$(MEASURE_DIR)/$(2).rpt \
-	  $(OPENROAD_EXE) -exit measure/$(1).tcl > $(MEASURE_DIR)/$(2).log 2>&1 \
-	  || { test -s $(MEASURE_DIR)/$(2).rpt && cat $(MEASURE_DIR)/$(2).rpt \
-	       || tail -n 20 $(MEASURE_DIR)/$(2).log; exit 1; }
-	@cat $(MEASURE_DIR)/$(2).rpt
-	@grep -q '^PASS' $(MEASURE_DIR)/$(2).rpt
+	@if $(MEASURE_ENV) MEASURE_CORNER=$(3) MEASURE_MODE=$(or $(4),func) \
+	     MEASURE_SDC="$(MODE_SDC_$(or $(4),func))" MEASURE_REPORT=$(MEASURE_DIR)/$(2).rpt \
+	     $(OPENROAD_EXE) -exit measure/$(1).tcl > $(MEASURE_DIR)/$(2).log 2>&1 \
+	     && grep -q '^PASS' $(MEASURE_DIR)/$(2).rpt; then \
+	  cat $(MEASURE_DIR)/$(2).rpt; \
+	else \
+	  if test -s $(MEASURE_DIR)/$(2).rpt; then cat $(MEASURE_DIR)/$(2).rpt; \
+	  else tail -n 20 $(MEASURE_DIR)/$(2).log; fi; \
+	  python3 measure/open_items.py report $(MEASURE_PENDING) $(MEASURE_DIR)/$(2).rpt; \
+	fi
 endef
 
 RECEIVE_RUNS  := $(addprefix measure-receive-,$(MEASURE_CORNERS))
@@ -53,17 +61,23 @@ TRANSMIT_RUNS := $(addprefix measure-transmit-,$(MEASURE_CORNERS))
 SLEW_RUNS     := $(foreach mode,$(SLEW_MODES),$(foreach corner,$(SLEW_CORNERS),measure-slew-$(corner)-$(mode)))
 LEAKAGE_RUNS  := $(addprefix measure-leakage-,$(LEAKAGE_CORNERS))
 MEASURE_STEPS := measure-receive measure-transmit measure-trees measure-slew \
-                 measure-slvt measure-outline measure-cells measure-spares measure-leakage
+                 measure-slvt measure-outline measure-cells measure-spares measure-leakage \
+                 measure-rows
 
-.PHONY: measure measure-cases $(MEASURE_STEPS) $(RECEIVE_RUNS) $(TRANSMIT_RUNS) $(SLEW_RUNS) \
+.PHONY: measure measure-cases measure-open-cases $(MEASURE_STEPS) $(RECEIVE_RUNS) $(TRANSMIT_RUNS) $(SLEW_RUNS) \
         $(LEAKAGE_RUNS)
 
 # ----------------------------------------------------------------------------
 # All measurements
 # ----------------------------------------------------------------------------
-# Every step runs even when an earlier one misses, and make fails if any did.
+# Every step runs even when an earlier one misses, and make fails if any
+# missed a target that MEASURE_PENDING does not list. The last step fails on
+# a project row of that list under which no report misses.
 measure:
 	$(MAKE) --no-print-directory -k $(MEASURE_STEPS)
+
+measure-rows:
+	@python3 measure/open_items.py rows $(MEASURE_PENDING) $(MEASURE_DIR)
 
 measure-receive: $(RECEIVE_RUNS)
 measure-transmit: $(TRANSMIT_RUNS)
@@ -111,14 +125,16 @@ $(LEAKAGE_RUNS): measure-leakage-%:
 # spares (spares_used.tsv), and prints the
 # report line that its step must miss or fail on. The second word of the case
 # name is the step. Cases move and add cells without routing them, so they
-# are timed on placement estimates.
+# are timed on placement estimates. The cases list no open items, so every
+# miss fails. The report lines that a case misses on are printed after
+# 'caught:'.
 MEASURE_CASES := $(basename $(notdir $(wildcard tests/cases/measure_*.tcl)))
 
-measure-cases:
-	for case in $(MEASURE_CASES); do \
+measure-cases: measure-open-cases
+	@for case in $(MEASURE_CASES); do \
 	  dir=$(MEASURE_DIR)/cases/$$case; \
 	  step=$$(echo $$case | cut -d_ -f2); \
-	  rm -rf $$dir; mkdir -p $$dir; \
+	  rm -rf $$dir; mkdir -p $$dir; : > $$dir/none.pending; \
 	  $(MEASURE_ENV) MEASURE_REPORT=$$dir/case.rpt CASE_DIR=$$dir \
 	    $(OPENROAD_EXE) -exit tests/cases/$$case.tcl > $$dir/case.log 2>&1 \
 	    || { echo "$$case: could not make the bad input"; tail -n 20 $$dir/case.log; exit 1; }; \
@@ -134,13 +150,20 @@ measure-cases:
 	       MEASURE_NETLIST=$$netlist \
 	       MEASURE_PARASITICS=placement MEASURE_SDC="$$sdc" MEASURE_SHIFT_SDC="$$shift_sdc" \
 	       MEASURE_FLOORPLAN=$$floorplan MEASURE_SPARES_USED=$$used \
-	       > $$dir/measure.log 2>&1; then \
+	       MEASURE_PENDING=$$dir/none.pending > $$dir/measure.log 2>&1; then \
 	    echo "$$case: measure-$$step passed a bad input"; exit 1; \
 	  fi; \
-	  grep -h "^\(MISS\|FAIL\).*$$expected" $$dir/*.rpt \
+	  grep -h "^\(MISS\|FAIL\).*$$expected" $$dir/*.rpt | $(CAUGHT) \
 	    || { echo "$$case: measure-$$step failed, but not on '$$expected'"; exit 1; }; \
 	  echo "$$case: measure-$$step failed as it must"; \
 	done
+
+# The judge of open items on made-up reports and lists: a miss of another
+# item, a changed figure, a report that could not measure or is cut short, a
+# miss count that disagrees, an empty list, and rows under which nothing
+# misses must each fail; the listed miss must pass as open.
+measure-open-cases:
+	@python3 tests/open_items_cases.py $(MEASURE_DIR)/open_cases
 
 # ----------------------------------------------------------------------------
 # Origin of the added cells

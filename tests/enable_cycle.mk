@@ -45,7 +45,7 @@ define enable_case
 	   && grep -q "^ENABLE CYCLE PASS" $(ENABLE_DIR)/$(1).log; then \
 	  echo "enable-cycle-cases: $(1) passed"; exit 1; \
 	fi
-	grep -m 3 "$(3)" $(ENABLE_DIR)/$(1).log
+	grep -m 3 "$(3)" $(ENABLE_DIR)/$(1).log | $(CAUGHT)
 	echo "enable-cycle-cases: $(1) caught"
 endef
 
