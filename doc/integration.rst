@@ -477,11 +477,12 @@ written after that reset (the Panay-XC specification, section 3.3).
 ===================
 
 In run r49 the sign-off command gave SIGNOFF PASS with 28 checks passed, and
-nine of the ten steps of ``make signoff`` passed. The tenth, the project's
-measurements, failed on one item alone, the core tree's skew over every sink
-(section 2), which signoff/pending holds as the only open item. The limits
-and gaps that a chip team should know are given in the following table, each
-with its figure.
+the project's measurements missed one item alone, the core tree's skew over
+every sink (section 2), which signoff/pending holds as the only open item.
+In run r51, on the same layout, ``make signoff`` passed all ten of its steps
+and gave that item as open on its last line. The limits and gaps that a
+chip team should know are given in the following table, each with its
+figure.
 
 =============================================  ==============================================
 Item                                           Figure

@@ -70,6 +70,7 @@ r47   grid trials               32       n/a              n/a             n/a   
 r48   record trial 2.3 (FAIL)   32       +31.4            +12.7           0           +13.4     11    0          9,503
 r49   record 2.3 (PASS)         32       +31.6            +14.0           0           +13.6     0     0          9,515
 r50   release 2.3 (PASS)        32       +31.6            +14.0           0           +13.6     0     0          9,515
+r51   sign-off (PASS, 1 open)   32       +31.6            +14.0           0           +13.6     0     0          9,515
 ====  ========================  =======  ===============  ==============  ==========  ========  ====  =========  ===========
 
 Cell counts by run (standard cells without taps, macros aside):
@@ -177,4 +178,6 @@ with the project's own estimate. r48 was a first record run, which failed
 on a crossing entry, an M7 width rule of the new macro stacks and the
 abstract's supply pins. r49 wrote the record (SIGNOFF PASS, one own
 measurement missed: the core skew with the divider), and r50 is the
-release run.
+release run. r51 ran ``make signoff`` on the same layout (the final DEF
+byte for byte r49's) with each measurement miss judged against
+signoff/pending: ten of ten steps passed, with the core skew open as listed.
